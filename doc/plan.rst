@@ -1,0 +1,861 @@
+=======================
+Myeik-FME specification
+=======================
+
+``myeik_fme`` is the flow-table incremental migration engine of the 800G SmartNIC. While a tenant's flow
+state is migrated, it tracks the flow-table entries that hardware learning and aging change, streams the
+changed entries to the migration transport, and replays the final delta in the stop phase. Each NIC carries
+two engines, one beside each match-action pipeline. The block is one flat level in ASAP7, clocked at 640 ps
+(1.5625 GHz), with 22 SRAM macros and about 90,000 placed cells.
+
+The match-action pipeline sends one learn, age or delete event per cycle. Every event marks its entry dirty
+in a bitmap, stores the entry in a direct-mapped cache and appends a record to a change log. Software then
+runs pre-copy passes, in which harvesters read and clear the dirty bits and ship the marked entries, and
+finally gives a stop command, after which the change logs are replayed to ship what changed since the last
+pass. An entry that has left the cache is fetched from flow-table memory. Shipped entries leave in 512-bit
+AXI4-Stream beats, with a CRC-32 for each packet.
+
+The ports, the register map and the outcome of every request at the ports are specified in the document
+Myeik-FME interface. The faults found when the plan was reviewed, and the runs that cover them, are listed in
+Myeik-FME design review.
+
+
+Sizing
+======
+
+Work is split among ``SLICES`` slices by the low bits of the entry index, so consecutive indices land in
+different slices. ``SLICES`` is the only sizing parameter of the top and may be 4 or 2. The block is built
+for 4, and only 4 is verified in depth. The 22 macros are the same in both cases, divided evenly among the
+slices.
+
+.. list-table:: Slice resources
+   :header-rows: 1
+
+   * - Item
+     - ``SLICES = 4``
+     - ``SLICES = 2``
+   * - Slice of an index
+     - ``index[1:0]``
+     - ``index[0]``
+   * - Slice-local index ``li``
+     - ``index[17:2]``
+     - ``index[17:1]``
+   * - Bitmap macros (banks) per slice
+     - 2
+     - 4
+   * - Cache macros per slice
+     - 2
+     - 4
+   * - Change-log macros per slice
+     - 1
+     - 2
+   * - Change-log ring per slice
+     - 256 records
+     - 512 records
+   * - Bitmap bank, word and bit
+     - ``li[7]``, ``li[15:8]``, ``li[6:0]``
+     - ``li[8:7]``, ``li[16:9]``, ``li[6:0]``
+   * - Cache slot, macro and macro address
+     - ``li[8:0]``, ``li[0]``, ``li[8:1]``
+     - ``li[9:0]``, ``li[1:0]``, ``li[9:2]``
+   * - Reorder-buffer slots per slice
+     - 16
+     - 16
+
+The 128 bits of one bitmap word are 128 consecutive slice-local indices, and the banks of a slice interleave
+every 128 indices.
+
+Trial synthesis counts cells at four slices. Four slices stay unless two come nearer the planned 80,000
+placed cells. Two slices take roughly 40% off the logic. The estimate at four slices follows.
+
+.. list-table:: Cell estimate at four slices
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Cells
+   * - Intake
+     - ``fme_intake``
+     - 2,000
+   * - Slice, each of four
+     - ``fme_slice``, ``fme_bitmap_bank``, ``fme_entry_cache``, ``fme_change_log``, ``fme_harvester``
+     - 13,000
+   * - Reorder buffer and miss channel
+     - ``fme_rob``
+     - 3,000
+   * - Egress packer and CRC-32
+     - ``fme_egress``, ``fme_crc32``
+     - 14,000
+   * - Phase controller and register port
+     - ``fme_phase_ctrl``, ``fme_reg_port``
+     - 2,000
+   * - TAP and memory BIST
+     - ``fme_tap``, ``fme_mbist_ctrl``, ``fme_mbist_collar``
+     - 1,500
+   * - Synthesized total
+     -
+     - about 74,500
+   * - Hold buffers at macro inputs and on scan paths, clock tree
+     - added in placement
+     - 10,000 to 18,000
+   * - Placed total
+     -
+     - about 90,000
+
+The CRC-32 data term alone is about 8,000 XOR2 cells, most of the egress. The 2,788
+macro input pins need hold buffers at every corner (section Sizes and margins).
+
+
+Data formats
+============
+
+An event and an entry share one 128-bit layout.
+
+.. list-table:: Event and entry word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - 127:126
+     - opcode (event) or state (entry)
+     - 0 empty, 1 learn, 2 age, 3 delete
+   * - 125:108
+     - entry index
+     - 0 to 262,143
+   * - 107:0
+     - payload
+     - opaque to the block
+
+A cache word is the entry itself, so its index field is the tag. A cache read of index ``X`` hits when the
+stored state is not 0 and the stored index equals ``X``. Every event writes its slot with the event word as
+received. A learn stores the entry, and an age or a delete stores a tombstone, which is the event word with
+state 2 or 3. A tombstone is a hit and ships as it is stored. After a core reset every cache word is zero,
+so every slot is empty.
+
+.. list-table:: Change-log record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 17:0
+     - entry index
+   * - 19:18
+     - opcode of the event
+   * - 35:20
+     - epoch at the time of the append
+   * - 63:36
+     - zero
+
+A flow-table response is one entry word. Its index field always holds the requested index, also for an empty
+entry. A response with state 0 is shipped with state 3 (delete), with the index and payload as received.
+
+
+Units and pipelines
+===================
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Region
+   * - Intake
+     - ``fme_intake``
+     - west band, repeater in the middle band
+   * - Slice with its bitmap banks, entry cache, change log and harvester
+     - ``fme_slice``, ``fme_bitmap_bank``, ``fme_entry_cache``, ``fme_change_log``, ``fme_harvester``
+     - its stripe, and its change log in the south centre
+   * - Reorder buffer and miss channel
+     - ``fme_rob``
+     - north centre
+   * - Egress packer and CRC-32
+     - ``fme_egress``, ``fme_crc32``
+     - east band, lane registers in the middle band
+   * - Phase controller and register port
+     - ``fme_phase_ctrl``, ``fme_reg_port``
+     - south centre
+   * - TAP and memory BIST
+     - ``fme_tap``, ``fme_mbist_ctrl``, ``fme_mbist_collar``
+     - south centre, collars at their macros
+
+Every unit receives the synchronized core reset and uses it synchronously. The only asynchronous resets are
+inside ``fme_reset_sync`` and on the TAP's state and instruction registers, because no ASAP7 scan flop has an
+asynchronous reset.
+
+Intake
+------
+
+The intake registers ``evt_valid`` and ``evt_data`` at the west pins, drives ``evt_ready`` from a register,
+and holds a skid buffer behind the input register. While tracking is off it drops every event. Otherwise it
+decodes the slice from the index and sends the event east on one broadcast bus (``bcast_valid``, one bit per
+slice, with ``bcast_data`` and ``bcast_stop``) through a repeater register in the middle band.
+
+``evt_ready`` is high only while the core is ready and no BIST runs, and it falls when any slice reports
+almost full. A slice raises ``afull`` from a register when it can take at most 8 more events. The intake
+guarantees that no more than 8 events reach a slice after the cycle in which its ``afull`` rises, which
+covers the events held in the intake's registers and those accepted while the rise travels back through the
+middle-band register to ``evt_ready``.
+
+When a stop takes effect, the intake puts a stop marker on ``bcast_stop`` behind every event accepted at the
+pins up to and including that cycle. The marker goes to every slice in order with the events. It may share a
+beat with an event, and then it counts as behind that event.
+
+Slice input
+-----------
+
+Each slice takes every broadcast beat that carries its own event or a stop marker into its input queue. An
+event leaves the queue when its bank accepts its set op and its cache macro's write queue has room. In that
+cycle its cache write enters the write queue, and its record is appended to the change log unless the slice's
+log tail is held. A record is therefore never appended before its set op is in the bank, so every record
+that lies before a pass's window start belongs to a set that the pass will see. When the stop marker leaves
+the queue, the slice holds its log tail.
+
+Bitmap bank
+-----------
+
+Each bank is one 1RW ``fakeram_256x128``. It serves three kinds of op:
+
+* event set, which sets bit ``b`` of word ``w``,
+* scan harvest, which reads and clears the whole word and returns its bits,
+* replay harvest, which reads and clears bit ``b`` of word ``w`` and returns whether it was set.
+
+.. list-table:: Bank pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - I
+     - port arbitration, registers at the macro pins loaded
+   * - A
+     - macro access
+   * - R
+     - read data registered beside the macro
+   * - M
+     - forwarding compare and merge, in one cycle
+   * - W
+     - merged word registered
+   * - B
+     - two-entry write-back buffer, written to the macro when the port is free
+
+The port goes first to an event op's read, then to a buffered write, then to a harvest op's read. A harvest op
+that has waited 16 cycles goes first once. This bounds its wait, so a pass and a pending stop finish under any
+event load.
+
+An op whose word is in A, R, M, W or B skips its read and takes the word by forwarding at M, from W first and
+then from B. A buffer entry is not written back while an op on the same word is between I and W. A skipped
+read therefore always finds its word in W or B, even when the port was free in the cycle it skipped. The merge
+is
+
+* new word = (base and not clear) or set,
+* harvested bits = base and clear,
+
+so a set wins over a clear in one merge. An op that needs a new buffer entry enters only if the entries in use
+plus the ops in flight that will need one come to less than 2. An event op that cannot enter holds the slice
+input queue, and the queue's ``afull`` turns that into back-pressure on ``evt_ready``.
+
+Entry cache
+-----------
+
+Each slice has two ``fakeram_256x128`` cache macros, direct-mapped on ``li[8:0]``. The macro is chosen by
+``li[0]`` so that the reads of one dense bitmap word alternate between the two macros. Each macro has a short
+write queue that forwards to harvest reads, so a harvest read always sees every cache write queued before it.
+The slot written by an event evicts whatever entry held it, and a later harvest of the evicted index costs a
+miss.
+
+Change log
+----------
+
+Each slice has one ``fakeram_256x64`` used as a ring of 256 records. The slice keeps a tail pointer, a
+window start, an append count and a held flag. The window start is set to the tail, and the append count is
+cleared, when tracking starts and at the start of every pass. The tail is held from the moment the stop
+marker leaves the slice input queue until replay ends. A slice whose append count exceeds 256 at the held
+tail has wrapped (more appends than the ring holds), because records of its window were overwritten.
+
+Harvester
+---------
+
+In a pass, the harvester sends a scan harvest for every word of its slice's banks, once. In replay it
+reads the change log from the window start to the held tail and sends a replay harvest for each record. A
+slice that wrapped scans its whole bitmap instead, as in a pass. For each harvested bit, in order, the
+harvester reads the cache after the bit has been cleared. A hit goes to the lane, and a miss allocates one of
+the slice's 16 reorder-buffer slots and requests the entry from flow-table memory. The harvester sends no new
+op while BIST runs.
+
+The lane carries up to one entry per cycle to the egress from a register. The slice sends no new entry in a
+cycle in which ``lane_stop`` is high. Completed misses come back from the reorder buffer into one return
+register. The slice puts a returned entry on the lane in a cycle without a hit, frees its slot, and hands the
+return credit back.
+
+Reorder buffer and miss channel
+-------------------------------
+
+The reorder buffer holds 64 slots of 128 bits, 16 for each slice, in two ``fakeregfile_64x64`` halves (low and
+high 64 bits) at the slot's address. The tag of a request is ``{slice, slot}``. Each slot keeps an
+outstanding bit, its requested index and a completed bit. Each slice has a 16-entry request queue, and a miss
+arbiter takes one request per cycle round robin over the slices while a flow-table credit is held.
+
+Responses are checked against the slot state. A response whose tag is not outstanding is dropped and counted.
+A response whose index differs from the requested one is dropped, counted and requested again under the same
+tag. A good response is written at the tag's address, with state 0 replaced by 3, and the slot becomes
+completed. Completed slots are read out one per cycle, round robin over the slices, and each is sent to its
+slice only while that slice holds its return credit.
+
+A completed slot is sent only when no earlier slot of the same slice with the same index is still waiting to
+leave. Otherwise the single return register could hold the later entry while the earlier one waits behind it,
+and the slice would stop. Returning each slice's slots in the order of their allocation meets this rule.
+
+Egress packer and CRC-32
+------------------------
+
+Each lane passes through one register stage in the middle band into an 8-entry lane FIFO in the east band. The
+egress raises ``lane_stop`` from a register when a FIFO holds 4 or more entries, and the stop reaches the
+slice through a middle-band register. The packer takes up to one entry from each lane per cycle, in lane
+order, and packs them with a carry-over register into dense 512-bit beats. It closes packets by the rules of
+the interface document, section Egress. Because a beat is never empty, the packer keeps the newest full beat
+of an open packet until it knows whether the packet goes on, so that an idle close or a flush has a beat to
+carry ``eg_tlast``. The ``eg_*`` outputs are registers at the east pins.
+
+The CRC unit pipelines the data term of a beat over two stages and keeps only the 32 by 32 state update in
+the loop. Each lane position has its own term, so that a partial last beat advances the CRC by its kept bytes
+alone.
+
+Phase controller and register port
+----------------------------------
+
+The register port runs on ``reg_clk``. It answers ``ID``, ``STATUS`` and the unmapped addresses itself and
+passes the core registers to the core with a four-phase handshake. It raises ``cross_req`` with address, write
+flag and data held stable, waits for the synchronized ``cross_ack``, captures the read data held by the core,
+pulses ``reg_ack``, lowers ``cross_req`` and waits for ``cross_ack`` to fall before the next crossing. The
+core side synchronizes ``cross_req``, acts on its rising edge and holds ``cross_ack`` and the read data until
+``cross_req`` falls. While the core is not ready it answers nothing, and the port side refuses the access.
+
+The phase controller holds ``CONTROL``, ``EPOCH`` and the counters, runs the phases, and sends one-cycle
+pulses to every slice at a pass start, a replay start and a replay end. It learns from each slice when its
+work is done and when its tail is held, asks the egress to flush when all slices are done, and ends the pass
+or replay when the egress reports the packet closed.
+
+TAP and memory BIST
+-------------------
+
+The TAP is an IEEE 1149.1 controller on ``tck`` with the instructions and data registers of the interface
+document, section TAP. The BIST controller runs on ``clk``. It drives one BIST bus to every macro's collar,
+and each collar holds a multiplexer on the macro's inputs and a comparator on its outputs that flags a read
+which differs from the expected all-zero or all-one word. The same controller and collars write every bitmap
+and cache word to zero after a core reset.
+
+Memories and wrappers
+---------------------
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Ports used
+   * - Dirty bitmap, 256K entries
+     - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84
+     - 1RW
+   * - Entry cache
+     - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84
+     - 1RW
+   * - Change log
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42
+     - 1RW
+   * - Reorder buffer, low and high halves
+     - ``fakeregfile_64x64``
+     - 2
+     - 8.36 x 28
+     - 1R1W, both clocks on ``clk``
+
+A ``fakeram`` gives the word at the address one clock after a cycle with chip enable, and a write cycle also
+reads the old word. Its output is undefined after a cycle without chip enable. The model of
+``fakeregfile_64x64`` that comes with the platform has the wrong ports, so the project keeps its own
+simulation model.
+
+Macros, clock gates and synchronizers are used only through their wrappers: ``fme_sram_256x128``,
+``fme_sram_256x64`` and ``fme_regfile_64x64`` (macro, collar and clock gate), ``fme_clock_gate``
+(``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``), ``fme_sync`` (two-stage level synchronizer) and
+``fme_reset_sync`` (asynchronous assertion, release after two edges, and the reset pin passed straight through
+in ``test_mode``). A functional path into a macro starts at a register placed at the macro's pins, with only
+the collar multiplexer between them. Macro outputs are registered beside the macro. Each macro's clock is
+gated by its registered chip enable.
+
+
+Ordering rules
+==============
+
+These rules close every hazard in which an event and a harvest meet on one word or one entry. The design must
+keep all six.
+
+1. For one event, the cache write enters the cache no later than the bitmap set, so a harvester that sees the
+   bit reads the new slot.
+2. In one merge, a set wins over a clear.
+3. A harvester clears its bits before it reads the cache for them.
+4. A shipment of index ``X``, hit or miss, waits while any earlier reorder-buffer slot of the same slice that
+   holds ``X`` has not yet left on the lane. Hits of other indices may overtake misses.
+5. Flow-table memory is the truth. An event reaches the block only after its flow-table write is visible, and
+   an evicted cache slot costs a miss, never a stale entry.
+6. A response with a tag that is not outstanding, or with an index other than the requested one, is dropped
+   and counted.
+
+A hit held by rule 4 leaves the lane free for returns. Otherwise the hit would wait for a return that waits
+for the lane.
+
+
+Operation
+=========
+
+Tracking
+--------
+
+Writing 1 to ``CONTROL.track_enable`` starts tracking. From then on, every accepted event sets its bit in the
+bitmap, writes its cache slot and appends a log record with the current epoch, unless the slice's tail is
+held. Events accepted while tracking is off are dropped. An accepted event reaches the harvester within 6
+cycles when its bank is free (section Sizes and margins).
+
+Clearing ``track_enable`` stops recording at once. A pass or replay that is running completes, and the phase
+then returns to idle. A stop pending in that pass is dropped.
+
+Pre-copy passes
+---------------
+
+``COMMAND.start_pass`` in the tracking phase starts a pass. The epoch increments, each slice sets its window
+start to its log tail and clears its append count, and every harvester scans every word of its slice once.
+A bit set before the pass started is harvested by the pass. A bit set during the pass is harvested by it if
+the scan reaches the word later, and otherwise stays set for the next pass. The pass ends when every slice has
+scanned all its words and shipped every entry it harvested, misses included, and the egress has closed the
+packet with ``eg_tlast``. The phase then returns to tracking and ``PASS_COUNT`` increments.
+
+Stop and replay
+---------------
+
+``COMMAND.stop`` in the tracking phase takes effect at once. During a pass it takes effect when the pass
+ends, and the phase shows a pending stop meanwhile. When the stop takes effect, the intake sends the stop
+marker, and each slice holds its tail as the marker leaves its input queue (stop drain). Every event accepted
+before the stop took effect is therefore in the log, even one still queued in a slice.
+
+When every slice holds its tail, replay starts. Each slice reads its log from the window start to the held
+tail. For each record whose bit is still set, replay clears the bit and ships the entry, from the cache or
+else from flow-table memory. A slice whose log wrapped runs a bitmap pass instead. Replay ends when every slice
+is done and the egress has closed the packet. ``REPLAY_COUNT`` increments, the tails are released, and the
+phase returns to tracking, or to idle if ``track_enable`` was cleared.
+
+The tails stay held until replay ends, so events accepted during stop drain and replay set their bits but
+append nothing. A later pass finds them, and a second stop without a pass in between does not. The window
+start is only moved by a pass or by the start of tracking.
+
+
+Resets
+======
+
+Each clock domain has its own active-low reset, asserted asynchronously and released through two stages of
+``fme_reset_sync``. What each does alone is listed here, and what is seen at the ports is in the interface
+document, section Resets.
+
+Core reset
+----------
+
+``rst_n`` ends tracking and clears ``CONTROL``, ``EPOCH``, the counters, the phase, the credits (back to
+16), the reorder buffer, every queue and the packer. An unfinished packet is abandoned without ``eg_tlast``.
+The egress receiver and the flow-table memory's request queue and credit return share ``rst_n``, so both drop
+their own state with it. Log pointers restart at 0.
+
+After release, ``evt_ready`` stays low while the BIST controller writes every bitmap and cache word to zero
+through the collars, eight macros at a time: first the 8 bitmap macros, then the 8 cache macros, 256 cycles
+each and 512 in all. ``STATUS.core_ready`` rises when the zeroing ends. The change logs and the reorder buffer
+are not zeroed, because nothing reads them outside a window or a completed slot.
+
+Register-port reset
+-------------------
+
+``reg_rst_n`` resets the register port and the sticky bits of ``STATUS``. Core state is untouched, including
+``CONTROL``, ``EPOCH``, the counters and tracking.
+
+TAP reset
+---------
+
+``trst_n`` puts the TAP controller in Test-Logic-Reset, which selects ``IDCODE``, and clears ``MBIST_CTRL``. A
+BIST run in progress completes, and its status stays readable.
+
+
+Test
+====
+
+Modes
+-----
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 640 ps, ``reg_clk`` 4 ns, ``tck`` 20 ns
+   * - ``shift``
+     - 1
+     - 1
+     - every clock pin at 8 ns from one tester source
+   * - ``capture``
+     - 1
+     - 0
+     - as ``func``
+   * - ``mbist``
+     - 0
+     - 0
+     - as ``func``, with the collars selected by case analysis on the BIST select register
+
+In ``test_mode`` each reset synchronizer passes its reset pin straight through, so the tester controls every
+reset. ``scan_en`` is also the test enable of every clock gate. No generated or virtual clocks are used.
+
+Scan
+----
+
+Every flop is scanned except the reset synchronizers and the TAP's state and instruction registers, which
+1149.1 resets asynchronously. Scan flops are swapped in after the floorplan and stitched by placement into 32
+chains, balanced within 2% of the mean length. A lockup latch is placed wherever a chain passes from one
+clock's flops to another's, and no chain ends on the first stage of a synchronizer. The RTL leaves
+``scan_in`` unconnected and ties ``scan_out`` low.
+
+Memory BIST
+-----------
+
+BIST runs March C-, {up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}, on all 22 macros in
+three sessions so that its power stays under the peak workload:
+
+1. the 8 cache macros,
+2. the 8 bitmap macros,
+3. the 4 change logs and the two reorder-buffer halves, which are accessed only where the top two address bits
+   are 0.
+
+A run is requested through the TAP and starts only while the phase controller is idle with nothing running.
+Otherwise the request is refused and the refusal is reported. During a run ``evt_ready`` is low and the
+harvesters are stopped. March C- ends with every word at zero, so tracking can start again afterwards. The run
+reports busy, done, fail, the first failing macro and its own length in core cycles.
+
+
+Floorplan
+=========
+
+The core is a 1.6:1 landscape rectangle at 63% starting utilization. Utilization counts the first placed
+netlist's cell area, with scan flops, plus the 25,749 um2 of macros, over the core area. The outline is fixed
+at RTL freeze from that netlist. The current estimate of the cell area is about 11,000 um2 (about 90,000 cells
+at 0.12 um2 on average). It gives a core of 36,749 / 0.63 = 58,300 um2, or 305.5 x 190.9 um. This is the
+least certain figure here, because the flop count is not known before synthesis.
+
+Data flows west to east. The 84 um macros stand in two rows flush with the north and south core edges, which
+leaves a middle band of about 23 um between them. The middle band carries the event broadcast and the egress
+lanes, and M5 to M7 also run over the macros, whose obstructions stop at M4.
+
+.. list-table:: Columns, west to east
+   :header-rows: 1
+
+   * - Column
+     - Width (um)
+     - North row
+     - South row
+   * - West band
+     - 25
+     - intake and its input registers
+     - intake
+   * - Slice 0 stripe
+     - 48.4
+     - bitmap pair
+     - cache pair
+   * - Slice 1 stripe
+     - 48.4
+     - bitmap pair
+     - cache pair
+   * - Centre
+     - 48.4
+     - reorder-buffer pair, miss arbiter, credit counter
+     - change logs as two facing stacks of two, phase controller, register port, TAP, BIST controller
+   * - Slice 2 stripe
+     - 48.4
+     - bitmap pair
+     - cache pair
+   * - Slice 3 stripe
+     - 48.4
+     - bitmap pair
+     - cache pair
+   * - East band
+     - 38
+     - egress packer, CRC and output registers
+     - egress
+
+A stripe or the centre is two macro columns of 16.72 um facing a 15 um pin channel. The macro pins are on one
+vertical edge, so the left macro of each pair is placed ``MY`` and the right one ``R0``. Each slice's logic
+sits in its pin channels and the middle band. Each pin channel keeps about 100 um2 per macro pair for the hold
+buffers at the macro inputs. The east band takes what the outline leaves, 38 um at the current estimate.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+     - Pins
+   * - West
+     - event bus
+     - 130
+   * - East
+     - egress
+     - 611
+   * - North, centre column
+     - flow-table memory
+     - 161
+   * - South, centre column
+     - register port, TAP, scan and test, clocks and resets
+     - 150
+
+The north and south pins sit within the centre column, since macros cover the rest of those edges.
+
+Signals route on M1 to M7. M8 and M9 carry power only. SLVT cells may be at most 25% of the cells.
+
+
+Clocking
+========
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Logic
+   * - Core
+     - ``clk``
+     - 640 ps
+     - everything but the two below
+   * - Register port
+     - ``reg_clk``
+     - 4 ns
+     - ``fme_reg_port``
+   * - TAP
+     - ``tck``
+     - 20 ns
+     - ``fme_tap`` and its data registers
+
+The three clocks are asynchronous to one another. One ``clk`` tree is rooted at the south pin. The macros'
+clock pins join the register tree, so the macros are not clocked early against their flops. Each macro's
+clock is gated by its chip enable in its wrapper, and register groups with an enable get a gate of their own.
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+
+   * - Signals
+     - From, to
+     - Scheme
+   * - ``cross_req``
+     - ``reg_clk``, ``clk``
+     - two-stage synchronizer
+   * - ``cross_write``, ``cross_addr``, ``cross_wdata``
+     - ``reg_clk``, ``clk``
+     - held stable while ``cross_req`` is high
+   * - ``cross_ack``, ``core_ready``
+     - ``clk``, ``reg_clk``
+     - two-stage synchronizer
+   * - ``cross_rdata``
+     - ``clk``, ``reg_clk``
+     - held stable while ``cross_ack`` is high
+   * - BIST start level (``MBIST_CTRL[0]``)
+     - ``tck``, ``clk``
+     - two-stage synchronizer
+   * - BIST busy, done and refused
+     - ``clk``, ``tck``
+     - two-stage synchronizer
+   * - BIST fail, first failing macro, cycle count
+     - ``clk``, ``tck``
+     - held stable while done is high
+   * - ``rst_n``, ``reg_rst_n``, ``trst_n``
+     - pin, own domain
+     - ``fme_reset_sync``
+
+
+Power grid and IR drop
+======================
+
+Rails run on M1 and M2. Straps run on M5 and M6 over cells and macros, and the macros' M4 supply pins join M5.
+M7 may carry straps under M8. M8 and M9 form a mesh fed from VDD and VSS bumps, each rail on a 50 um pitch with
+the two arrays offset by 25 um. Each bump is a set of feed points on the M9 straps under its footprint.
+
+The specification's 3% static drop holds at 1.25 times the peak workload's power. Static drop is linear in
+current, so the limit is 3% / 1.25 = 2.4% at the workload's own power.
+
+The peak workload is stop-phase replay with every slice harvesting and an event every cycle. The fakeram
+views charge 4.2 mW per macro at one access per cycle with a gated clock. That covers the 4 mW of a 256x64 and
+the 2 mW of a 64x64, and 1.8 mW is added to every 256x128 to reach its 6 mW. Every macro at one access per
+cycle would draw 16 x 6 + 4 x 4 + 2 x 2 = 116 mW. In replay each record costs its bank a read and a write
+and its log a read, so at one record per slice per cycle the bitmap banks and the logs run near one access per
+cycle (48 and 16 mW). The caches run at about 0.6 of it (30 mW), and the reorder buffer and macro leakage add
+about 5 mW. The workload thus comes to about 100 mW of macros and 50 mW of cells. These are estimates, from
+typical-only macro views. Over the core that is about 2.6 W/mm2, and over a bitmap pair about 3.8 W/mm2, where
+the drop is worst. A static IR analysis
+of the floorplan's grid with these currents sizes the straps before placement.
+
+
+Sizes and margins
+=================
+
+Timing budgets
+--------------
+
+Setup uncertainty is 3% of each period (19.2 ps on ``clk``) and hold uncertainty 8 ps. OCV is 5% at the slow
+and fast corners. The SRAM views are typical only, so 10% is added to their delays and constraints, and every
+figure below that rests on them is an estimate.
+
+.. list-table:: Margins at the ports
+   :header-rows: 1
+
+   * - Interface
+     - Period
+     - External budget
+     - Left inside the block
+   * - Event bus
+     - 640 ps
+     - 416 ps
+     - 640 - 416 - 19 = 205 ps
+   * - Egress
+     - 640 ps
+     - 320 ps
+     - 640 - 320 - 19 = 301 ps
+   * - Flow-table memory
+     - 640 ps
+     - 288 ps
+     - 640 - 288 - 19 = 333 ps
+   * - Register port
+     - 4 ns
+     - 1.6 ns
+     - 4 - 1.6 - 0.12 = 2.28 ns
+   * - TAP inputs
+     - 20 ns
+     - 8 ns
+     - 20 - 8 - 0.6 = 11.4 ns
+   * - ``tdo``, launched on the falling edge
+     - 20 ns
+     - 8 ns
+     - 10 - 8 - 0.6 = 1.4 ns
+   * - Scan pins in ``shift``
+     - 8 ns
+     - 3.2 ns
+     - 8 - 3.2 - 0.24 = 4.56 ns
+
+The event bus is the tight one. Its 205 ps must cover the pin's input buffer, the wire and the setup of the
+first register, so the intake's input and ready registers sit within about 20 um of the west pins.
+
+An SRAM read takes 218 ps in the typical view, 240 ps with the 10% added. That leaves 640 - 240 - 19 = 381 ps
+for the wire to the read-data register beside the macro and its setup. A write path is a register at the
+macro's pins and the collar multiplexer, against the macro's 50 ps setup (55 ps with 10%), which leaves about
+565 ps. The same 50 ps hold at every corner needs hold buffers on all 2,788 macro inputs (16 x 138 + 4 x 74 + 2
+x 142).
+
+The event broadcast and the egress lanes cross up to 250 um, from the west band to slice 3 and from slice 0 to
+the east band. A wire of that length with repeaters does not fit in one cycle beside the logic at both ends,
+so each has one register stage in the middle band.
+
+Placed slow-corner timing, with scan flops, clock gates, OCV and uncertainty, must come within 5% of the
+period (32 ps on ``clk``) before routing starts.
+
+Event latency
+-------------
+
+An accepted event reaches the harvester in 6 cycles when its bank is free:
+
+1. input register at the west pins,
+2. repeater register in the middle band,
+3. slice input, with the op entering the bank at I,
+4. macro read (A),
+5. read-data register (R),
+6. merge with forwarding (M), where a harvest op on the same word sees the set.
+
+Lane FIFO depth
+---------------
+
+``lane_stop`` is raised when a lane FIFO holds 4 entries. The rise reaches the slice through the egress's
+register and the middle-band register, two cycles. In that time the slice can still load its lane register
+twice, and two entries are already in the lane register and the middle-band stage. At most 4 entries
+therefore arrive after the threshold, and 4 + 4 = 8 entries never overflow. The FIFO only fills while the
+packer is stalled by ``eg_tready``, since it drains one entry per lane per cycle otherwise.
+
+Event and harvest rates
+-----------------------
+
+The sustained rate is one event in per cycle and one 128-bit entry out per slice per cycle, on cache hits. The
+egress then carries 4 x 128 = 512 bits per cycle, or 800 Gb/s.
+
+Each event costs its bank one read and one write. With eight banks, uniformly random events at one per cycle
+give each bank two accesses every eight cycles, a quarter of its port. Without a write-back buffer an op reads
+three cycles before it writes, so an event three cycles behind another in the same bank would read in the
+cycle of the earlier write. That happens for one event in eight, and a one-cycle stall for each gives 1 / (1 +
+1/8) = 0.889 events per cycle against the 0.99 required. The write-back buffer lets the write wait for a free
+port cycle, and the skipped read means a second op on a word in flight costs no read at all.
+
+A scan harvest costs a word read and a write for all the entries of the word. On dense words that is 2/128 of
+a port cycle per entry, so the pass leaves the events their full share. On sparse words it does not. With a
+mean of one dirty bit per word, placed at random, a word is dirty with probability 1 - 1/e = 0.63. Every word
+costs a read and every dirty word a write, so each entry costs 1.63 port cycles. The events leave 0.75 of each
+port, 1.5 port cycles per slice cycle over two banks, which caps the rate at 1.5 / 1.63 = 0.92. The rate is
+therefore specified on dense words, where a pass's word reads and dirty-word writes fit beside the events.
+
+Each shipped hit costs one cache read. Because the macro is chosen by ``li[0]``, the reads of a dense word
+alternate between the two macros, half a read per cycle each, beside an eighth of a cycle of event writes. If
+the macro were chosen by a bit that is constant across a word, one macro would need a read every cycle plus
+the writes, which caps the rate at 1 - 1/8 = 0.875.
+
+Misses are not held to the rate. The flow-table channel takes one request per cycle, and with 16 credits it
+keeps that rate only while the memory's round trip is 16 cycles or less.
+
+Memory BIST length
+------------------
+
+March C- makes 10 accesses per address, so one session over 256 addresses takes 10 x 256 = 2,560 cycles. The
+three sessions take 7,680 cycles, about 8,000 with the controller's own steps, against the specification's
+limit of 20,000. A session drives at most 8 macros of 6 mW, or 48 mW, and the third session 4 x 4 + 2 x 2 = 20
+mW, both well under the 100 mW of macros in the peak workload. All 22 macros at once would draw 116 mW, more
+than the workload, which is why the run is split. The zeroing after a core reset uses the w0 element alone on
+eight macros at a time, 2 x 256 = 512 cycles at 48 mW.
+
+
+Protocol models
+===============
+
+The tracking protocol and the bitmap bank pipeline are model-checked in Murphi. The models, their sizes, what
+they leave out, what their writer had to decide, the results and the tests made from each counterexample are
+described in the document Protocol models.
+
+
+Measured figures
+================
+
+The workload run of the testbench prints the figures that the sign-off goals hold.
+
+.. list-table:: Figures
+   :header-rows: 1
+
+   * - Figure
+     - Measured over
+     - Bound
+   * - ``events_per_cycle``
+     - a pre-copy pass over dense words of resident entries, with an event every cycle on a uniformly random
+       resident entry
+     - at least 0.99
+   * - ``entries_per_slice_cycle``
+     - the same window
+     - at least 0.99
+   * - ``peak_start_ns``, ``peak_end_ns``
+     - stop-phase replay with every slice busy and an event every cycle, the power window
+     -
+   * - ``mbist_cycles``
+     - the cycle count read from ``MBIST_STATUS`` after a full run
+     - at most 20,000
