@@ -12,7 +12,9 @@
     "rtl/fme_bitmap_bank.sv",
     "rtl/fme_entry_cache.sv",
     "rtl/fme_change_log.sv",
+    "rtl/fme_harvester_ship.sv",
     "rtl/fme_harvester.sv",
+    "rtl/fme_slice_queue.sv",
     "rtl/fme_slice.sv",
     "rtl/fme_intake.sv",
     "rtl/fme_crc32.sv",
@@ -65,13 +67,31 @@
     "files": [
       "tb/macros/fme_macro_fault_pkg.sv",
       "model/fme_ref_pkg.sv",
+      "tb/fme_tb_pkg.sv",
+      "tb/fme_tb_events.sv",
+      "tb/fme_tb_flow_memory.sv",
+      "tb/fme_tb_egress.sv",
+      "tb/fme_tb_reg_host.sv",
+      "tb/fme_tb_tap.sv",
       "tb/fme_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=collisions",
+      "+test=misses",
+      "+test=replay",
+      "+test=starvation",
+      "+test=resets",
+      "+test=registers",
+      "+test=bist",
+      "+test=bist_fault",
+      "+test=collisions +seed=2",
+      "+test=misses +seed=3",
+      "+test=replay +seed=4"
     ]
   },
   "spec": "doc/plan.rst",

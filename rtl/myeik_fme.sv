@@ -45,8 +45,6 @@ module myeik_fme
   input  logic                test_mode
 );
 
-  localparam int SLICE_W = (SLICES > 2) ? 2 : 1;
-
   // resets
   logic core_rst_n;
   logic port_rst_n;
