@@ -1,7 +1,7 @@
 module myeik_fme
   import fme_pkg::*;
 #(
-  parameter int SLICES = 4
+  parameter int SLICES = 2
 ) (
   input  logic                clk,
   input  logic                rst_n,
