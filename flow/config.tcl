@@ -1,0 +1,105 @@
+# design
+set design $::env(DESIGN_NAME)
+set platform $::env(PLATFORM_DIR)
+set layout_dir $::env(LAYOUT_DIR)
+set netlist $::env(SYNTH_NETLIST)
+set sdc_file constraints/func.sdc
+
+# libraries at the slow corner
+set tech_lef $::env(TECH_LEF)
+set cell_lefs $::env(SC_LEFS)
+set macro_lefs $::env(MACRO_LEFS)
+set liberty_files [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)]
+set rc_file $::env(RC_FILE)
+
+# Layout may resize scan flops, but only within the flops' own threshold
+# voltage, as synthesis does.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+foreach vt {R SL} {
+    lappend dont_use DFF*_ASAP7_75t_$vt SDF*_ASAP7_75t_$vt DHL*_ASAP7_75t_$vt DLL*_ASAP7_75t_$vt
+}
+
+# floorplan: outline
+set site asap7sc7p5t
+set core_utilization 0.63
+set core_aspect 1.6
+set core_margin 2.16
+
+# The core height is a multiple of 2.16 um, the least common multiple of the
+# 0.27 um rows and the 0.048 um M4 tracks, so that macros flush with the
+# north edge keep their M4 pins on track.
+set row_step 2.16
+set track_step 0.048
+
+# floorplan: columns and macros
+set west_band 25.0
+set east_band 40.0
+set pin_channel 15.0
+set macro_halo_x 0.4
+set macro_halo_y 1.0
+set channel_mouth 3.0
+set hold_buffer_cell BUFx2_ASAP7_75t_R
+set hold_buffers_per_pin 5
+set macro_roles {
+    bitmap fakeram_256x128   {^g_slice\[(\d+)\]\.u_slice\.g_bank\[(\d+)\]\.}
+    cache  fakeram_256x128   {^g_slice\[(\d+)\]\.u_slice\.u_cache\.g_macro\[(\d+)\]\.}
+    log    fakeram_256x64    {^g_slice\[(\d+)\]\.u_slice\.u_log\.g_log\[(\d+)\]\.}
+    rob    fakeregfile_64x64 {^u_rob\.u_ram_(low|high)\.}
+}
+
+# floorplan: pins
+set pin_sides {
+    left   {evt_valid evt_ready evt_data[*]}
+    right  {eg_tvalid eg_tready eg_tdata[*] eg_tkeep[*] eg_tlast eg_tuser[*]}
+    top    {ftm_req_valid ftm_req_index[*] ftm_req_tag[*] ftm_req_credit ftm_rsp_valid ftm_rsp_tag[*] ftm_rsp_data[*]}
+    bottom {clk rst_n reg_clk reg_rst_n tck trst_n tms tdi tdo reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*] scan_in[*] scan_out[*] scan_en test_mode}
+}
+set pin_layers_horizontal M4
+set pin_layers_vertical M5
+set pin_corner_keepout 3.0
+set port_register_depth 6.0
+
+# floorplan: taps and routing layers
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power grid: layer, width, spacing, pitch, and "bump" for straps centred on
+# the bumps or "core" for straps centred on the core
+set rail_width 0.018
+set grid_straps {
+    M5 0.12  0.072 5.4  core
+    M6 0.288 0.096 5.4  core
+    M7 0.544 4.856 10.8 core
+    M8 1.2   1.3   5.0  bump
+    M9 1.2   1.3   5.0  bump
+}
+set macro_straps {M5 0.12 0.072 2.7}
+set cut_pitch {
+    {M6 M7} 0.078
+    {M8 M9} 0.114
+}
+set power_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# power grid: bumps, each net on its own pitch and VSS offset in x and y
+set bump_pitch 50.0
+set bump_offset 25.0
+set bump_footprint 16.0
+
+# early ir analysis
+set ir_limit_pct 2.4
+set ir_corners {tt 0.70 ss 0.63}
+set macro_power_mw {fakeram_256x128 6.0 fakeram_256x64 4.0 fakeregfile_64x64 2.0}
+set macro_activity {bitmap 1.0 cache 0.8 log 1.0 rob 1.0}
+set cell_power_mw 50.0
+
+# scan
+set scan_flop_pattern {^DFF([HL])QN(x[0-9]+_ASAP7_75t_[A-Z]+)$}
+set scan_twin_name {SDF\1\2}
+set scan_enable_port scan_en
+set clock_gate_pattern {^ICG}
+
+# placement
+set place_density 0.62
+set utilization_ceiling 0.70

@@ -1,0 +1,61 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/config.tcl
+
+# Commands that only the installed router knows stay in tools/, one hook per
+# stage. The flow runs without them.
+proc source_hook {name} {
+    set hook [file join tools layout_$name.tcl]
+    if {[file exists $hook]} {
+        uplevel #0 [list source $hook]
+    }
+}
+
+# queries that several stages need
+proc macro_instances {} {
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    return $macros
+}
+
+proc scan_candidates {} {
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regsub $::scan_flop_pattern $master $::scan_twin_name twin]} {
+            lappend candidates $inst $twin
+        }
+    }
+    return $candidates
+}
+
+# libraries
+foreach lib $liberty_files {
+    read_liberty $lib
+}
+
+# design
+if {[info exists stage_input]} {
+    read_db $stage_input
+} else {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_verilog $netlist
+    link_design $design
+}
+
+read_sdc $sdc_file
+set_dont_use $dont_use
+source_hook setup
+
+# parasitics
+source $rc_file
+set_wire_rc -clock -layer M5
+foreach {layer resistance} $power_layer_resistance {
+    set_layer_rc -layer $layer -resistance $resistance
+}
