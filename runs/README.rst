@@ -1,0 +1,40 @@
+Runs
+====
+
+Every run of the flow that decided something has a row here and a record of its
+own in this folder, failed runs included. Slack is in picoseconds at the slow
+corner. Figures from synthesis rest on its estimate of the layout, with ideal
+clocks and the macros' typical views, so they are estimates. A dash marks a
+figure that the stage does not give.
+
+=========================  =============  ====  ======  ====  ========  ===  ==========  =======
+Run                        Stage reached  WNS   TNS     Hold  Overflow  DRC  Area (um2)  Cells
+=========================  =============  ====  ======  ====  ========  ===  ==========  =======
+`synth_01`_, 4 slices      synthesis      -132  -       -     -         -    45,184      115,729
+`synth_01`_, 2 slices      synthesis      -60   -       -     -         -    40,285      90,575
+`synth_02`_, 2 slices      synthesis      +8    -       -     -         -    38,738      82,869
+`floorplan_01`_, 4 slices  floorplan      -     -       -     -         -    48,654      115,729
+`floorplan_01`_, 2 slices  floorplan      -     -       -     -         -    42,934      90,575
+`ir_early_01`_, 4 slices   power grid     -     -       -     -         -    -           -
+`ir_early_01`_, 2 slices   power grid     -     -       -     -         -    -           -
+`place_01`_, 4 slices      placement      -93   -5,418  -7    0         -    49,497      127,894
+`place_01`_, 2 slices      placement      -28   -117    -7    0         -    43,553      98,817
+`place_02`_, 2 slices      placement      +10   0       -7    0         -    41,634      89,516
+=========================  =============  ====  ======  ====  ========  ===  ==========  =======
+
+Area is the cells' and the macros' area by Liberty. The worst slack of synthesis is
+the figure of its layout estimate, and its total negative slack is not recorded,
+because it is computed by fanout before any buffering.
+
+From the floorplan on, area is the cells' and the macros' footprint in the LEF
+views, where the macros take 25,749 um2 rather than 25,226. Floorplan area
+counts the flops at the size of their scan twins, and placed cells leave out
+the tap and end cells. Placement slack is read with ideal clocks and estimated
+wires, and the overflow is that of a trial global route.
+
+.. _synth_01: synth_01.rst
+.. _synth_02: synth_02.rst
+.. _floorplan_01: floorplan_01.rst
+.. _ir_early_01: ir_early_01.rst
+.. _place_01: place_01.rst
+.. _place_02: place_02.rst
