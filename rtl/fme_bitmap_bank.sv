@@ -38,6 +38,7 @@ module fme_bitmap_bank
   localparam logic [3:0] SOURCE_BUFFER1 = 4'b1000;
 
   localparam int AGED = 16;
+  localparam int WAIT_BOUND = 21;
 
   // registers at the macro pins
   logic         macro_ce;
@@ -113,6 +114,7 @@ module fme_bitmap_bank
   logic       event_ok;
   logic       harvest_ok;
   logic       harvest_aged;
+  logic       urgent;
   logic [1:0] writeback_eligible;
   logic       writeback_any;
   logic       writeback_index;
@@ -137,7 +139,8 @@ module fme_bitmap_bank
   assign room = (reserved < 2'd2);
   assign event_ok = event_valid && (event_skip || room);
   assign harvest_ok = harvest_valid && (harvest_skip || room);
-  assign harvest_aged = (harvest_wait == 5'(AGED));
+  assign harvest_aged = (harvest_wait >= 5'(AGED));
+  assign urgent = harvest_valid && harvest_aged;
 
   // A buffered word is kept while any op on it is in flight or requested, so that an op which
   // skipped its read always finds the word in the write stage or the buffer when it merges.
@@ -157,9 +160,11 @@ module fme_bitmap_bank
   assign writeback_any = |writeback_eligible;
   assign writeback_index = !writeback_eligible[0];
 
-  assign issue_harvest = (harvest_aged && harvest_ok)
+  // Event ops are held for as long as an urgent harvest op waits, also when admission refuses it.
+  // Events on the buffered words would otherwise keep both entries from being written back.
+  assign issue_harvest = (urgent && harvest_ok)
                       || (!event_ok && harvest_ok && (harvest_skip || !writeback_any));
-  assign issue_event = event_ok && !(harvest_aged && harvest_ok);
+  assign issue_event = event_ok && !urgent;
   assign port_read = (issue_event && !event_skip) || (issue_harvest && !harvest_skip);
   assign port_write = !port_read && writeback_any;
 
@@ -195,7 +200,7 @@ module fme_bitmap_bank
       harvest_wait <= '0;
     end else if (!harvest_valid || issue_harvest) begin
       harvest_wait <= '0;
-    end else if (!harvest_aged) begin
+    end else if (!(&harvest_wait)) begin
       harvest_wait <= harvest_wait + 5'd1;
     end
   end
@@ -371,6 +376,14 @@ module fme_bitmap_bank
       assert (!(write_valid && !write_fresh && !(|write_match)));
       assert (!(write_store && !(|write_match) && (&buffer_valid)));
       assert (reserved <= 2'd2);
+    end
+  end
+
+  // An urgent op that admission refuses issues once the last event op has left W and a buffer entry
+  // has been written back, at most 5 cycles after it turned urgent.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (harvest_wait <= 5'(WAIT_BOUND));
     end
   end
 

@@ -70,9 +70,13 @@ module fme_change_log
       if (append_now) begin
         tail <= tail + POSITION_W'(1);
       end
+      // Events during a replay set their bits but append nothing, so they lie in no window. The count
+      // is set past the ring at replay end, and a replay before the next pass then scans the bitmap.
       if (pass_start) begin
         window_start <= tail;
         append_count <= COUNT_W'(append_now);
+      end else if (replay_end) begin
+        append_count <= COUNT_W'(RING + 1);
       end else begin
         append_count <= count_after;
       end
