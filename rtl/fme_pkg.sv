@@ -1,5 +1,8 @@
 package fme_pkg;
 
+  // slices of the build, chosen from the trial synthesis
+  localparam int BUILD_SLICES = 2;
+
   // entry and event word
   localparam int ENTRY_W = 128;
   localparam int INDEX_W = 18;

@@ -1,7 +1,7 @@
 module myeik_fme
   import fme_pkg::*;
 #(
-  parameter int SLICES = 2
+  parameter int SLICES = BUILD_SLICES
 ) (
   input  logic                clk,
   input  logic                rst_n,
