@@ -5,11 +5,18 @@ Myeik-FME design review
 The plan was reviewed before any design work, against the statement of work and the plan alone. The
 reviewers worked concrete cases through it, recomputed its budgets, and reported only faults they could show
 with a failing case. The first review gave DR-1 to DR-12. A second review of the same plan gave six further
-cases, R2-1 to R2-6, and every one of them held for the plan. The fixes are part of Myeik-FME specification
-and Myeik-FME interface.
+cases, R2-1 to R2-6, and every one of them held for the plan. The Murphi models of the document Protocol
+models found two more, M-1 and M-2. The fixes are part of Myeik-FME specification and Myeik-FME interface.
 
-The last column names the run that covers each finding: a testbench run, one of the two Murphi models
-(tracking, bitmap bank), or a sign-off run. A run marked planned has not been written yet.
+The last column names the runs that cover each finding:
+
+* bench runs of the testbench ``tb/fme_tb.sv``, by the test names that ``design.json`` lists (workload,
+  collisions, misses, replay, starvation, resets, registers, bist, bist_fault),
+* the Murphi models tracking and bitmap_bank, and the variants that must fail, as the document Protocol
+  models, section Results, lists them,
+* the run records of synthesis, the floorplan, the early IR analysis and placement.
+
+A run marked planned has not been run.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -28,28 +35,30 @@ The last column names the run that covers each finding: a testbench run, one of 
      - Two-entry write-back buffer per bank, read skipped for a word in flight or buffered, port order event
        read, buffered write, harvest read, forwarding at the merge from the write stage and the buffer, and
        back-pressure from the slice input queue's almost-full level.
-     - bitmap bank model, bench run collisions, ``events_per_cycle`` of the workload run (all planned)
+     - bitmap bank model, bench run collisions (one word on consecutive cycles, every event aimed at one
+       bank), ``events_per_cycle`` of the workload run (1.00)
    * - DR-2
      - A replay window of 250 records leaves 6 free words. If replay stalls on ``eg_tready`` or on a miss
        while events keep appending, unread records are overwritten and their entries never ship. With every
        event aimed at one slice, replay gets no read cycle at all.
      - high
      - The log tails are held until replay ends. Events in that time set their bits and append nothing.
-     - bench run replay with ``eg_tready`` held low and events aimed at one slice, tracking model (planned)
+     - bench run replay (``eg_tready`` mostly low while events flood one slice), tracking model
    * - DR-3
      - A bit set before pass k starts, in a word that pass k has not reached when the stop arrives, lies
        outside the replay window and is never shipped.
      - medium
      - A stop given during a pass takes effect when the pass ends.
-     - bench run replay, stop in mid-pass (planned)
+     - bench runs replay and starvation (a stop given during a pass), tracking model
    * - DR-4
      - ``rst_n`` clears only the flops. Bits and cache slots from before the reset survive, and the next pass
        ships the old entry and clears its bit. At power-up the macros hold random words.
      - high
      - A core reset ends tracking, and after release every bitmap and cache word is zeroed, eight macros at a
        time, with ``evt_ready`` low. Log pointers restart, and ``STATUS.core_reset_seen`` records the reset.
-     - bench run resets, ``rst_n`` in mid-traffic with an event in the first cycle ``evt_ready`` allows, and
-       sign-off gate-level runs from random start states (planned)
+     - bench run resets (``rst_n`` in mid-traffic, an event offered through the reset and taken in the first
+       cycle that ``evt_ready`` allows), bench run registers (accesses during a core reset), sign-off
+       gate-level runs from random start states (planned)
    * - DR-5
      - Twenty misses are outstanding at ``rst_n``. Their late responses fill reallocated slots with the wrong
        entries, and their late credits raise the count above the memory's queue.
@@ -57,7 +66,8 @@ The last column names the run that covers each finding: a testbench run, one of 
      - The memory's request queue and credit return share ``rst_n``, and the block ignores responses in
        reset. Each slot keeps an outstanding bit and its index, and a response with a stale tag or a wrong
        index is dropped and counted.
-     - bench runs resets (misses outstanding) and bad responses (planned)
+     - bench run resets (misses outstanding, a stray response while ``rst_n`` is low), bench run misses
+       (three wrong-index responses, two stray tags)
    * - DR-6
      - A BIST started through the TAP while events arrive every cycle takes the macros, drops the sets and
        merges in flight, and leaves every word at zero.
@@ -65,21 +75,24 @@ The last column names the run that covers each finding: a testbench run, one of 
      - A start is accepted only while the phase controller is idle, and a refusal shows in
        ``MBIST_STATUS``. During a run ``evt_ready`` is low and the harvesters stop. The run leaves every macro
        at zero.
-     - bench run bist, a refused start during traffic and then all three sessions (planned)
+     - bench run bist (a start refused while tracking, then three sessions with events offered, 7,686
+       cycles), bench run bist_fault (a stuck bit named by its macro id, a core reset during a run)
    * - DR-7
      - With random events 9 to 21% of harvested entries miss. In strict harvest order a slice waits out each
        flow-table round trip, ships about 0.2 entries per cycle, and pre-copy never converges.
      - medium
      - Order is kept per entry. A hit may pass the slice's outstanding misses unless one of them holds its
        index, with up to 16 misses outstanding per slice.
-     - bench run misses with random latency and repeated harvests of one index, tracking model (planned)
+     - bench run misses (response latency of 1 to 80 cycles, two misses of one entry in one replay),
+       tracking model
    * - DR-8
      - A pass over one dirty bit per word costs 1.63 bitmap port cycles per entry, capping the rate at 0.92.
        A cache macro chosen by an index bit that is constant across a bitmap word would cap it at 0.875.
      - medium
-     - The cache macro is chosen by slice-local index bit 0. The rate is specified on dense words of resident
-       entries, and the workload run uses them.
-     - ``events_per_cycle`` and ``entries_per_slice_cycle`` of the workload run, held by the sign-off goals
+     - The cache macro is chosen by the lowest slice-local index bits (``li[1:0]`` with two slices). The
+       rate is specified on dense words of resident entries, and the workload run uses them.
+     - ``events_per_cycle`` and ``entries_per_slice_cycle`` of the workload run (1.00 and 1.00), bench run
+       collisions (events on one cache macro while its slice harvests dense words), sign-off goals
        (planned)
    * - DR-9
      - The fakeram views already charge 4.2 mW per macro at one access per cycle. Adding the specified 6, 4
@@ -87,29 +100,33 @@ The last column names the run that covers each finding: a testbench run, one of 
      - medium
      - 1.8 mW is added to every 256x128 and nothing to the others, whose views already exceed the specified
        figures.
-     - sign-off power and IR checks, and a comparison of each macro's reported power with its specified
-       figure at its measured access rate (planned)
+     - ``ir_early_01``, which charges the specified figures, then a comparison of each macro's reported
+       power with its specified figure at its measured access rate, and sign-off's power and IR checks
+       (planned)
    * - DR-10
      - About 150 mW on 0.058 mm2 is 2.6 W/mm2, and a bitmap stripe reaches about 3.8 W/mm2. Scaling a drop of
        1.3% at 1.6 W/mm2 with 50 um bumps gives about 2.2% on average and about 3% over the bitmap row,
        against 2.4%.
      - medium
      - The specification states the power budget. A static IR analysis of the floorplan's grid sizes the
-       straps before placement, and M7 may carry straps under M8.
-     - early IR run on the floorplan, recorded with the runs, and the sign-off IR check (planned)
+       straps before placement, and M7 carries straps under M8.
+     - ``ir_early_01`` and the grid of ``place_02`` (1.11% on VDD and 1.06% on VSS against 2.4%), sign-off's
+       IR check (planned)
    * - DR-11
      - The locked ceiling of 160,000 cells lets a synthesis of up to 240,000 cells pass the size check.
      - medium
      - No change. The ceiling is twice the estimate because synthesis settings alone move the count by half.
        The planned size is held by the sizing rule, and the README reports placed cells against it.
-     - cell counts of the first synthesis and placement, recorded with the runs (planned)
+     - ``synth_01``, ``synth_02`` and ``place_02`` (82,869 synthesized and 89,516 placed cells), the README's
+       row of placed cells
    * - DR-12
      - The 2,788 macro inputs need hold buffers at every corner, scan paths need some too, and the CRC-32 data
        term alone is about 8,000 XOR2 cells. Placed cells come to 85,000 to 95,000, not 80,000.
      - medium
-     - The estimate has rows for hold buffers and the clock tree, the egress row is raised, the placed total
-       is about 90,000, and every pin channel keeps room for hold buffers.
-     - the same cell counts and the sizing decision recorded with them (planned)
+     - The block is built with two slices, chosen from trial synthesis. Every pin channel keeps room for the
+       hold buffers at its macro inputs, and the floorplan check holds the placement to it.
+     - ``synth_01`` (the slice count), ``floorplan_01`` (the hold room), ``place_02`` (89,516 placed cells),
+       ``route_02`` (11,383 hold buffers)
    * - R2-1
      - Index ``X`` is logged twice and its slot is evicted. Replay requests ``X`` under tag A (memory holds
        v1), an event writes v2 and evicts the slot again, and the second record requests ``X`` under tag B
@@ -117,18 +134,19 @@ The last column names the run that covers each finding: a testbench run, one of 
        plan held back only hits.
      - high
      - Every shipment of an index, hit or miss, waits while an earlier reorder-buffer slot of the slice holding
-       that index has not left on the lane. A completed slot is returned to its slice only when no earlier slot
-       of the same index is waiting, so the single return register never holds an entry that must wait.
-     - bench run misses, a repeated harvest while the earlier miss is outstanding or completed, tracking
-       model (planned)
+       that index is open. The reorder buffer returns each slice's completed slots in allocation order, so
+       the single return register never holds an entry that must wait.
+     - bench run misses (the first response held back 400 cycles while the second harvest of the index
+       hits), tracking model and its variant tracking_rule4_hits_only
    * - R2-2
      - Word W, with many bits set, sits in the write-back buffer of an idle bank. An event on W skips its
        read, and the free port writes W back in the same cycle. At the merge W is in no stage or buffer entry
        and no read was made, so the merge uses unrelated data and loses up to 127 bits.
      - high
-     - A buffer entry is not written back while an op on the same word is in flight, so a skipped read always
-       finds its word.
-     - bench run collisions, the write-back buffer case, bitmap bank model (planned)
+     - A buffer entry is not written back while an op on the same word is in flight or waiting to issue, so a
+       skipped read always finds its word.
+     - bench run collisions (one word with short gaps behind its write-back), bitmap bank model and its
+       variant bitmap_bank_early_write_back, the bank's forwarding assertions in every bench run
    * - R2-3
      - Eight events for distinct words of one bank wait in a slice queue, about 16 cycles of work. Software
        sees the last one accepted and writes the stop, which crosses in fewer cycles. The tails are held at
@@ -136,14 +154,16 @@ The last column names the run that covers each finding: a testbench run, one of 
      - high
      - The stop goes to each slice as a marker behind every event already accepted, and the slice holds its
        tail when the marker leaves its input queue.
-     - bench run replay, a stop with events still queued, tracking model (planned)
+     - bench run replay (a stop while one slice has events queued for one bank), tracking model and its
+       variant tracking_tail_held_at_command
    * - R2-4
      - Events to distinct words of one bank every cycle keep its port busy with event reads and buffered
        writes. Harvest reads, last in priority, are never served, so the pass and a pending stop never finish.
        Uniformly random events load a port to 25% and do not show it.
      - high
-     - A harvest op that has waited 16 cycles goes first once.
-     - bench run starvation (planned)
+     - Once a harvest op has waited 16 cycles, no event op issues until it has.
+     - bench run starvation (events to distinct words of one bank through a pass with a stop pending),
+       bitmap bank model and its variant bitmap_bank_unbounded_wait
    * - R2-5
      - A delete's tombstone is evicted and the harvest misses. A memory that clears deleted entries returns an
        all-zero word, with index 0. Rule 6 drops it, the slot stays outstanding and the pass hangs, and the
@@ -151,17 +171,45 @@ The last column names the run that covers each finding: a testbench run, one of 
      - high
      - Every response carries the requested index, also for an empty entry, and state 0 ships as a delete of
        that index.
-     - bench run misses, a state-0 response (planned)
+     - bench run misses (a memory that stores deletions as empty entries), tracking model and its variant
+       tracking_empty_index_zero
    * - R2-6
      - The egress has sent 7 beats of 16 when ``rst_n`` is asserted alone. A receiver that keeps its open
        packet joins the next 16 beats to it, the CRC fails, and 64 entries whose bits were cleared are
        discarded.
      - high
      - The egress receiver shares ``rst_n`` and discards an unfinished packet.
-     - bench run resets, a core reset in mid-packet (planned)
+     - bench run resets (a core reset with a packet half sent, which the bench's receiver discards)
+   * - M-1
+     - Second stop after a replay. Events accepted after a stop set their bits but append nothing, because
+       the tails are held. A second stop with no pass between replays a window that holds none of them, and
+       they never ship.
+     - high
+     - At replay end each slice sets its append count past the ring, so a replay that follows a replay with no
+       pass between scans the whole bitmap of each slice, as for a wrapped log. ``PHASE[11:8]`` shows such a
+       slice as wrapped.
+     - tracking model and its variant tracking_window_after_replay, bench runs replay (stops that follow a
+       replay with no pass between) and registers
+   * - M-2
+     - Harvest op refused by admission. A harvest op turns urgent while two other words of its bank hold both
+       buffer entries and events on them keep an op in flight, so neither entry can be written back. The
+       urgent op needs a new entry and is refused, the events keep issuing, and its wait has no bound.
+     - high
+     - While a harvest op has waited 16 cycles, no event op issues, also when admission refuses it. The
+       buffer drains, and the harvest op issues at most 21 cycles after it is first presented. An assertion
+       in the bank holds this bound.
+     - bitmap bank model (three-word run) and its variant bitmap_bank_urgent_refused, the bank's assertion in
+       every bench run, a directed bench test of events alternating on two words of one bank while the
+       harvester needs a third (planned)
 
 The first review also checked the following and found them sound: the 6-cycle event latency, set over clear
 and the cache-before-bit rule for same-cycle and near collisions, out-of-order responses into tagged slots,
 freedom from deadlock between ship queues, slots and credits, the outline and row widths, pin counts per edge,
 the port and SRAM path budgets at the slow corner, the wire stages, the BIST cycle count, and the locked
 periods, uncertainties, port budgets, modes, layers and goals.
+
+Every bench run named above is one of the runs that the sign-off bench check makes on the RTL, and each passes
+there except registers. Its reference model expects no wrap flag in a replay that follows another replay, so
+it reports the bitmap scan of M-1 as an error, while the RTL shows both slices wrapped as specified. The same
+run passed in the simulator with seed 1. Of sign-off's other checks only the early constraint check has been
+run. Its gate-level runs, goals, power and IR checks have not.

@@ -2,10 +2,10 @@
 Myeik-FME integration notes
 ===========================
 
-``myeik_fme`` is a hard block with its own power mesh on M8 and M9 and signals on M1 to M7. The NIC carries two
-instances, one beside each match-action pipeline, and the two are independent. These notes list what the chip
-must provide around one instance. The behaviour at the ports is specified in Myeik-FME interface, and the
-design and floorplan in Myeik-FME specification.
+``myeik_fme`` is a hard block of 329.184 x 207.360 um with its own power mesh on M8 and M9 and signals on M2
+to M7. The NIC carries two instances, one beside each match-action pipeline, and the two are independent.
+These notes list what the chip must provide around one instance. The behaviour at the ports is specified in
+Myeik-FME interface, and the design and floorplan in Myeik-FME specification.
 
 
 Clocks
@@ -31,12 +31,31 @@ Clocks
      - the chip's test controller, asynchronous to both
      - TAP and memory BIST control
 
-None of the clocks is derived from another, and the block times them as unrelated. The port budgets count
-from the clock edge at the block's own clock pin. The chip's clock tree must deliver ``clk`` to the
-neighbouring port registers with their skew to that pin charged to the neighbour's share. The block's ``clk``
-tree is rooted at its south pin.
+None of the clocks is derived from another, and the block times them as unrelated. The ``clk`` tree is rooted
+at the block's south pin.
 
-In ``shift`` mode every clock pin must be driven at 8 ns from one tester source, because the scan chains pass
+The port budgets count from the mean arrival of each clock at the block's own registers, not from its clock
+pin. The chip's tree must therefore clock the neighbouring registers level with that arrival, or charge the
+difference to the neighbour's share of the budget. The registers on the ports of ``clk`` lie within 7 ps of
+the mean. The ``reg_clk`` and ``tck`` trees are padded to arrive with ``clk``.
+
+.. list-table:: Mean clock arrival at the registers, routed layout
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner (ps)
+     - Fast corner (ps)
+   * - ``clk``
+     - 287
+     - 176
+   * - ``reg_clk``
+     - 291
+     - 170
+   * - ``tck``
+     - 294
+     - 172
+
+In ``shift`` mode every clock pin must be driven at 8 ns from one tester source, because one scan chain passes
 between the three clock domains through lockup latches that assume one source.
 
 
@@ -84,52 +103,64 @@ Port budgets and pins
    :header-rows: 1
 
    * - Interface
-     - Edge
+     - Edge and span
      - Pins
+     - Layer
      - Clock
      - External budget, in and out
    * - Event bus
-     - west
+     - west, from 86.8 to 117.1 um
      - 130
+     - M4
      - ``clk``
      - 416 ps
    * - Egress
-     - east
+     - east, from 33.1 to 154.3 um
      - 611
+     - M4
      - ``clk``
      - 320 ps
    * - Flow-table memory
-     - north, centre column
+     - north, from 139.2 to 173.2 um
      - 161
+     - M5
      - ``clk``
      - 288 ps
    * - Register port
-     - south, centre column
+     - south, within 131.1 to 182.9 um
      - 75
+     - M5
      - ``reg_clk``
      - 1.6 ns
    * - TAP
-     - south, centre column
+     - south, as above
      - 5
+     - M5
      - ``tck``
      - 8 ns
    * - Scan and test
-     - south, centre column
+     - south, as above
      - 66
+     - M5
      - 8 ns shift clock
      - 3.2 ns in ``shift``
    * - Clocks and resets
-     - south, centre column
+     - south, as above
      - 4
+     - M5
      -
      -
+
+Spans are measured along the edge from the die's south-west corner, y on the west and east edges and x on the
+north and south edges. The north and south pins lie within the block's centre column (131.06 to 182.99 um),
+because macros cover the rest of those edges. The event pins lie within the height of the band between the
+macro rows, where the event broadcast runs.
 
 The external budget is what the neighbour may spend between its register and the block's pin, or between
 the block's pin and its register, including the wire. The minimum external delay is 0, so the block meets
 hold on its own. Each input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and each output to see 5 fF.
-The north and south pins lie within the centre column of the block, because macros cover the rest of those
-edges. The event bus is the tightest interface, since its 416 ps budget leaves the block only about 205 ps
-for the pin and the first register.
+The event bus is the tightest interface, since its 416 ps budget leaves the block only about 205 ps for the
+pin and the first register.
 
 
 Event source
@@ -137,7 +168,7 @@ Event source
 
 The match-action pipeline must send an event only after the matching flow-table write is visible to
 flow-table reads. ``evt_ready`` may stay low for up to 600 ``clk`` cycles after a core reset and for the
-length of a memory BIST run, about 8,000 cycles. The source must hold its events in that time, since the block
+length of a memory BIST run, 7,686 cycles. The source must hold its events in that time, since the block
 takes none.
 
 
@@ -154,8 +185,13 @@ The memory serves the block's requests on the north edge and must
 * never expect back-pressure, since the block takes every response at once,
 * share ``rst_n`` with the block, as described under Resets.
 
-A response whose tag is not outstanding or whose index is wrong is dropped and counted in ``DROP_COUNT``, and
-the wrong-index case is requested again. A memory that keeps to the list above never causes either.
+With two slices the block uses tags 0 to 31, and ``ftm_req_tag[5]`` is always 0. A response whose tag is not
+outstanding or whose index is wrong is dropped and counted in ``DROP_COUNT``, and the wrong-index case is
+requested again. A memory that keeps to the list above never causes either.
+
+The block ships each slice's misses in the order of their requests. A response that comes late therefore
+holds back the later misses of its slice, which are already answered. Misses keep the full request rate of one
+per cycle only while the memory's round trip is 16 cycles or less.
 
 
 Egress receiver
@@ -169,7 +205,8 @@ The receiver takes standard AXI4-Stream beats of 512 bits on the east edge. It m
 * share ``rst_n`` with the block and discard an unfinished packet when it is asserted.
 
 The receiver may hold ``eg_tready`` low for as long as it needs. A pass or replay cannot end while it does,
-because it ends only once its last beat has gone. At full rate the egress carries 512 bits every cycle.
+because it ends only once its last beat has gone. With two slices the egress averages at most two entries per
+cycle, a full beat every second cycle, though beats may come on consecutive cycles while the lane FIFOs drain.
 
 
 Register host
@@ -183,12 +220,17 @@ cycles. A core register access made while the core is in reset or zeroing is ref
 Scan
 ====
 
-The block holds 32 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, balanced within 2% of their mean
-length. They may be joined to the chip's chains or brought to test pins directly. In ``shift`` mode
-``test_mode`` and ``scan_en`` are both 1, and in ``capture`` mode ``test_mode`` is 1 and ``scan_en`` 0.
-``scan_en`` is also the test enable of every clock gate in the block. The chains are stitched after
-placement, so the RTL and the synthesized netlist have none, and the chain lengths are those of the final
-netlist.
+The block holds 32 scan chains of 799 or 800 flops, from ``scan_in[k]`` to ``scan_out[k]``, with both ends of
+every chain at the south edge. A full load therefore takes 800 shift cycles, 6.4 us at 8 ns. The chains may
+be joined to the chip's chains or brought to test pins directly. In ``shift`` mode ``test_mode`` and
+``scan_en`` are both 1, and in ``capture`` mode ``test_mode`` is 1 and ``scan_en`` 0. ``scan_en`` is also the
+test enable of every clock gate in the block.
+
+The chains are stitched after placement, so the RTL and the synthesized netlist have none. Chain 21 starts
+with the ``reg_clk`` and ``tck`` flops and continues with ``clk`` flops, through the block's two lockup
+latches. The 14 flops that are reset asynchronously, in the reset synchronizers and the TAP's controller, are
+not scanned. The chains of the present layout are listed in the document Scan chains, and the chip's test
+patterns must be generated from the final netlist.
 
 
 TAP
@@ -205,15 +247,19 @@ Power
 =====
 
 The block's M8 and M9 mesh is fed straight from VDD and VSS bumps, each rail on a 50 um pitch, with the VDD
-and VSS arrays offset by 25 um. The chip's bump map must land on that grid over the block. The block's static
-drop limit is 2.4% at the peak workload's power, which is the specification's 3% at 1.25 times that power.
-The drop before the bumps is not part of this budget. If the chip puts a grid level of its own between the
-bumps and the block, the two drops add, and the block's share must be agreed and its limit lowered to match.
-Chip signals cannot cross the block on M8 or M9.
+and VSS arrays offset by 25 um in x and y and centred on the die: 28 VDD and 24 VSS bumps. The block's supply
+pins are the M9 straps under each bump's 16 um footprint, and the chip's bump map must land on that grid over
+the block. The block's static drop limit is 2.4% at the peak workload's power, which is the specification's
+3% at 1.25 times that power. The drop before the bumps is not part of this budget. If the chip puts a grid
+level of its own between the bumps and the block, the two drops add, and the block's share must be agreed and
+its limit lowered to match. Chip signals cannot cross the block on M8 or M9.
 
 
 Status
 ======
 
-No layout of the block exists yet. The outline, pin positions and power figures above are the
-specification's plan and estimates, and they are fixed when the outline is frozen at RTL freeze.
+The block is routed to GDS with two slices. On wires extracted with the platform's rules it shows no negative
+setup or hold slack in any mode at the slow and fast corners (run record ``route_02``), on the macros'
+typical-only views. The router leaves 10 M4 spacing violations where macros abut. Sign-off's timing,
+electrical, DRC and LVS checks have not been run on the layout. The outline, pin positions and power figures
+above follow the present netlist and are fixed when the outline is frozen at RTL freeze.

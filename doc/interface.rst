@@ -153,7 +153,7 @@ port, for inputs and outputs alike. Every pin is taken as driven by a ``BUFx4_AS
      - 6
      - ``clk``
      - 288 ps (45%)
-     - reorder-buffer slot, ``{slice[1:0], slot[3:0]}``
+     - reorder-buffer slot, ``{slice[1:0], slot[3:0]}``, 0 to 31 with two slices
    * - ``ftm_req_credit``
      - in
      - 1
@@ -382,11 +382,17 @@ Entries of one index leave in the order in which their dirty bits were harvested
 specified. Entries of different slices, and hits and misses of different indices, may leave in any order.
 
 A pre-copy pass ships every index whose bit was set when the pass started, exactly once. An index set during
-the pass ships in it at most once, and otherwise keeps its bit for the next pass. A replay ships an index once
-for each log record in the window whose bit was set when replay reached it, so an index ships more than once
-only when an event arrived after its previous shipment had been harvested. Every shipment carries the entry as
-the cache or flow-table memory holds it when it is read, so the last shipment of an index is never older than
-the last event on it that preceded its harvest.
+the pass ships in it at most once, and otherwise keeps its bit for the next pass.
+
+A replay's window holds the log records of a slice from the start of the last pass, or from the last core
+reset if no pass has run since, up to the stop. A replay ships an index once for each record in the window
+whose bit was set when replay reached it, so an index ships more than once only when an event arrived after
+its previous shipment had been harvested. A slice scans its bitmap instead, and ships each set index once as a
+pass does, when its window holds more than 512 records (its log wrapped) and in a replay that follows another
+replay with no pass between. Events taken after a stop takes effect and before its replay ends leave no
+record, and the next pass, or the scan of the next replay, ships them. Every shipment carries the entry as the
+cache or flow-table memory holds it when it is read, so the last shipment of an index is never older than the
+last event on it that preceded its harvest.
 
 
 Flow-table channel
@@ -579,8 +585,9 @@ Counters are 32 bits and wrap.
      - ``bist_busy``, 1 while a memory BIST runs
    * - ``PHASE``
      - 11:8
-     - bit ``8 + s`` is 1 when slice ``s`` had wrapped its log at the last replay and scanned its bitmap
-       instead
+     - bit ``8 + s`` is 1 when slice ``s`` scanned its bitmap at the last replay, because its log had
+       wrapped or because that replay followed another with no pass between. With two slices bits 10 and 11
+       read 0.
    * - ``EPOCH``
      - 15:0
      - epoch, incremented at each pass start, wrapping at 16 bits
@@ -690,7 +697,8 @@ Test-Logic-Reset, whether that is entered by ``trst_n`` or by ``tms``.
      - core cycles of the whole run
 
 Busy, done and refused are synchronized levels and reach the register two to three ``tck`` cycles after they
-change in the core. Fail, the first failing macro and the cycle count are valid while done reads 1.
+change in the core. Fail, the first failing macro and the cycle count are held by the core from the end of a
+run, and the TAP captures them while its synchronized done is high. They are valid while done reads 1.
 
 .. list-table:: Macro ids
    :header-rows: 1
@@ -698,11 +706,11 @@ change in the core. Fail, the first failing macro and the cycle count are valid 
    * - Macros
      - Ids
    * - bitmap, slice ``s``, bank ``b``
-     - ``2s + b``, 0 to 7
+     - ``4s + b``, 0 to 7
    * - cache, slice ``s``, macro ``m``
-     - ``8 + 2s + m``, 8 to 15
-   * - change log, slice ``s``
-     - ``16 + s``, 16 to 19
+     - ``8 + 4s + m``, 8 to 15
+   * - change log, slice ``s``, macro ``l``
+     - ``16 + 2s + l``, 16 to 19
    * - reorder buffer, low and high halves
      - 20 and 21
 
@@ -717,11 +725,12 @@ Scan and test
 =============
 
 In ``shift`` mode ``test_mode`` and ``scan_en`` are 1, and every clock pin is driven at 8 ns from one tester
-source. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and the 32 chains are balanced within 2% of
-their mean length. In ``capture`` mode ``test_mode`` is 1, ``scan_en`` is 0, and the clocks run as in
-functional mode. In ``test_mode`` the three resets act straight from their pins, so the tester must hold them
-high except when it means to reset. In functional mode ``scan_en`` and ``test_mode`` are held at 0 and
-``scan_in`` is ignored.
+source. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The 32 chains hold 799 or 800 flops each, so
+800 shift cycles load every chain. One chain passes from ``reg_clk`` flops to ``tck`` flops and then to
+``clk`` flops through lockup latches, which rely on the single tester source. In ``capture`` mode
+``test_mode`` is 1, ``scan_en`` is 0, and the clocks run as in functional mode. In ``test_mode`` the three
+resets act straight from their pins, so the tester must hold them high except when it means to reset. In
+functional mode ``scan_en`` and ``test_mode`` are held at 0 and ``scan_in`` is ignored.
 
 
 Resets

@@ -24,40 +24,41 @@ Sizing
 ======
 
 Work is split among ``SLICES`` slices by the low bits of the entry index, so consecutive indices land in
-different slices. ``SLICES`` is the only sizing parameter of the top and may be 4 or 2. The block is built
-for 4, and only 4 is verified in depth. The 22 macros are the same in both cases, divided evenly among the
-slices.
+different slices. ``SLICES`` is the only sizing parameter of the top and may be 2 or 4. The block is built
+with two slices: ``BUILD_SLICES`` in ``rtl/fme_pkg.sv`` is 2 and is the default of the top's ``SLICES``. The
+testbench, the layout and every figure in this document are those of two slices. Four slices still
+elaborate but are not verified. The 22 macros are the same in both cases, divided evenly among the slices.
 
 .. list-table:: Slice resources
    :header-rows: 1
 
    * - Item
+     - ``SLICES = 2``, built
      - ``SLICES = 4``
-     - ``SLICES = 2``
    * - Slice of an index
-     - ``index[1:0]``
      - ``index[0]``
+     - ``index[1:0]``
    * - Slice-local index ``li``
-     - ``index[17:2]``
      - ``index[17:1]``
+     - ``index[17:2]``
    * - Bitmap macros (banks) per slice
-     - 2
      - 4
+     - 2
    * - Cache macros per slice
-     - 2
      - 4
-   * - Change-log macros per slice
-     - 1
      - 2
+   * - Change-log macros per slice
+     - 2
+     - 1
    * - Change-log ring per slice
-     - 256 records
      - 512 records
+     - 256 records
    * - Bitmap bank, word and bit
-     - ``li[7]``, ``li[15:8]``, ``li[6:0]``
      - ``li[8:7]``, ``li[16:9]``, ``li[6:0]``
+     - ``li[7]``, ``li[15:8]``, ``li[6:0]``
    * - Cache slot, macro and macro address
-     - ``li[8:0]``, ``li[0]``, ``li[8:1]``
      - ``li[9:0]``, ``li[1:0]``, ``li[9:2]``
+     - ``li[8:0]``, ``li[0]``, ``li[8:1]``
    * - Reorder-buffer slots per slice
      - 16
      - 16
@@ -65,45 +66,77 @@ slices.
 The 128 bits of one bitmap word are 128 consecutive slice-local indices, and the banks of a slice interleave
 every 128 indices.
 
-Trial synthesis counts cells at four slices. Four slices stay unless two come nearer the planned 80,000
-placed cells. Two slices take roughly 40% off the logic. The estimate at four slices follows.
+Two slices were chosen after trial synthesis of the full RTL (run record ``synth_01``), which gave 115,729
+cells at four slices and 90,575 at two. With the cells that placement and the clock tree add, two slices come
+nearer the 80,000 placed cells of the statement of work. A four-slice netlist would also exceed the roughly
+110,000 synthesized cells that one sign-off run fits on the build machine, as the statement of work notes.
 
-.. list-table:: Cell estimate at four slices
+.. list-table:: Cells by unit, two slices
    :header-rows: 1
 
    * - Unit
      - Modules
      - Cells
+     - Flops
+   * - Slice, each of two
+     - ``fme_slice``, ``fme_slice_queue``, ``fme_bitmap_bank``, ``fme_entry_cache``, ``fme_change_log``,
+       ``fme_harvester``, ``fme_harvester_ship``
+     - 28,459
+     - 8,854
    * - Intake
      - ``fme_intake``
-     - 2,000
-   * - Slice, each of four
-     - ``fme_slice``, ``fme_bitmap_bank``, ``fme_entry_cache``, ``fme_change_log``, ``fme_harvester``
-     - 13,000
+     - 405
+     - 266
    * - Reorder buffer and miss channel
      - ``fme_rob``
-     - 3,000
+     - 4,347
+     - 1,380
    * - Egress packer and CRC-32
-     - ``fme_egress``, ``fme_crc32``
-     - 14,000
+     - ``fme_egress``, ``fme_egress_lane``, ``fme_crc32``
+     - 17,894
+     - 5,668
    * - Phase controller and register port
      - ``fme_phase_ctrl``, ``fme_reg_port``
-     - 2,000
-   * - TAP and memory BIST
-     - ``fme_tap``, ``fme_mbist_ctrl``, ``fme_mbist_collar``
-     - 1,500
-   * - Synthesized total
+     - 1,474
+     - 371
+   * - TAP and memory BIST controller
+     - ``fme_tap``, ``fme_mbist_ctrl``
+     - 726
+     - 192
+   * - Reset synchronizers
+     - ``fme_reset_sync``
+     - 9
+     - 6
+   * - Top level, port inverters
+     - ``myeik_fme``
+     - 1,096
+     - 0
+   * - Synthesized
      -
-     - about 74,500
-   * - Hold buffers at macro inputs and on scan paths, clock tree
-     - added in placement
-     - 10,000 to 18,000
-   * - Placed total
+     - 82,869
+     - 25,591
+   * - Placed, with scan flops and timing repair
      -
-     - about 90,000
+     - 89,516
+     -
+   * - Routed, with the clock trees and 11,383 hold buffers
+     -
+     - 102,695
+     -
 
-The CRC-32 data term alone is about 8,000 XOR2 cells, most of the egress. The 2,788
-macro input pins need hold buffers at every corner (section Sizes and margins).
+The counts are those of the run records ``synth_02``, ``place_02`` and ``route_02``. Collars and wrappers are
+counted in the unit that holds their macro. The counts exceed the estimate made before synthesis, 74,500
+synthesized cells at four slices against the 115,729 measured, mostly because of register storage. Flops are
+31% of the two-slice cells, and about 18,600 of them hold 128-bit words:
+
+* the slice input queues, 4,096,
+* the bitmap banks' read-data, write-stage, write-back buffer and macro write-data registers,
+  5,120,
+* the cache write queues, macro write-data registers and result buffers, 4,096,
+* the egress lane FIFOs, lane stages, beat stages and carry-over register, 5,248.
+
+Synthesis gates the clocks of enabled registers with 1,421 clock gates in all. Half of the hold buffers sit on
+scan paths and most of the rest at the macro inputs (section Sizes and margins).
 
 
 Data formats
@@ -162,22 +195,23 @@ Units and pipelines
      - Region
    * - Intake
      - ``fme_intake``
-     - west band, repeater in the middle band
-   * - Slice with its bitmap banks, entry cache, change log and harvester
-     - ``fme_slice``, ``fme_bitmap_bank``, ``fme_entry_cache``, ``fme_change_log``, ``fme_harvester``
-     - its stripe, and its change log in the south centre
+     - west band
+   * - Slice with its input queue, bitmap banks, entry cache, change log and harvester
+     - ``fme_slice``, ``fme_slice_queue``, ``fme_bitmap_bank``, ``fme_entry_cache``, ``fme_change_log``,
+       ``fme_harvester``, ``fme_harvester_ship``
+     - its two stripes, and its change logs in the south of the centre column
    * - Reorder buffer and miss channel
      - ``fme_rob``
-     - north centre
+     - north of the centre column
    * - Egress packer and CRC-32
-     - ``fme_egress``, ``fme_crc32``
-     - east band, lane registers in the middle band
+     - ``fme_egress``, ``fme_egress_lane``, ``fme_crc32``
+     - east band
    * - Phase controller and register port
      - ``fme_phase_ctrl``, ``fme_reg_port``
-     - south centre
+     - south of the centre column
    * - TAP and memory BIST
      - ``fme_tap``, ``fme_mbist_ctrl``, ``fme_mbist_collar``
-     - south centre, collars at their macros
+     - south of the centre column, collars at their macros
 
 Every unit receives the synchronized core reset and uses it synchronously. The only asynchronous resets are
 inside ``fme_reset_sync`` and on the TAP's state and instruction registers, because no ASAP7 scan flop has an
@@ -186,16 +220,15 @@ asynchronous reset.
 Intake
 ------
 
-The intake registers ``evt_valid`` and ``evt_data`` at the west pins, drives ``evt_ready`` from a register,
-and holds a skid buffer behind the input register. While tracking is off it drops every event. Otherwise it
-decodes the slice from the index and sends the event east on one broadcast bus (``bcast_valid``, one bit per
-slice, with ``bcast_data`` and ``bcast_stop``) through a repeater register in the middle band.
+The intake registers ``evt_valid`` and ``evt_data`` at the west pins and drives ``evt_ready`` from a
+register. While tracking is off it drops every event. Otherwise it decodes the slice from the index and sends
+the event east on one broadcast bus (``bcast_valid``, one bit per slice, with ``bcast_data`` and
+``bcast_stop``) from a repeater register, which the placer puts along the route.
 
 ``evt_ready`` is high only while the core is ready and no BIST runs, and it falls when any slice reports
-almost full. A slice raises ``afull`` from a register when it can take at most 8 more events. The intake
-guarantees that no more than 8 events reach a slice after the cycle in which its ``afull`` rises, which
-covers the events held in the intake's registers and those accepted while the rise travels back through the
-middle-band register to ``evt_ready``.
+almost full. A slice raises ``afull`` from a register when 6 of the 16 entries of its input queue are in use.
+The rise reaches ``evt_ready`` through two registers, so besides the event already on the broadcast bus at
+most 3 more events reach the slice (section Sizes and margins).
 
 When a stop takes effect, the intake puts a stop marker on ``bcast_stop`` behind every event accepted at the
 pins up to and including that cycle. The marker goes to every slice in order with the events. It may share a
@@ -204,12 +237,12 @@ beat with an event, and then it counts as behind that event.
 Slice input
 -----------
 
-Each slice takes every broadcast beat that carries its own event or a stop marker into its input queue. An
-event leaves the queue when its bank accepts its set op and its cache macro's write queue has room. In that
-cycle its cache write enters the write queue, and its record is appended to the change log unless the slice's
-log tail is held. A record is therefore never appended before its set op is in the bank, so every record
-that lies before a pass's window start belongs to a set that the pass will see. When the stop marker leaves
-the queue, the slice holds its log tail.
+Each slice takes every broadcast beat that carries its own event or a stop marker into its input queue of 16
+entries. An event leaves the queue when its bank accepts its set op and its cache macro's write queue has
+room. In that cycle its cache write enters the write queue, and its record is appended to the change log
+unless the slice's log tail is held. A record is therefore never appended before its set op is in the bank,
+so every record that lies before a pass's window start belongs to a set that the pass will see. When the stop
+marker leaves the queue, the slice holds its log tail.
 
 Bitmap bank
 -----------
@@ -238,79 +271,118 @@ Each bank is one 1RW ``fakeram_256x128``. It serves three kinds of op:
    * - B
      - two-entry write-back buffer, written to the macro when the port is free
 
-The port goes first to an event op's read, then to a buffered write, then to a harvest op's read. A harvest op
-that has waited 16 cycles goes first once. This bounds its wait, so a pass and a pending stop finish under any
-event load.
+The port goes first to an event op's read, then to a buffered write, then to a harvest op's read. Once a
+harvest op has waited 16 cycles, no event op issues until it has. Buffered writes then drain, and the
+harvest op issues at most 21 cycles after it was first presented, even when admission refuses it at first.
+An assertion in the bank holds this bound. A pass and a pending stop therefore finish under any event load.
 
 An op whose word is in A, R, M, W or B skips its read and takes the word by forwarding at M, from W first and
-then from B. A buffer entry is not written back while an op on the same word is between I and W. A skipped
-read therefore always finds its word in W or B, even when the port was free in the cycle it skipped. The merge
-is
+then from B. A buffer entry is not written back while an op on the same word is between I and W or waits at
+I. A skipped read therefore always finds its word in W or B, even when the port was free in the cycle it
+skipped. The merge is
 
 * new word = (base and not clear) or set,
 * harvested bits = base and clear,
 
 so a set wins over a clear in one merge. An op that needs a new buffer entry enters only if the entries in use
-plus the ops in flight that will need one come to less than 2. An event op that cannot enter holds the slice
-input queue, and the queue's ``afull`` turns that into back-pressure on ``evt_ready``.
+plus the ops in flight that will need one come to less than 2. A word read from the macro and left unchanged
+needs no write-back unless another op on it is in flight, and then frees its place at W. An event op that
+cannot enter holds the slice input queue, and the queue's ``afull`` turns that into back-pressure on
+``evt_ready``.
 
 Entry cache
 -----------
 
-Each slice has two ``fakeram_256x128`` cache macros, direct-mapped on ``li[8:0]``. The macro is chosen by
-``li[0]`` so that the reads of one dense bitmap word alternate between the two macros. Each macro has a short
-write queue that forwards to harvest reads, so a harvest read always sees every cache write queued before it.
-The slot written by an event evicts whatever entry held it, and a later harvest of the evicted index costs a
-miss.
+Each slice has four ``fakeram_256x128`` cache macros, direct-mapped on ``li[9:0]``. The macro is chosen by
+``li[1:0]``, so that the reads of one dense bitmap word rotate over the four macros. Each macro has a
+two-entry write queue that forwards to harvest reads, so a harvest read always sees every cache write queued
+before it. The slot written by an event evicts whatever entry held it, and a later harvest of the evicted
+index costs a miss.
 
 Change log
 ----------
 
-Each slice has one ``fakeram_256x64`` used as a ring of 256 records. The slice keeps a tail pointer, a
-window start, an append count and a held flag. The window start is set to the tail, and the append count is
-cleared, when tracking starts and at the start of every pass. The tail is held from the moment the stop
-marker leaves the slice input queue until replay ends. A slice whose append count exceeds 256 at the held
-tail has wrapped (more appends than the ring holds), because records of its window were overwritten.
+Each slice has two ``fakeram_256x64`` macros, used as one ring of 512 records: positions 0 to 255 lie in the
+first macro and 256 to 511 in the second. The slice keeps a tail pointer, a window start, an append count and
+a held flag.
+
+.. list-table:: Change-log pointers
+   :header-rows: 1
+
+   * - Event
+     - Tail
+     - Window start
+     - Append count
+   * - Core reset
+     - 0
+     - 0
+     - 0
+   * - Record appended
+     - advances
+     - unchanged
+     - +1, held once past 512
+   * - Pass start
+     - unchanged
+     - takes the tail
+     - restarts
+   * - Replay end
+     - unchanged, released
+     - unchanged
+     - set past 512
+   * - Tracking start or end
+     - unchanged
+     - unchanged
+     - unchanged
+
+The tail is held from the moment the stop marker leaves the slice input queue until replay ends. A slice
+whose append count is past 512 when the marker arrives has wrapped, because records of its window were
+overwritten, and its replay scans the whole bitmap. Events behind the stop marker set their bits without a
+record until replay ends. The append count is therefore set past 512 at replay end, so that a replay that
+follows a replay with no pass between also scans the whole bitmap of each slice.
 
 Harvester
 ---------
 
-In a pass, the harvester sends a scan harvest for every word of its slice's banks, once. In replay it
-reads the change log from the window start to the held tail and sends a replay harvest for each record. A
-slice that wrapped scans its whole bitmap instead, as in a pass. For each harvested bit, in order, the
-harvester reads the cache after the bit has been cleared. A hit goes to the lane, and a miss allocates one of
-the slice's 16 reorder-buffer slots and requests the entry from flow-table memory. The harvester sends no new
-op while BIST runs.
+In a pass, the harvester sends a scan harvest for every word of its slice's banks, once. In replay it reads
+the change log from the window start to the held tail and sends a replay harvest for each record. A slice
+that wrapped scans its whole bitmap instead, as in a pass. For each harvested bit, in order, the harvester
+reads the cache after the bit has been cleared. A hit goes to the lane, and a miss allocates one of the
+slice's 16 reorder-buffer slots and requests the entry from flow-table memory. The harvester sends no new op
+while BIST runs.
 
-The lane carries up to one entry per cycle to the egress from a register. The slice sends no new entry in a
-cycle in which ``lane_stop`` is high. Completed misses come back from the reorder buffer into one return
-register. The slice puts a returned entry on the lane in a cycle without a hit, frees its slot, and hands the
-return credit back.
+A hit or a miss of an index waits while an earlier slot of that index is open in the slice, including a slot
+allocated in the same cycle. The lane carries up to one entry per cycle to the egress from a register. The
+slice sends no new entry in a cycle in which ``lane_stop`` is high. Completed misses come back from the
+reorder buffer into one return register. The slice puts a returned entry on the lane in a cycle without a
+hit, frees its slot, and hands the return credit back.
 
 Reorder buffer and miss channel
 -------------------------------
 
-The reorder buffer holds 64 slots of 128 bits, 16 for each slice, in two ``fakeregfile_64x64`` halves (low and
-high 64 bits) at the slot's address. The tag of a request is ``{slice, slot}``. Each slot keeps an
-outstanding bit, its requested index and a completed bit. Each slice has a 16-entry request queue, and a miss
-arbiter takes one request per cycle round robin over the slices while a flow-table credit is held.
+The reorder buffer holds 64 slots of 128 bits, 16 for each of up to four slices, in two ``fakeregfile_64x64``
+halves (low and high 64 bits) at the slot's address. With two slices only addresses 0 to 31 are used. The tag
+of a request is ``{slice, slot}``. Each slot keeps an outstanding bit, its requested index and a completed bit,
+and each slice's slots are kept in a ring in the order of their allocation. A miss arbiter issues one request
+per cycle while a flow-table credit is held, in allocation order within a slice and round robin over the
+slices. A request asked again after a wrong index goes ahead of new ones.
 
 Responses are checked against the slot state. A response whose tag is not outstanding is dropped and counted.
 A response whose index differs from the requested one is dropped, counted and requested again under the same
 tag. A good response is written at the tag's address, with state 0 replaced by 3, and the slot becomes
-completed. Completed slots are read out one per cycle, round robin over the slices, and each is sent to its
-slice only while that slice holds its return credit.
+completed.
 
-A completed slot is sent only when no earlier slot of the same slice with the same index is still waiting to
-leave. Otherwise the single return register could hold the later entry while the earlier one waits behind it,
-and the slice would stop. Returning each slice's slots in the order of their allocation meets this rule.
+Each slice's completed slots are returned in allocation order. A completed slot waits until every older slot
+of its slice has been returned, so a later miss of an index never returns before an earlier one, however its
+response is ordered. The returns are read out one per cycle, round robin over the slices, and each is sent to
+its slice only while that slice holds its return credit. Since the slice holds back any later shipment of an
+index while an earlier slot of it is open, the single return register never holds an entry that must wait.
 
 Egress packer and CRC-32
 ------------------------
 
-Each lane passes through one register stage in the middle band into an 8-entry lane FIFO in the east band. The
-egress raises ``lane_stop`` from a register when a FIFO holds 4 or more entries, and the stop reaches the
-slice through a middle-band register. The packer takes up to one entry from each lane per cycle, in lane
+Each lane passes through one register stage into an 8-entry lane FIFO in the east band. The egress raises
+``lane_stop`` from a register when the FIFO's fill after the current cycle reaches 4, and the stop reaches the
+slice through the lane's register stage. The packer takes up to one entry from each lane per cycle, in lane
 order, and packs them with a carry-over register into dense 512-bit beats. It closes packets by the rules of
 the interface document, section Egress. Because a beat is never empty, the packer keeps the newest full beat
 of an open packet until it knows whether the packet goes on, so that an idle close or a flush has a beat to
@@ -333,7 +405,8 @@ core side synchronizes ``cross_req``, acts on its rising edge and holds ``cross_
 The phase controller holds ``CONTROL``, ``EPOCH`` and the counters, runs the phases, and sends one-cycle
 pulses to every slice at a pass start, a replay start and a replay end. It learns from each slice when its
 work is done and when its tail is held, asks the egress to flush when all slices are done, and ends the pass
-or replay when the egress reports the packet closed.
+or replay when the egress reports the packet closed. A replay starts only after every slice's held flag has
+been seen low since the previous replay ended, so a stop right after a replay does not meet the old levels.
 
 TAP and memory BIST
 -------------------
@@ -343,6 +416,11 @@ document, section TAP. The BIST controller runs on ``clk``. It drives one BIST b
 and each collar holds a multiplexer on the macro's inputs and a comparator on its outputs that flags a read
 which differs from the expected all-zero or all-one word. The same controller and collars write every bitmap
 and cache word to zero after a core reset.
+
+The start level, ``MBIST_CTRL[0]``, reaches the controller through a synchronizer that no reset clears. Busy,
+done and refused return to the TAP as synchronized levels. Fail, the first failing macro and the cycle count
+are held by the controller from the end of a run, and the TAP captures them while its synchronized done is
+high.
 
 Memories and wrappers
 ---------------------
@@ -429,7 +507,7 @@ Pre-copy passes
 ---------------
 
 ``COMMAND.start_pass`` in the tracking phase starts a pass. The epoch increments, each slice sets its window
-start to its log tail and clears its append count, and every harvester scans every word of its slice once.
+start to its log tail and restarts its append count, and every harvester scans every word of its slice once.
 A bit set before the pass started is harvested by the pass. A bit set during the pass is harvested by it if
 the scan reaches the word later, and otherwise stays set for the next pass. The pass ends when every slice has
 scanned all its words and shipped every entry it harvested, misses included, and the egress has closed the
@@ -444,14 +522,20 @@ marker, and each slice holds its tail as the marker leaves its input queue (stop
 before the stop took effect is therefore in the log, even one still queued in a slice.
 
 When every slice holds its tail, replay starts. Each slice reads its log from the window start to the held
-tail. For each record whose bit is still set, replay clears the bit and ships the entry, from the cache or
-else from flow-table memory. A slice whose log wrapped runs a bitmap pass instead. Replay ends when every slice
-is done and the egress has closed the packet. ``REPLAY_COUNT`` increments, the tails are released, and the
-phase returns to tracking, or to idle if ``track_enable`` was cleared.
+tail. The window start is the log tail at the start of the last pass, or position 0 if no pass has run since
+the last core reset. For each record whose bit is still set, replay clears the bit and ships the entry, from
+the cache or else from flow-table memory. Replay ends when every slice is done and the egress has closed the
+packet. ``REPLAY_COUNT`` increments, the tails are released, and the phase returns to tracking, or to idle if
+``track_enable`` was cleared.
+
+A slice scans its whole bitmap instead of reading its log, as in a pass, in two cases:
+
+* its log wrapped, with more than 512 appends in the window,
+* the replay follows an earlier replay with no pass between.
 
 The tails stay held until replay ends, so events accepted during stop drain and replay set their bits but
-append nothing. A later pass finds them, and a second stop without a pass in between does not. The window
-start is only moved by a pass or by the start of tracking.
+append nothing. The next pass finds them, and so does the next replay if no pass comes first, because it
+scans the bitmap. ``PHASE[11:8]`` shows each slice that scanned its bitmap in the last replay as wrapped.
 
 
 Resets
@@ -467,7 +551,7 @@ Core reset
 ``rst_n`` ends tracking and clears ``CONTROL``, ``EPOCH``, the counters, the phase, the credits (back to
 16), the reorder buffer, every queue and the packer. An unfinished packet is abandoned without ``eg_tlast``.
 The egress receiver and the flow-table memory's request queue and credit return share ``rst_n``, so both drop
-their own state with it. Log pointers restart at 0.
+their own state with it. The log tail, window start and append count of every slice restart at 0.
 
 After release, ``evt_ready`` stays low while the BIST controller writes every bitmap and cache word to zero
 through the collars, eight macros at a time: first the 8 bitmap macros, then the 8 cache macros, 256 cycles
@@ -523,10 +607,16 @@ reset. ``scan_en`` is also the test enable of every clock gate. No generated or 
 Scan
 ----
 
-Every flop is scanned except the reset synchronizers and the TAP's state and instruction registers, which
-1149.1 resets asynchronously. Scan flops are swapped in after the floorplan and stitched by placement into 32
-chains, balanced within 2% of the mean length. A lockup latch is placed wherever a chain passes from one
-clock's flops to another's, and no chain ends on the first stage of a synchronizer. The RTL leaves
+Every flop is scanned except the 14 that are reset asynchronously, because the kit has no scan twin for
+them: the six flops of the three reset synchronizers and the eight state and instruction flops of the TAP.
+Scan flops are swapped in after the floorplan and stitched by location after placement into 32 chains of 799
+or 800 flops, 25,577 in all. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and both ends of every
+chain lie at the south edge.
+
+The ``reg_clk`` and ``tck`` flops lead one chain, ahead of its ``clk`` flops, so two lockup latches serve the
+whole design, one after the last flop of each smaller clock. Each synchronizer's first stage is followed in
+its chain by its own second stage, so no chain ends on a first stage. The chains, the latches and the flops
+left out are listed in the document Scan chains, which the flow writes from the placed layout. The RTL leaves
 ``scan_in`` unconnected and ties ``scan_out`` low.
 
 Memory BIST
@@ -549,15 +639,31 @@ reports busy, done, fail, the first failing macro and its own length in core cyc
 Floorplan
 =========
 
-The core is a 1.6:1 landscape rectangle at 63% starting utilization. Utilization counts the first placed
-netlist's cell area, with scan flops, plus the 25,749 um2 of macros, over the core area. The outline is fixed
-at RTL freeze from that netlist. The current estimate of the cell area is about 11,000 um2 (about 90,000 cells
-at 0.12 um2 on average). It gives a core of 36,749 / 0.63 = 58,300 um2, or 305.5 x 190.9 um. This is the
-least certain figure here, because the flop count is not known before synthesis.
+Outline
+-------
+
+The core is a 1.6:1 landscape rectangle at 63% starting utilization. Utilization counts the cell area of the
+first placed netlist, with its flops at the size of their scan twins, plus the 25,749 um2 of the macros' LEF
+outlines, over the core area. The outline is fixed at RTL freeze from that netlist. Until then it follows the
+present netlist, and the figures below are those of the netlist of ``synth_02``.
+
+The cells take 15,377 um2 with scan flops, so the core must hold (15,377 + 25,749) / 0.63 = 65,280 um2. The
+height is sqrt(65,280 / 1.6) = 202.0 um, rounded up to a multiple of 2.16 um, which keeps the M4 pins of the
+north macros on track: 203.040 um. The width is 1.6 times that, 324.864 um, and the starting utilization
+62.3%. A margin of 2.16 um on every side gives a die of 329.184 x 207.360 um.
+
+Columns
+-------
 
 Data flows west to east. The 84 um macros stand in two rows flush with the north and south core edges, which
-leaves a middle band of about 23 um between them. The middle band carries the event broadcast and the egress
-lanes, and M5 to M7 also run over the macros, whose obstructions stop at M4.
+leaves a middle band of 203.04 - 2 x 84 = 35.04 um between them. The middle band carries the event broadcast
+and the egress lanes, and M5 to M7 also run over the macros, whose obstructions stop at M4.
+
+Each slice takes two stripes, slice 0 west of the centre and slice 1 east of it. A stripe or the centre is two
+macro columns of 16.72 um facing a pin channel. The west band (25 um) and the east band (40 um) are set, and
+the five pin channels share the rest of the width: (324.864 - 65 - 10 x 16.72) / 5 = 18.53 um, rounded down
+to the site grid with room to align each column, 18.47 um. Each column is then 51.91 um wide, and the east
+band 40.14 um.
 
 .. list-table:: Columns, west to east
    :header-rows: 1
@@ -567,38 +673,43 @@ lanes, and M5 to M7 also run over the macros, whose obstructions stop at M4.
      - North row
      - South row
    * - West band
-     - 25
-     - intake and its input registers
+     - 25.0
      - intake
-   * - Slice 0 stripe
-     - 48.4
-     - bitmap pair
-     - cache pair
-   * - Slice 1 stripe
-     - 48.4
-     - bitmap pair
-     - cache pair
+     - intake
+   * - Slice 0, first stripe
+     - 51.91
+     - bitmap banks 0 and 1
+     - cache macros 0 and 1
+   * - Slice 0, second stripe
+     - 51.91
+     - bitmap banks 2 and 3
+     - cache macros 2 and 3
    * - Centre
-     - 48.4
-     - reorder-buffer pair, miss arbiter, credit counter
-     - change logs as two facing stacks of two, phase controller, register port, TAP, BIST controller
-   * - Slice 2 stripe
-     - 48.4
-     - bitmap pair
-     - cache pair
-   * - Slice 3 stripe
-     - 48.4
-     - bitmap pair
-     - cache pair
+     - 51.91
+     - reorder-buffer halves at the two corners, miss arbiter, credit counter
+     - change logs in two stacks of two, slice 0's on the west side and slice 1's on the east, phase
+       controller, register port, TAP, BIST controller
+   * - Slice 1, first stripe
+     - 51.91
+     - bitmap banks 0 and 1
+     - cache macros 0 and 1
+   * - Slice 1, second stripe
+     - 51.91
+     - bitmap banks 2 and 3
+     - cache macros 2 and 3
    * - East band
-     - 38
+     - 40.14
      - egress packer, CRC and output registers
      - egress
 
-A stripe or the centre is two macro columns of 16.72 um facing a 15 um pin channel. The macro pins are on one
-vertical edge, so the left macro of each pair is placed ``MY`` and the right one ``R0``. Each slice's logic
-sits in its pin channels and the middle band. Each pin channel keeps about 100 um2 per macro pair for the hold
-buffers at the macro inputs. The east band takes what the outline leaves, 38 um at the current estimate.
+The macro pins are on one vertical edge, so the left macro of each pair is placed ``MY`` and the right one
+``R0``. Each slice's logic sits in its pin channels and the middle band. The mouths of the channels carry
+every wire between a channel and the middle band, so the placer is kept out of their first 3 um. Each half
+channel, beside one macro pair, must keep 101 to 108 um2 free for the hold buffers of its 276 to 296 macro
+inputs (five ``BUFx2`` each) out of 1,486 um2. The floorplan check holds the placement to that room.
+
+Pins
+----
 
 .. list-table:: Pins
    :header-rows: 1
@@ -606,22 +717,30 @@ buffers at the macro inputs. The east band takes what the outline leaves, 38 um 
    * - Edge
      - Interfaces
      - Pins
+     - Span
    * - West
      - event bus
      - 130
+     - the height of the middle band
    * - East
      - egress
      - 611
-   * - North, centre column
+     - the whole edge
+   * - North
      - flow-table memory
      - 161
-   * - South, centre column
+     - the centre column
+   * - South
      - register port, TAP, scan and test, clocks and resets
      - 150
+     - the centre column
 
-The north and south pins sit within the centre column, since macros cover the rest of those edges.
+The north and south pins sit within the centre column, since macros cover the rest of those edges. The event
+pins stay within the middle band's height, where the broadcast leaves the intake, and their 130 registers are
+fenced into a strip 6 um deep beside them.
 
-Signals route on M1 to M7. M8 and M9 carry power only. SLVT cells may be at most 25% of the cells.
+Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry power only. SLVT cells may be at most 25% of
+the cells.
 
 
 Clocking
@@ -647,9 +766,14 @@ Clocking
      - 20 ns
      - ``fme_tap`` and its data registers
 
-The three clocks are asynchronous to one another. One ``clk`` tree is rooted at the south pin. The macros'
-clock pins join the register tree, so the macros are not clocked early against their flops. Each macro's
-clock is gated by its chip enable in its wrapper, and register groups with an enable get a gate of their own.
+The three clocks are asynchronous to one another. One ``clk`` tree is rooted at the south pin, and its skew is
+bounded to 25 ps. The macros' clock pins join the register tree behind their gates, so the macros are not
+clocked early against their flops. Each macro's clock is gated by its chip enable in its wrapper, and register
+groups with an enable get a gate of their own.
+
+The ``reg_clk`` and ``tck`` trees are much shorter than the ``clk`` tree. Buffers at their roots delay them
+until their mean arrival at the fast corner lies within 8 ps of the ``clk`` mean. The paths between domains
+that ``shift`` times as ordinary paths then need no hold buffers.
 
 .. list-table:: Clock-domain crossings
    :header-rows: 1
@@ -677,7 +801,7 @@ clock is gated by its chip enable in its wrapper, and register groups with an en
      - two-stage synchronizer
    * - BIST fail, first failing macro, cycle count
      - ``clk``, ``tck``
-     - held stable while done is high
+     - held stable while done is high, captured while the synchronized done is high
    * - ``rst_n``, ``reg_rst_n``, ``trst_n``
      - pin, own domain
      - ``fme_reset_sync``
@@ -686,9 +810,54 @@ clock is gated by its chip enable in its wrapper, and register groups with an en
 Power grid and IR drop
 ======================
 
-Rails run on M1 and M2. Straps run on M5 and M6 over cells and macros, and the macros' M4 supply pins join M5.
-M7 may carry straps under M8. M8 and M9 form a mesh fed from VDD and VSS bumps, each rail on a 50 um pitch with
-the two arrays offset by 25 um. Each bump is a set of feed points on the M9 straps under its footprint.
+The grid is drawn before placement and sized by a static IR analysis of the floorplan.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - row
+     - rails
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4, and 2.7 over macros
+     - straps over cells and macros, joined to the macros' M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - straps
+   * - M8
+     - horizontal
+     - 1.2
+     - 5.0
+     - mesh, centred on the bump rows
+   * - M9
+     - vertical
+     - 1.2
+     - 5.0
+     - mesh, centred on the bump columns, and the supply pins
+
+The straps of M5 to M7 are centred on the core. M6 and M8 both run horizontally, so the M7 straps are the
+only link between them and cannot be left out. The M5 straps are 2.7 um apart over the macros because the
+8.36 um reorder-buffer halves would otherwise be crossed by only one strap of each net.
+
+The VDD and VSS bumps each lie on a 50 um pitch, with the two arrays offset by 25 um in x and y and centred
+on the die, which gives 28 VDD and 24 VSS bumps. Each bump feeds the grid at points 1 um apart along the M9
+straps of its net under its 16 um footprint, and the same shapes are the block's supply pins.
 
 The specification's 3% static drop holds at 1.25 times the peak workload's power. Static drop is linear in
 current, so the limit is 3% / 1.25 = 2.4% at the workload's own power.
@@ -696,13 +865,30 @@ current, so the limit is 3% / 1.25 = 2.4% at the workload's own power.
 The peak workload is stop-phase replay with every slice harvesting and an event every cycle. The fakeram
 views charge 4.2 mW per macro at one access per cycle with a gated clock. That covers the 4 mW of a 256x64 and
 the 2 mW of a 64x64, and 1.8 mW is added to every 256x128 to reach its 6 mW. Every macro at one access per
-cycle would draw 16 x 6 + 4 x 4 + 2 x 2 = 116 mW. In replay each record costs its bank a read and a write
-and its log a read, so at one record per slice per cycle the bitmap banks and the logs run near one access per
-cycle (48 and 16 mW). The caches run at about 0.6 of it (30 mW), and the reorder buffer and macro leakage add
-about 5 mW. The workload thus comes to about 100 mW of macros and 50 mW of cells. These are estimates, from
-typical-only macro views. Over the core that is about 2.6 W/mm2, and over a bitmap pair about 3.8 W/mm2, where
-the drop is worst. A static IR analysis
-of the floorplan's grid with these currents sizes the straps before placement.
+cycle would draw 16 x 6 + 4 x 4 + 2 x 2 = 116 mW. The IR analysis charges each macro its specified power at
+the activity of its role in replay at four slices: 1.0 for the bitmap banks, the logs and the reorder buffer
+and 0.8 for the caches, 106 mW in all, with 50 mW of cells spread over the rows. At two slices a replay runs
+the banks and logs at about half that rate, so the figures are on the safe side. These are estimates, from
+typical-only macro views.
+
+.. list-table:: Static drop of the grid before placement, two-slice outline
+   :header-rows: 1
+
+   * - Net
+     - 0.70 V
+     - 0.63 V
+     - Limit
+   * - VDD
+     - 1.11%
+     - 1.37%
+     - 2.4%
+   * - VSS
+     - 1.06%
+     - 1.30%
+     - 2.4%
+
+The worst places are among the cells, and the bitmap row reads 0.77% on VDD. Sign-off's IR check reads the
+drop again with placed power.
 
 
 Sizes and margins
@@ -751,8 +937,9 @@ figure below that rests on them is an estimate.
      - 3.2 ns
      - 8 - 3.2 - 0.24 = 4.56 ns
 
-The event bus is the tight one. Its 205 ps must cover the pin's input buffer, the wire and the setup of the
-first register, so the intake's input and ready registers sit within about 20 um of the west pins.
+The budgets count from the mean arrival of each clock at the block's registers. The event bus is the tight
+one. Its 205 ps must cover the pin's input buffer, the wire and the setup of the first register, so the
+intake's input and ready registers sit within 20 um of the west pins.
 
 An SRAM read takes 218 ps in the typical view, 240 ps with the 10% added. That leaves 640 - 240 - 19 = 381 ps
 for the wire to the read-data register beside the macro and its setup. A write path is a register at the
@@ -760,9 +947,9 @@ macro's pins and the collar multiplexer, against the macro's 50 ps setup (55 ps 
 565 ps. The same 50 ps hold at every corner needs hold buffers on all 2,788 macro inputs (16 x 138 + 4 x 74 + 2
 x 142).
 
-The event broadcast and the egress lanes cross up to 250 um, from the west band to slice 3 and from slice 0 to
-the east band. A wire of that length with repeaters does not fit in one cycle beside the logic at both ends,
-so each has one register stage in the middle band.
+The event broadcast and the egress lanes cross up to about 260 um, from the west band to slice 1's second
+stripe and from slice 0's first stripe to the east band. A wire of that length with repeaters does not fit
+in one cycle beside the logic at both ends, so each has one register stage on the way.
 
 Placed slow-corner timing, with scan flops, clock gates, OCV and uncertainty, must come within 5% of the
 period (32 ps on ``clk``) before routing starts.
@@ -773,26 +960,36 @@ Event latency
 An accepted event reaches the harvester in 6 cycles when its bank is free:
 
 1. input register at the west pins,
-2. repeater register in the middle band,
-3. slice input, with the op entering the bank at I,
+2. repeater register of the broadcast,
+3. head register of the slice input queue, with the op entering the bank at I,
 4. macro read (A),
 5. read-data register (R),
 6. merge with forwarding (M), where a harvest op on the same word sees the set.
 
+Slice input queue
+-----------------
+
+``afull`` is registered from the count that the queue will hold after the current cycle, so it rises with the
+sixth entry. The event on the broadcast bus in that cycle enters behind them. The rise then takes two cycles,
+through the intake's registers, to lower ``evt_ready``, and in that time the event in the input register and
+two more transfers at the pins still reach the slice, 3 events. With a stop marker the queue holds at
+most 6 + 1 + 3 + 1 = 11 of its 16 entries.
+
 Lane FIFO depth
 ---------------
 
-``lane_stop`` is raised when a lane FIFO holds 4 entries. The rise reaches the slice through the egress's
-register and the middle-band register, two cycles. In that time the slice can still load its lane register
-twice, and two entries are already in the lane register and the middle-band stage. At most 4 entries
-therefore arrive after the threshold, and 4 + 4 = 8 entries never overflow. The FIFO only fills while the
-packer is stalled by ``eg_tready``, since it drains one entry per lane per cycle otherwise.
+The stop register is loaded from the fill that the lane FIFO will have after the current cycle, so it rises
+with the fourth entry, and ``lane_stop`` reaches the slice through the lane's register stage one cycle later.
+Three more entries can still arrive: the one in the lane's register stage, the one in the slice's lane
+register, and one that the slice loads before it sees the stop. The FIFO therefore never holds more than
+4 + 3 = 7 of its 8 entries. It fills only while the packer is stalled by
+``eg_tready``, since it drains one entry per lane per cycle otherwise.
 
 Event and harvest rates
 -----------------------
 
-The sustained rate is one event in per cycle and one 128-bit entry out per slice per cycle, on cache hits. The
-egress then carries 4 x 128 = 512 bits per cycle, or 800 Gb/s.
+The sustained rate is one event in per cycle and one 128-bit entry out per slice per cycle, on cache hits.
+With two slices the egress then carries 2 x 128 = 256 bits per cycle, a full 512-bit beat every second cycle.
 
 Each event costs its bank one read and one write. With eight banks, uniformly random events at one per cycle
 give each bank two accesses every eight cycles, a quarter of its port. Without a write-back buffer an op reads
@@ -804,27 +1001,34 @@ port cycle, and the skipped read means a second op on a word in flight costs no 
 A scan harvest costs a word read and a write for all the entries of the word. On dense words that is 2/128 of
 a port cycle per entry, so the pass leaves the events their full share. On sparse words it does not. With a
 mean of one dirty bit per word, placed at random, a word is dirty with probability 1 - 1/e = 0.63. Every word
-costs a read and every dirty word a write, so each entry costs 1.63 port cycles. The events leave 0.75 of each
-port, 1.5 port cycles per slice cycle over two banks, which caps the rate at 1.5 / 1.63 = 0.92. The rate is
-therefore specified on dense words, where a pass's word reads and dirty-word writes fit beside the events.
+costs a read and every dirty word a write, so each entry costs 1.63 port cycles. The rate is therefore
+specified on dense words, where a pass's word reads and dirty-word writes fit beside the events.
 
-Each shipped hit costs one cache read. Because the macro is chosen by ``li[0]``, the reads of a dense word
-alternate between the two macros, half a read per cycle each, beside an eighth of a cycle of event writes. If
-the macro were chosen by a bit that is constant across a word, one macro would need a read every cycle plus
-the writes, which caps the rate at 1 - 1/8 = 0.875.
+Each shipped hit costs one cache read. Because the macro is chosen by ``li[1:0]``, the reads of a dense word
+rotate over the slice's four cache macros, a quarter of a read per cycle each, beside an eighth of a cycle of
+event writes. If the macro were chosen by bits that are constant across a word, one macro would need a read
+every cycle plus the writes, which caps the rate at 1 - 1/8 = 0.875.
 
 Misses are not held to the rate. The flow-table channel takes one request per cycle, and with 16 credits it
-keeps that rate only while the memory's round trip is 16 cycles or less.
+keeps that rate only while the memory's round trip is 16 cycles or less. Because each slice's misses return in
+allocation order, a slow response also holds the completed misses behind it in its slice.
+
+Reset to ready
+--------------
+
+After ``rst_n`` rises, ``evt_ready`` rises at the 522nd ``clk`` edge: 2 edges in the reset synchronizer, 512
+cycles of zeroing, 6 cycles in which the last compare drains, and the registers of ``core_ready`` and
+``evt_ready``. The interface document allows 600 cycles.
 
 Memory BIST length
 ------------------
 
 March C- makes 10 accesses per address, so one session over 256 addresses takes 10 x 256 = 2,560 cycles. The
-three sessions take 7,680 cycles, about 8,000 with the controller's own steps, against the specification's
-limit of 20,000. A session drives at most 8 macros of 6 mW, or 48 mW, and the third session 4 x 4 + 2 x 2 = 20
-mW, both well under the 100 mW of macros in the peak workload. All 22 macros at once would draw 116 mW, more
-than the workload, which is why the run is split. The zeroing after a core reset uses the w0 element alone on
-eight macros at a time, 2 x 256 = 512 cycles at 48 mW.
+three sessions take 7,680 cycles, and 6 more cycles let the last compare reach the result, 7,686 cycles in
+all against the specification's limit of 20,000. A session drives at most 8 macros of 6 mW, or 48 mW, and the
+third session 4 x 4 + 2 x 2 = 20 mW, both well under the macro power of the peak workload. All 22 macros at
+once would draw 116 mW, more than the workload, which is why the run is split. The zeroing after a core reset
+uses the w0 element alone on eight macros at a time, 2 x 256 = 512 cycles at 48 mW.
 
 
 Protocol models
