@@ -103,3 +103,61 @@ set clock_gate_pattern {^ICG}
 # placement
 set place_density 0.62
 set utilization_ceiling 0.70
+
+# scan stitching
+set scan_chain_count 32
+set scan_in_port {scan_in[%d]}
+set scan_out_port {scan_out[%d]}
+set scan_columns 4
+set main_clock clk
+set scan_clock_order {reg_clk tck clk}
+set lockup_cell DLLx1_ASAP7_75t_L
+set sync_first_stage {^(.*\.u_[a-z_]+_sync\.)meta(.*)$}
+set sync_second_stage {\1q\2}
+set scan_exclusions {
+    {_reset_sync\.} {reset synchronizer, cleared asynchronously by its reset pin}
+    {^u_tap\.(state|instruction)} {TAP state or instruction register, reset asynchronously by trst_n}
+}
+set port_buffer_cell BUFx4_ASAP7_75t_R
+
+# timing scenes from the clock tree on
+set fast_liberty_files [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)]
+set typical_liberty_files [string map {_SS_ _TT_} $liberty_files]
+set timing_modes {func shift}
+set check_modes {capture mbist}
+
+# clock tree
+set clock_root_cell BUFx12f_ASAP7_75t_L
+set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_options {}
+set balanced_clocks {reg_clk tck}
+set tree_delay_cell BUFx4_ASAP7_75t_L
+set tree_balance_tolerance 8
+
+# timing repair
+set setup_margin 10
+set hold_margin 5
+
+# routing
+set routing_adjustment 0.25
+set congestion_iterations 100
+set route_entry_miss 20
+set extraction_rules $platform/rcx_patterns.rules
+
+# engineering change
+set eco_hold_margin 0
+
+# finishing
+set fill_cells {}
+foreach vt {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set physical_cells [concat $tap_cell $fill_cells]
+set port_registers_of {
+    clk {evt_valid evt_ready evt_data[*] eg_* ftm_*}
+    reg_clk {reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}
+    tck {tms tdi tdo}
+}
+set clock_slew_limit 60
+set port_skew_share 0.05
+set port_skew_least 30

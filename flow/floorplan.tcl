@@ -131,7 +131,7 @@ foreach column $order {
     lassign $column north_left north_right south_left south_right
     set left_width [macro_width [concat $north_left $south_left]]
     set right_width [macro_width [concat $north_right $south_right]]
-    set fixed [expr {$fixed + $left_width + $pin_channel + $right_width}]
+    set fixed [expr {$fixed + $left_width + $pin_channel + $right_width + 2 * $macro_halo_x}]
 }
 set extra [expr {$core_width - $fixed}]
 if {$extra < 0} {
@@ -154,8 +154,10 @@ proc place_stack {insts x y orientation top} {
         set y [snap_down $y $::track_step]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
-        if {!$top} {
-            set y [expr {$y + $height}]
+        if {$top} {
+            set y [expr {$y - 2 * $::macro_halo_y}]
+        } else {
+            set y [expr {$y + $height + 2 * $::macro_halo_y}]
         }
     }
 }
@@ -175,7 +177,7 @@ foreach column $order {
     place_stack $south_right $south_right_x $y0 R0 0
     lappend channels [list [expr {$x + $left_width}] $right_x [concat $north_left $north_right] [concat $south_left $south_right]]
     set east_edge [expr {$right_x + $right_width}]
-    set x [snap_up $east_edge $site_width]
+    set x [snap_up [expr {$east_edge + 2 * $macro_halo_x}] $site_width]
 }
 
 set north_bottom $y1

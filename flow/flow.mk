@@ -36,9 +36,9 @@ $(LAYOUT_DIR)/3_place.odb: THREADS = $(PLACE_THREADS)
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/place.sum $(LAYOUT_DIR)/3_1_scan.odb
 	$(LAYOUT) -log $(LAYOUT_DIR)/3_place.log flow/place.tcl
 
-$(LAYOUT_DIR)/3_place.def: $(LAYOUT_DIR)/3_place.odb
+$(LAYOUT_DIR)/3_place.def: $(LAYOUT_DIR)/3_place.odb ;
 
-doc/layout.png: $(LAYOUT_DIR)/3_place.def flow/report.tcl
+doc/layout.png: $(LAYOUT_DIR)/6_final.def flow/report.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -log $(LAYOUT_DIR)/picture.log flow/report.tcl
 
 .PHONY: floorplan pdn ir-early scan place layout-picture check-floorplan check-floorplan-case FORCE
@@ -64,3 +64,62 @@ check-floorplan-case:
 	for fault in $(CASE_FAULTS); do \
 		grep -q "^FAIL $$fault:" $(LAYOUT_DIR)/floorplan_case.log || { echo "the case passed $$fault"; exit 1; }; \
 	done
+
+# Stages from the scan chains on. Clock tree, repair and routing run on a
+# fixed thread count, so that a run can be repeated.
+ROUTE_THREADS = 8
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LAYOUT_LATE = $(LAYOUT_COMMON) flow/scenes.tcl
+CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+$(eval $(call content_sum,stitch,$(LAYOUT_COMMON) flow/stitch.tcl $(wildcard tools/layout_stitch.tcl)))
+$(eval $(call content_sum,cts,$(LAYOUT_LATE) flow/cts.tcl $(wildcard tools/layout_cts.tcl)))
+$(eval $(call content_sum,grt,$(LAYOUT_LATE) flow/route.tcl $(wildcard tools/layout_route.tcl)))
+$(eval $(call content_sum,route,$(LAYOUT_LATE) flow/route.tcl $(wildcard tools/layout_route.tcl tools/layout_routed.tcl)))
+$(eval $(call content_sum,eco,$(LAYOUT_LATE) flow/eco.tcl $(wildcard tools/layout_eco.tcl)))
+$(eval $(call content_sum,finish,$(LAYOUT_LATE) flow/finish.tcl $(wildcard tools/layout_finish.tcl)))
+$(eval $(call content_sum,gds,flow/gds.py))
+
+$(LAYOUT_DIR)/4_1_stitch.odb: $(LAYOUT_DIR)/stitch.sum $(LAYOUT_DIR)/3_place.odb
+	$(LAYOUT) -log $(LAYOUT_DIR)/4_1_stitch.log flow/stitch.tcl
+
+$(LAYOUT_DIR)/4_1_stitch.def doc/scan_chains.rst: $(LAYOUT_DIR)/4_1_stitch.odb ;
+
+$(LAYOUT_DIR)/4_2_cts.odb: override THREADS = $(ROUTE_THREADS)
+$(LAYOUT_DIR)/4_2_cts.odb: $(LAYOUT_DIR)/cts.sum $(LAYOUT_DIR)/4_1_stitch.odb
+	$(LAYOUT) -log $(LAYOUT_DIR)/4_2_cts.log flow/cts.tcl
+
+$(LAYOUT_DIR)/5_1_grt.odb: override THREADS = $(ROUTE_THREADS)
+$(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/grt.sum $(LAYOUT_DIR)/4_2_cts.odb
+	ROUTE_STEP=global $(LAYOUT) -log $(LAYOUT_DIR)/5_1_grt.log flow/route.tcl
+
+$(LAYOUT_DIR)/5_2_route.odb: override THREADS = $(ROUTE_THREADS)
+$(LAYOUT_DIR)/5_2_route.odb: $(LAYOUT_DIR)/route.sum $(LAYOUT_DIR)/5_1_grt.odb
+	ROUTE_STEP=detailed $(LAYOUT) -log $(LAYOUT_DIR)/5_2_route.log flow/route.tcl
+
+$(LAYOUT_DIR)/5_3_eco.odb: override THREADS = $(ROUTE_THREADS)
+$(LAYOUT_DIR)/5_3_eco.odb: $(LAYOUT_DIR)/eco.sum $(LAYOUT_DIR)/5_2_route.odb
+	$(LAYOUT) -log $(LAYOUT_DIR)/5_3_eco.log flow/eco.tcl
+
+$(LAYOUT_DIR)/6_final.odb: override THREADS = $(ROUTE_THREADS)
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/finish.sum $(LAYOUT_DIR)/5_3_eco.odb
+	$(LAYOUT) -log $(LAYOUT_DIR)/6_final.log flow/finish.tcl
+
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb ;
+
+# The memories have no layout of their own, so sign-off takes them as
+# black boxes.
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/gds.sum $(LAYOUT_DIR)/6_final.def
+	$(GDS_PYTHON) flow/gds.py $(LAYOUT_DIR)/6_final.def $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --cells $(CELL_GDS) --allow-empty '^fake' \
+		> $(LAYOUT_DIR)/6_final_gds.log || (cat $(LAYOUT_DIR)/6_final_gds.log; exit 1)
+
+.PHONY: stitch cts grt route eco finish gds
+
+stitch: $(LAYOUT_DIR)/4_1_stitch.odb
+cts: $(LAYOUT_DIR)/4_2_cts.odb
+grt: $(LAYOUT_DIR)/5_1_grt.odb
+route: $(LAYOUT_DIR)/5_2_route.odb
+eco: $(LAYOUT_DIR)/5_3_eco.odb
+finish: $(LAYOUT_DIR)/6_final.def
+gds: $(LAYOUT_DIR)/6_final.gds

@@ -20,6 +20,12 @@ Run                        Stage reached  WNS   TNS     Hold  Overflow  DRC  Are
 `place_01`_, 4 slices      placement      -93   -5,418  -7    0         -    49,497      127,894
 `place_01`_, 2 slices      placement      -28   -117    -7    0         -    43,553      98,817
 `place_02`_, 2 slices      placement      +10   0       -7    0         -    41,634      89,516
+`cts_01`_, trial           clock tree     +6    0       +10   -         -    43,543      102,792
+`cts_02`_, every mode      clock tree     +7    0       +8    -         -    43,544      102,827
+`cts_02`_, func and shift  clock tree     +9    0       +5    -         -    43,354      99,664
+`route_01`_, trial         routing        +4    0       +8    0         10   43,646      104,109
+`route_01`_, every mode    routing        +0    0       +8    0         10   43,714      104,630
+`route_02`_                GDS            +8    0       +5    0         10   43,611      103,022
 =========================  =============  ====  ======  ====  ========  ===  ==========  =======
 
 Area is the cells' and the macros' area by Liberty. The worst slack of synthesis is
@@ -32,9 +38,18 @@ counts the flops at the size of their scan twins, and placed cells leave out
 the tap and end cells. Placement slack is read with ideal clocks and estimated
 wires, and the overflow is that of a trial global route.
 
+From the clock tree on, the worst setup slack is read at the slow corner and
+the worst hold slack at the fast corner, over the modes that the run repaired,
+on estimated wires before detailed routing and on extracted wires after it.
+DRC is the router's count of violations.
+
 .. _synth_01: synth_01.rst
 .. _synth_02: synth_02.rst
 .. _floorplan_01: floorplan_01.rst
 .. _ir_early_01: ir_early_01.rst
 .. _place_01: place_01.rst
 .. _place_02: place_02.rst
+.. _cts_01: cts_01.rst
+.. _cts_02: cts_02.rst
+.. _route_01: route_01.rst
+.. _route_02: route_02.rst

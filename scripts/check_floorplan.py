@@ -282,6 +282,8 @@ def check_macros(report, design, masters, core, settings):
     channel = float(settings["pin_channel"])
     site = design["rows"][0][3] / design["units"] if design["rows"] else 0.054
     track = float(settings["track_step"])
+    # stacked macros keep their halos apart
+    stack_gap = 2 * float(settings["macro_halo_y"]) + 0.1
     faults = []
     for name, component, box in macros:
         edge = pin_edge(masters[component["master"]], component["orient"])
@@ -314,7 +316,7 @@ def check_macros(report, design, masters, core, settings):
             elif other_edge == edge:
                 faults.append(f"{name} ({component['orient']}) faces the back of {other_name} ({other['orient']})")
         touches_edge = abs(box[1] - core[1]) < 0.1 or abs(box[3] - core[3]) < 0.1
-        stacked = any(abs(other_box[3] - box[1]) < 0.1 or abs(other_box[1] - box[3]) < 0.1
+        stacked = any(abs(other_box[3] - box[1]) < stack_gap or abs(other_box[1] - box[3]) < stack_gap
                       for other_name, other, other_box in macros
                       if other_name != name and other_box[0] < box[2] and box[0] < other_box[2])
         if not (touches_edge or stacked):
@@ -441,7 +443,8 @@ def check_scan(report, design, masters, settings, stitched):
 
     flops = [name for name, component in components.items()
              if re.match(r"(SDF|DFF|DHL|DLL)", component["master"])]
-    unscanned = [name for name in flops if not components[name]["master"].startswith("SDF")
+    # latches in a chain are its lockups
+    unscanned = [name for name in flops if not components[name]["master"].startswith(("SDF", "DLL", "DHL"))
                  and not components[name]["master"].startswith("DFFASRHQN")]
     report.result(not unscanned, "scan flops",
                   f"{len(flops) - len(unscanned)} of {len(flops)} flops are scan flops or reset asynchronously"
@@ -466,14 +469,6 @@ def check_scan(report, design, masters, settings, stitched):
     report.result(not off_enable, "scan enable", f"{len(scan_flops) - len(off_enable)} scan flops on "
                   f"{settings['scan_enable_port']}" + (f"; first off it {off_enable[0]}" if off_enable else ""))
 
-    # Chains count as stitched once a scan input port reaches a scan flop.
-    scan_inputs = {pin["net"] for name, pin in design["pins"].items()
-                   if re.fullmatch(r"scan_in\[\d+\]", name.replace("\\", ""))}
-    stitched_now = any(pin == "SI" for net in scan_inputs for instance, pin in loads[net])
-    if not (stitched or stitched_now):
-        report.note("chains", f"not stitched: no scan input reaches any of {len(scan_flops)} scan flops, "
-                    "so chain count and balance are not judged")
-        return
     def next_in_chain(net, seen):
         """The scan flop or scan output that a net leads to through buffers and lockup latches."""
         frontier = [net]
@@ -489,6 +484,14 @@ def check_scan(report, design, masters, settings, stitched):
                     frontier.append(pins_of[instance].get("Q"))
         return None
 
+    # Chains count as stitched once a scan input port reaches a scan flop.
+    scan_inputs = {pin["net"] for name, pin in design["pins"].items()
+                   if re.fullmatch(r"scan_in\[\d+\]", name.replace("\\", ""))}
+    stitched_now = any(next_in_chain(net, set()) for net in scan_inputs)
+    if not (stitched or stitched_now):
+        report.note("chains", f"not stitched: no scan input reaches any of {len(scan_flops)} scan flops, "
+                    "so chain count and balance are not judged")
+        return
     chains = []
     for net in scan_inputs:
         length = 0

@@ -1,0 +1,81 @@
+set ::clock_tree_built 1
+set stage_input $::env(LAYOUT_DIR)/5_2_route.odb
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scenes.tcl
+set_propagated_clock [all_clocks]
+source_hook eco
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# timing on the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $layout_dir/5_3_eco_before.spef
+read_spef $layout_dir/5_3_eco_before.spef
+report_stage $layout_dir/5_3_eco_before.rpt
+
+set misses {}
+foreach scene [sta::scenes] {
+    foreach side {max min} margin [list 0 $eco_hold_margin] {
+        set slack [worst_slack $scene $side]
+        if {$slack < $margin} {
+            lappend misses [format "%s %s %.1f ps" [$scene name] [dict get {max setup min hold} $side] $slack]
+        }
+    }
+}
+
+# Without a miss the layout is written as it stands.
+if {[llength $misses]} {
+    puts "eco: [join $misses {, }]"
+
+    # Cells that stand keep their places, so that only new and resized cells
+    # move when the rows are legalized.
+    set standing {}
+    foreach inst [$block getInsts] {
+        set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend standing $inst
+        }
+    }
+
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0
+    repair_timing -hold -hold_margin $eco_hold_margin
+    foreach inst $standing {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $standing {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Nets at new, resized or moved cells lose their wires and are routed again.
+    set rerouted 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
+            }
+        }
+    }
+    puts "eco: $rerouted nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $layout_dir/5_3_eco_drc.rpt -verbose 1
+} else {
+    puts "eco: no miss on the routed wires, nothing to change"
+}
+
+write_db $layout_dir/5_3_eco.odb
+
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $layout_dir/5_3_eco.spef
+read_spef $layout_dir/5_3_eco.spef
+report_stage $layout_dir/5_3_eco.rpt
