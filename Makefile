@@ -67,6 +67,17 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) design.json tools/synth.tcl
 
 # floorplan, place, check-floorplan and the other layout stages
 include flow/flow.mk
+include ci.mk
+include signoff.mk
+
+# equivalence of the synthesized and placed netlists with the RTL
+include tools/equiv.mk
+
+.PHONY: equiv equiv-case
+
+equiv: $(EQUIV_VERDICTS)
+
+equiv-case: $(EQUIV_DIR)/case/verdict
 
 # protocol models
 model:
@@ -84,7 +95,7 @@ PLUSARGS ?= +test=$(TEST)
 
 bench:
 	mkdir -p $(BENCH_DIR)
-	$(SIMULATE) $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) $(PLUSARGS) \
+	$(SIMULATE) -nospecify -v $(CLOCK_GATE_MODEL) $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) $(PLUSARGS) \
 		> $(BENCH_DIR)/$(TEST).log 2>&1 || (tail -20 $(BENCH_DIR)/$(TEST).log; exit 1)
 	tail -5 $(BENCH_DIR)/$(TEST).log
 

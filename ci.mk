@@ -1,0 +1,51 @@
+# checks that CI runs on every landing, from a clean checkout
+CI_DIR = build/ci
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FLOW_STAGE ?= gds
+CI_THREADS ?= 8
+
+# the proof covers the last netlist of the flow
+EQUIV_LAYOUT_STAGES = 3_place 6_final
+
+.PHONY: ci ci-function ci-flow ci-early flow-check flow-check-case
+
+ci: ci-function ci-flow ci-early check-floorplan check-floorplan-case flow-check-case equiv equiv-case \
+	scan-shift x-after-reset chains vt-mix own-checks-cases
+	@echo "ci: every check passed"
+
+ci-function:
+	mkdir -p $(CI_DIR)
+	signoff run signoff/$(DESIGN_NAME).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
+
+ci-flow:
+	$(MAKE) $(CI_FLOW_STAGE) PLACE_THREADS=$(CI_THREADS) THREADS=$(CI_THREADS)
+	$(MAKE) flow-check STAGE=place
+	$(MAKE) flow-check STAGE=final
+
+ci-early: $(LAYOUT_DIR)/3_place.def
+	signoff run signoff/$(DESIGN_NAME).toml --early $(LAYOUT_DIR)/3_place.def --out $(CI_DIR)/early
+
+# the flow's own ends: unconstrained endpoints, constraints that match
+# nothing, illegal macros, unconnected supplies, unrouted nets, router
+# violations and negative slack that signoff/pending does not list
+STAGE ?= place
+STAGE_DB_place = $(LAYOUT_DIR)/3_place.odb
+STAGE_ROUTED_place = 0
+STAGE_DB_final = $(LAYOUT_DIR)/6_final.odb
+STAGE_ROUTED_final = 1
+STAGE_DRC_final = $(LAYOUT_DIR)/6_final_drc.rpt
+STAGE_SCENES_final = $(LAYOUT_DIR)/6_final.rpt
+
+flow-check:
+	mkdir -p $(CI_DIR)
+	CHECK_DB=$(STAGE_DB_$(STAGE)) CHECK_ROUTED=$(STAGE_ROUTED_$(STAGE)) CHECK_DRC=$(STAGE_DRC_$(STAGE)) CHECK_OUT=$(CI_DIR)/$(STAGE).figures \
+		$(LAYOUT) -log $(CI_DIR)/$(STAGE)_check.log flow/checks.tcl
+	$(PYTHON) scripts/check_flow.py $(STAGE) $(CI_DIR)/$(STAGE).figures $(CI_DIR)/$(STAGE)_check.log \
+		$(if $(STAGE_SCENES_$(STAGE)),--scenes $(STAGE_SCENES_$(STAGE)))
+
+# the check must fail on figures and a log that break every rule
+flow-check-case:
+	mkdir -p $(CI_DIR)
+	$(PYTHON) scripts/check_flow.py route tests/cases/flow_figures_bad.txt tests/cases/flow_check_bad.log /dev/null \
+		> $(CI_DIR)/flow_check_case.log; test $$? -eq 1
+	test $$(grep -c '^FAIL' $(CI_DIR)/flow_check_case.log) -eq 8
