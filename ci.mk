@@ -40,8 +40,11 @@ flow-check:
 	mkdir -p $(CI_DIR)
 	CHECK_DB=$(STAGE_DB_$(STAGE)) CHECK_ROUTED=$(STAGE_ROUTED_$(STAGE)) CHECK_DRC=$(STAGE_DRC_$(STAGE)) CHECK_OUT=$(CI_DIR)/$(STAGE).figures \
 		$(LAYOUT) -log $(CI_DIR)/$(STAGE)_check.log flow/checks.tcl
+	CHECK_DB=$(STAGE_DB_$(STAGE)) CHECK_ROUTED=0 MODE_SDC=constraints/shift.sdc CHECK_OUT=$(CI_DIR)/$(STAGE)_shift.figures \
+		$(LAYOUT) -log $(CI_DIR)/$(STAGE)_shift_check.log flow/checks.tcl
 	$(PYTHON) scripts/check_flow.py $(STAGE) $(CI_DIR)/$(STAGE).figures $(CI_DIR)/$(STAGE)_check.log \
-		$(if $(STAGE_SCENES_$(STAGE)),--scenes $(STAGE_SCENES_$(STAGE)))
+		$(if $(STAGE_SCENES_$(STAGE)),--scenes $(STAGE_SCENES_$(STAGE))) \
+		--modes $(CI_DIR)/$(STAGE)_shift.figures.unconstrained
 
 # the check must fail on figures and a log that break every rule
 flow-check-case:

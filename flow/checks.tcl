@@ -14,7 +14,11 @@ if {$routed_stage} {
 
 # timing ends
 with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
-set endpoints [llength [regexp -all -inline -line {^\s+\S+$} $unconstrained]]
+set names [lmap line [regexp -all -inline -line {^\s+\S+$} $unconstrained] {string trim $line}]
+set endpoints [llength $names]
+set listing [open $::env(CHECK_OUT).unconstrained w]
+puts $listing [join $names \n]
+close $listing
 puts $out "unconstrained_endpoints $endpoints"
 
 # macros inside the core, placed and apart

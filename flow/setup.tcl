@@ -1,5 +1,8 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/config.tcl
+if {[info exists ::env(MODE_SDC)]} {
+    set sdc_file $::env(MODE_SDC)
+}
 
 # Commands that only the installed router knows stay in tools/, one hook per
 # stage. The flow runs without them.

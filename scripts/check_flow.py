@@ -34,6 +34,9 @@ def main():
     parser.add_argument("log", help="log of the session that read the constraints")
     parser.add_argument("pending", nargs="?", default="signoff/pending")
     parser.add_argument("--scenes", help="the stage's table of slack by mode and corner")
+    parser.add_argument("--modes", nargs="*", default=[],
+                        help="unconstrained endpoints found under each other mode's constraints; "
+                        "an endpoint counts only if every mode leaves it unconstrained")
     arguments = parser.parse_args()
     stage, figures_file, log_file = arguments.stage, arguments.figures, arguments.log
     pending = pending_keys(Path(arguments.pending))
@@ -47,13 +50,31 @@ def main():
         if needed not in figures:
             sys.exit(f"FAIL {figures_file}: no figure {needed}")
 
+    # an end that one mode cuts on purpose is timed in another
+    if arguments.modes:
+        listing = Path(figures_file + ".unconstrained")
+        if not listing.exists():
+            sys.exit(f"FAIL {listing}: no list of unconstrained endpoints")
+        ends = set(listing.read_text().split())
+        for other in arguments.modes:
+            ends &= set(Path(other).read_text().split())
+        print(f"NOTE {int(figures['unconstrained_endpoints'])} endpoints are unconstrained in the first mode, "
+              f"{len(ends)} in every mode")
+        figures["unconstrained_endpoints"] = len(ends)
+
     # the worst slack of every mode and corner, where the stage times them all
     if arguments.scenes:
         rows = [line.split() for line in Path(arguments.scenes).read_text().splitlines()]
         header = next((row for row in rows if row[:1] == ["scene"]), None)
         if header is None or "setup_ps" not in header or "hold_ps" not in header:
             sys.exit(f"FAIL {arguments.scenes}: no table of slack by scene")
-        scenes = [row for row in rows[rows.index(header) + 1:] if len(row) == len(header) and re.fullmatch(r"\w+_\w+", row[0])]
+        scenes = []
+        for row in rows[rows.index(header) + 1:]:
+            if not row:
+                break
+            if len(row) != len(header):
+                sys.exit(f"FAIL {arguments.scenes}: cannot read the scene row '{' '.join(row)}'")
+            scenes.append(row)
         if not scenes:
             sys.exit(f"FAIL {arguments.scenes}: the table of slack by scene is empty")
         figures["setup_slack_ps"] = min(float(row[header.index("setup_ps")]) for row in scenes)
