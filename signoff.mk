@@ -128,3 +128,11 @@ macro-power-case:
 		> $(OWN_DIR)/power/case.log; test $$? -eq 1
 	cat $(OWN_DIR)/power/case.log
 	grep -q ' over$$' $(OWN_DIR)/power/case.log
+
+# the whole sign-off: the layout from a clean checkout to GDS, the command,
+# then the scripts of the project's own
+.PHONY: signoff
+
+signoff: gds
+	signoff run signoff/$(DESIGN_NAME).toml
+	$(MAKE) own-checks
