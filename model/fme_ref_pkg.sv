@@ -110,10 +110,12 @@ package fme_ref_pkg;
     change_t changes[$];
     int      tracked_serial[int];
     span_t   held[$];
+
+    // log window, opened by a core reset or a pass start and by nothing else
     int      window_appends[MAX_SLICES];
     int      window_uncertain[MAX_SLICES];
     longint  window_start;
-    longint  window_floor;
+    bit      replayed_in_window;
 
     // a pass ships an index at most once, and a replay of an unwrapped log only logged ones
     bit      pass_open;
@@ -313,16 +315,6 @@ package fme_ref_pkg;
       return 1'b0;
     endfunction
 
-    // tracking on opens a log window, and changes from before it are owed by a pass alone
-    function void tracking_started(longint cycle);
-      window_start = cycle;
-      window_floor = cycle;
-      held.delete();
-      unlogged.delete();
-      window_appends = '{default: 0};
-      window_uncertain = '{default: 0};
-    endfunction
-
     // events between the command and its acknowledge may fall on either side of the pass start
     function void pass_started(longint issued, longint acked);
       int early[MAX_SLICES];
@@ -333,6 +325,7 @@ package fme_ref_pkg;
         end
       end
       window_start = issued;
+      replayed_in_window = 1'b0;
       held.delete();
       unlogged.delete();
       for (int s = 0; s < slices; s++) begin
@@ -363,9 +356,10 @@ package fme_ref_pkg;
       end
     endfunction
 
-    // 1 wrapped, 0 not, -1 either
+    // 1 wrapped, 0 not, -1 either. events taken during a replay set bits but append nothing, so every slice
+    // counts as wrapped from the end of a replay until the next pass start
     function int wrap_expected(int slice);
-      if (window_appends[slice] > log_records) begin
+      if (replayed_in_window || window_appends[slice] > log_records) begin
         return 1;
       end
       if (window_appends[slice] + window_uncertain[slice] < log_records) begin
@@ -388,13 +382,14 @@ package fme_ref_pkg;
       for (int s = 0; s < slices; s++) begin
         expected = wrap_expected(s);
         if (expected >= 0 && wrapped[s] != expected[0]) begin
-          error($sformatf("cycle %0d: slice %0d log wrapped flag %0d, expected %0d (%0d appends, %0d uncertain)", cycle, s,
-                          wrapped[s], expected, window_appends[s], window_uncertain[s]));
+          error($sformatf("cycle %0d: slice %0d log wrapped flag %0d, expected %0d (%0d appends, %0d uncertain, %s)",
+                          cycle, s, wrapped[s], expected, window_appends[s], window_uncertain[s],
+                          replayed_in_window ? "replayed since the pass start" : "no replay since the pass start"));
         end
       end
       missing = 0;
       foreach (changes[i]) begin
-        if (changes[i].cycle < stop_issued && changes[i].cycle >= window_floor &&
+        if (changes[i].cycle < stop_issued &&
             (!in_held(changes[i].cycle) || wrapped[slice_of(changes[i].index)]) &&
             delivered(changes[i].index) < changes[i].serial) begin
           missing++;
@@ -426,6 +421,7 @@ package fme_ref_pkg;
         end
       end
       replay_open = 1'b0;
+      replayed_in_window = 1'b1;
       add_held(stop_issued, cycle);
       if (stop_acked > 0) begin
         unlogged.push_back('{stop_acked + 1, cycle});
@@ -477,7 +473,7 @@ package fme_ref_pkg;
       window_appends = '{default: 0};
       window_uncertain = '{default: 0};
       window_start = cycle;
-      window_floor = cycle;
+      replayed_in_window = 1'b0;
       pass_open = 1'b0;
       count_events = 0;
       count_ships = 0;
@@ -488,7 +484,7 @@ package fme_ref_pkg;
       epoch = 0;
     endfunction
 
-    // bist leaves every bitmap bit clear, so recorded changes lapse
+    // bist leaves every bitmap bit clear, so recorded changes lapse, but the log window stays where it was
     function void bist_ran();
       unlogged.delete();
       slot_word.delete();
@@ -496,8 +492,6 @@ package fme_ref_pkg;
       changes.delete();
       tracked_serial.delete();
       held.delete();
-      window_appends = '{default: 0};
-      window_uncertain = '{default: 0};
     endfunction
 
     function void check_register(string name, bit [31:0] seen, bit [31:0] expected);

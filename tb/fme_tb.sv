@@ -291,9 +291,6 @@ module fme_tb;
     events.drain();
     wait_cycles(8);
     write_reg(REG_CONTROL, {31'd0, on});
-    if (on && !tracking) begin
-      model.tracking_started(cycle);
-    end
     tracking = on;
     events.pause = !resume;
   endtask
@@ -563,6 +560,30 @@ module fme_tb;
     final_sequence();
   endtask
 
+  // a stream on word 255 of each bank in turn issues event ops without reads, so the scan waits its full
+  // bound on every word there. a sweep sets a new bit in one other word a step, catches up with the scan and
+  // keeps pace, so the scan meets words whose newest bit is still in the write-back buffer. an extra event
+  // ahead of each swept one moves the swept word to the second buffer entry
+  task automatic buffered_word_passes(input bit second_entry);
+    longint issued;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int b = 0; b < model.banks; b++) begin
+        for (int k = 0; k < 400; k++) begin
+          if (second_entry) begin
+            events.send(model.make_index(s, b, (k + 128) % 255, 96 + k / 255));
+          end
+          events.send(model.make_index(s, b, k % 255, 64 + k / 255));
+          events.send(model.make_index(s, b, 255, $urandom_range(63)));
+          events.send(model.make_index(s, b, 255, $urandom_range(63)));
+        end
+        wait_cycles(800);
+        start_pass(issued);
+        events.idle_script();
+        finish_pass(issued);
+      end
+    end
+  endtask
+
   // events and harvests meeting on one word and one cached entry
 
   task automatic run_collisions();
@@ -620,6 +641,9 @@ module fme_tb;
     events.drain();
     events.spacing = 0;
     events.delete_percent = 10;
+
+    // scans meeting buffered words, first buffer entry
+    buffered_word_passes(1'b0);
 
     // every event aimed at one cache macro of one slice while that slice harvests dense words
     for (int s = 0; s < SLICES; s++) begin
@@ -697,6 +721,21 @@ module fme_tb;
     if (!memory.requests_of.exists(late) || memory.requests_of[late] < 2) begin
       $display("note: entry %0d was not requested twice in the replay", late);
     end
+
+    // a late miss opens a packet behind one that the idle timeout closed, and eg_tready holds both
+    late = model.make_index(0, 2, 50, 3);
+    late_evict = model.make_index(0, 2, 52, 3);
+    events.send(late);
+    events.send(late_evict);
+    for (int b = 0; b < 6; b++) begin
+      events.send(model.make_index(SLICES - 1, 0, 60, b));
+    end
+    events.idle_script();
+    memory.hold_index = late;
+    memory.hold_cycles = 300;
+    egress.stall = 3000;
+    start_pass(issued);
+    finish_pass(issued);
 
     // evictions under random latency, deletions stored as empty entries
     memory.latency_min = 1;
@@ -796,16 +835,34 @@ module fme_tb;
     events.drain();
     events.sweep_slice = -1;
 
-    // more records than the log ring holds in one slice's window, so that slice scans its bitmap instead
+    // more records than the ring holds in one slice's window, split by tracking off and on, which leave the
+    // window where the pass put it
+    start_pass(issued);
+    finish_pass(issued);
     events.clear_pool();
     for (int b = 0; b < model.banks; b++) begin
       events.add_words(SLICES - 1, b, 0, 1);
     end
-    run_events(model.log_records + 60, 100);
+    run_events(300, 100);
+    set_tracking(1'b0);
+    set_tracking(1'b1);
+    run_events(model.log_records - 240, 100);
+    stop(stop_issued);
+    evicting_pool();
+    events.rate = 40;
+    events.pause = 1'b0;
+    finish_replay(stop_issued);
+    events.drain();
+    expect_reg("PHASE after a replay of one wrapped log", REG_PHASE, (1 << (8 + SLICES - 1)) | PHASE_TRACKING);
+
+    // the events taken during that replay lie in no window, so the next replay scans every slice
+    run_events(100, 100);
     stop(stop_issued);
     finish_replay(stop_issued);
+    expect_reg("PHASE after a replay that follows a replay", REG_PHASE, ((1 << SLICES) - 1) << 8 | PHASE_TRACKING);
 
     final_sequence();
+    expect_reg("PHASE after a replay that follows a pass", REG_PHASE, PHASE_TRACKING);
   endtask
 
   // a stream of events to distinct words of one bank during a pass with a stop pending
@@ -830,6 +887,9 @@ module fme_tb;
     events.drain();
     events.sweep_slice = -1;
     $display("starvation: %0d events taken during the pass and replay", events.accepted);
+
+    // scans meeting buffered words, second buffer entry
+    buffered_word_passes(1'b1);
     final_sequence();
   endtask
 
@@ -968,7 +1028,6 @@ module fme_tb;
     // tracking, a pass with a second start ignored
     events.drain();
     write_reg(REG_CONTROL, 32'hFFFF_FFFF);
-    model.tracking_started(cycle);
     tracking = 1'b1;
     expect_reg("CONTROL", REG_CONTROL, 32'h1);
     expect_reg("PHASE", REG_PHASE, PHASE_TRACKING);
@@ -1127,7 +1186,6 @@ module fme_tb;
         read_reg(REG_PHASE, value);
         phase_busy_seen = value[4];
         write_reg(REG_CONTROL, 32'h1);
-        model.tracking_started(cycle);
         tracking = 1'b1;
         start_pass(issued);
         if (polls < 20) begin
