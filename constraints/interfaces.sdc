@@ -40,7 +40,15 @@ set_output_delay {*}$tap -max 8000 [get_ports tdo]
 set_output_delay {*}$tap -min 0 [get_ports tdo]
 
 # scan
-# the chains hold still outside shift, so nothing that scan_in feeds is captured
-set_false_path -from [get_ports {scan_in[*]}]
-# the tester reads scan_out only while it shifts
-set_false_path -to [get_ports {scan_out[*]}]
+# Outside shift the scan pins carry nothing. The scan inputs feed the first
+# flop of each chain, whose clock the chain order decides, so they are taken
+# as asynchronous and only bounded to one core period, with no hold check.
+set scan_inputs [get_ports {scan_in[*]}]
+set_max_delay -ignore_clock_latency 640 -from $scan_inputs
+set_false_path -hold -from $scan_inputs
+# The scan outputs keep the core clock's 40% budget so that every pin has a
+# delay, and are cut, because the tester reads them only while it shifts.
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 256 $scan_outputs
+set_output_delay {*}$core -min 0 $scan_outputs
+set_false_path -to $scan_outputs
