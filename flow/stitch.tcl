@@ -262,7 +262,7 @@ foreach bterm [$block getBTerms] {
     insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects [get_ports [$bterm getName]]] -location [list $x $y] \
         -buffer_name port_buffer_$name -net_name port_net_$name
     # later repair would otherwise remove a buffer whose port has no delay, such as a reset
-    [$block findInst port_buffer_$name] setDoNotTouch 1
+    set_dont_touch [get_cells port_buffer_${name}*]
     incr port_buffers
 }
 
