@@ -25,6 +25,10 @@ set core_utilization 0.63
 set core_aspect 1.6
 set core_margin 2.16
 
+# The outline was fixed at RTL freeze from the netlist of that day: 63% of
+# its cell area with scan flops plus the macros, at 1.6:1.
+set frozen_core {324.864 203.040}
+
 # The core height is a multiple of 2.16 um, the least common multiple of the
 # 0.27 um rows and the 0.048 um M4 tracks, so that macros flush with the
 # north edge keep their M4 pins on track.

@@ -46,10 +46,15 @@ foreach {inst twin} [scan_candidates] {
 }
 set cell_area [expr {$cell_area + $scan_area}]
 
-# outline
+# outline, from the netlist until it is frozen
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [snap_up [expr {sqrt($core_target / $core_aspect)}] $row_step]
 set core_width [snap_up [expr {$core_aspect * $core_height}] $site_width]
+if {[info exists frozen_core]} {
+    puts [format "outline frozen at %.3f x %.3f um; this netlist alone would give %.3f x %.3f um" \
+        {*}$frozen_core $core_width $core_height]
+    lassign $frozen_core core_width core_height
+}
 set x0 $core_margin
 set y0 $core_margin
 set x1 [expr {$x0 + $core_width}]

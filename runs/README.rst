@@ -26,6 +26,8 @@ Run                        Stage reached  WNS   TNS     Hold  Overflow  DRC  Are
 `route_01`_, trial         routing        +4    0       +8    0         10   43,646      104,109
 `route_01`_, every mode    routing        +0    0       +8    0         10   43,714      104,630
 `route_02`_                GDS            +8    0       +5    0         10   43,611      103,022
+`signoff_01`_, halo gaps   sign-off       +0    0       +2    0         0    42,803      99,445
+`signoff_01`_, port bufs   GDS            +9    0       +5    0         0    42,764      99,355
 =========================  =============  ====  ======  ====  ========  ===  ==========  =======
 
 Area is the cells' and the macros' area by Liberty. The worst slack of synthesis is
@@ -43,6 +45,10 @@ the worst hold slack at the fast corner, over the modes that the run repaired,
 on estimated wires before detailed routing and on extracted wires after it.
 DRC is the router's count of violations.
 
+Other records: `equiv_01`_ proves the flow's netlists equal to the RTL, and
+`own_checks_01`_ runs the project's own sign-off scripts.
+
+.. _signoff_01: signoff_01.rst
 .. _synth_01: synth_01.rst
 .. _synth_02: synth_02.rst
 .. _floorplan_01: floorplan_01.rst
@@ -53,3 +59,5 @@ DRC is the router's count of violations.
 .. _cts_02: cts_02.rst
 .. _route_01: route_01.rst
 .. _route_02: route_02.rst
+.. _equiv_01: equiv_01.rst
+.. _own_checks_01: own_checks_01.rst
