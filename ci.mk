@@ -22,8 +22,10 @@ ci-flow:
 	$(MAKE) flow-check STAGE=place
 	$(MAKE) flow-check STAGE=final
 
-ci-early: $(LAYOUT_DIR)/3_place.def
-	signoff run signoff/$(DESIGN_NAME).toml --early $(LAYOUT_DIR)/3_place.def --out $(CI_DIR)/early
+# on the final layout, whose chains are stitched, so that the cuts on the
+# scan pins match their paths
+ci-early: $(LAYOUT_DIR)/6_final.def
+	signoff run signoff/$(DESIGN_NAME).toml --early $(LAYOUT_DIR)/6_final.def --out $(CI_DIR)/early
 
 # the flow's own ends: unconstrained endpoints, constraints that match
 # nothing, illegal macros, unconnected supplies, unrouted nets, router
