@@ -28,6 +28,7 @@ Run                        Stage reached  WNS   TNS     Hold  Overflow  DRC  Are
 `route_02`_                GDS            +8    0       +5    0         10   43,611      103,022
 `signoff_01`_, halo gaps   sign-off       +0    0       +2    0         0    42,803      99,445
 `signoff_01`_, port bufs   GDS            +9    0       +5    0         0    42,764      99,355
+`signoff_02`_              SIGNOFF PASS   +0    0       +4    0         0    42,764      99,355
 =========================  =============  ====  ======  ====  ========  ===  ==========  =======
 
 Area is the cells' and the macros' area by Liberty. The worst slack of synthesis is
@@ -49,6 +50,7 @@ Other records: `equiv_01`_ proves the flow's netlists equal to the RTL, and
 `own_checks_01`_ runs the project's own sign-off scripts.
 
 .. _signoff_01: signoff_01.rst
+.. _signoff_02: signoff_02.rst
 .. _synth_01: synth_01.rst
 .. _synth_02: synth_02.rst
 .. _floorplan_01: floorplan_01.rst
