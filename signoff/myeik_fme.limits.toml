@@ -108,3 +108,9 @@ min = 0.99
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 20000
+
+# outline fixed at RTL freeze: 63% starting utilization at 1.6:1 gives a die of 329.184 x 207.360 um
+[[goal]]
+figure = "die_area_um2"
+min = 68259
+max = 68260
