@@ -771,8 +771,9 @@ edge of its clock after its reset pin falls, and leaves it two edges after the p
    * - TAP
      - a BIST run in progress is abandoned, and ``MBIST_STATUS`` then reads busy 0 and done 0
      - no effect
-     - Test-Logic-Reset with ``IDCODE`` selected, ``MBIST_CTRL`` cleared. A BIST run in progress completes and
-       its status stays readable.
+     - Test-Logic-Reset with ``IDCODE`` selected, ``MBIST_CTRL`` cleared, and the result fields of
+       ``MBIST_STATUS`` read 0. A BIST run in progress completes, and its result is then read as after any
+       run.
 
 After each reset the first access is served as usual. The first event transferred when ``evt_ready`` rises
 is taken, and dropped because tracking is off after a core reset. A register access in the first ``reg_clk``

@@ -567,8 +567,12 @@ Register-port reset
 TAP reset
 ---------
 
-``trst_n`` puts the TAP controller in Test-Logic-Reset, which selects ``IDCODE``, and clears ``MBIST_CTRL``. A
-BIST run in progress completes, and its status stays readable.
+``trst_n`` resets the TAP alone. The controller enters Test-Logic-Reset and selects ``IDCODE`` at once. Two
+``tck`` edges later the TAP's synchronized reset has also cleared ``MBIST_CTRL``, the TAP's copy of the last
+BIST result (fail, first failing macro and cycles), the synchronizers of busy, done and refused, and ``tdo``.
+The core, and a BIST run in progress in it, are not affected. While that run goes on, ``MBIST_STATUS`` reads
+busy 1 and zero in the result fields. When it ends, its result is read as after any run. The TAP can be
+accessed from the first ``tck`` rising edge after ``trst_n`` rises.
 
 
 Test
