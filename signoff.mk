@@ -59,11 +59,14 @@ x-after-reset: own-models
 	tail -2 $(OWN_DIR)/reset/netlist.log
 
 # The case runs on the RTL, with a copy of the register port whose pending
-# request flop has no reset.
+# request flop loses its reset. The copy is patched from the current file,
+# and a patch that no longer applies fails the case.
 x-after-reset-case: BENCH_TOP = fme_reset_tb
 x-after-reset-case:
-	mkdir -p $(OWN_DIR)/reset
-	$(SIMULATE) -v $(CLOCK_GATE_MODEL) $(filter-out rtl/fme_reg_port.sv,$(RTL_FILES)) tests/cases/fme_reg_port_pending_unreset.sv \
+	rm -rf $(OWN_DIR)/reset/case && mkdir -p $(OWN_DIR)/reset/case/rtl
+	cp rtl/fme_reg_port.sv $(OWN_DIR)/reset/case/rtl/
+	patch -d $(OWN_DIR)/reset/case -p1 --no-backup-if-mismatch < tests/cases/reg_port_pending_unreset.patch
+	$(SIMULATE) -v $(CLOCK_GATE_MODEL) $(filter-out rtl/fme_reg_port.sv,$(RTL_FILES)) $(OWN_DIR)/reset/case/rtl/fme_reg_port.sv \
 		tb/macros/fme_macro_fault_pkg.sv $(MACRO_MODELS) tb/scan/fme_reset_tb.sv > $(OWN_DIR)/reset/case.log 2>&1; test $$? -ne 0
 	grep -E 'unknown|RESET' $(OWN_DIR)/reset/case.log | tail -3
 	grep -q 'RESET FAIL' $(OWN_DIR)/reset/case.log
