@@ -1,6 +1,6 @@
 # checks that CI runs on every landing, from a clean checkout
 CI_DIR = build/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_FLOW_STAGE ?= gds
 CI_THREADS ?= 8
 
