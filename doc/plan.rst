@@ -869,13 +869,13 @@ current, so the limit is 3% / 1.25 = 2.4% at the workload's own power.
 The peak workload is stop-phase replay with every slice harvesting and an event every cycle. The fakeram
 views charge 4.2 mW per macro at one access per cycle with a gated clock. That covers the 4 mW of a 256x64 and
 the 2 mW of a 64x64, and 1.8 mW is added to every 256x128 to reach its 6 mW. Every macro at one access per
-cycle would draw 16 x 6 + 4 x 4 + 2 x 2 = 116 mW. The IR analysis charges each macro its specified power at
-the activity of its role in replay at four slices: 1.0 for the bitmap banks, the logs and the reorder buffer
-and 0.8 for the caches, 106 mW in all, with 50 mW of cells spread over the rows. At two slices a replay runs
-the banks and logs at about half that rate, so the figures are on the safe side. These are estimates, from
-typical-only macro views.
+cycle would draw 16 x 6 + 4 x 4 + 2 x 2 = 116 mW. The early IR analysis charges each macro its specified power
+at the highest access rate of its role in the bench's power window at two slices (0.24 for the bitmap banks,
+0.19 for the caches and the logs, 0 for the reorder buffer), plus the fixed 1.8 mW of each 256x128, 52.5 mW in
+all. The cells' 45.2 mW, the sign-off figure of that window less its macros, are spread over the rows. These
+are estimates, from typical-only macro views.
 
-.. list-table:: Static drop of the grid before placement, two-slice outline
+.. list-table:: Static drop of the grid before placement, frozen outline, two slices
    :header-rows: 1
 
    * - Net
@@ -883,15 +883,15 @@ typical-only macro views.
      - 0.63 V
      - Limit
    * - VDD
-     - 1.11%
-     - 1.37%
+     - 1.48%
+     - 1.82%
      - 2.4%
    * - VSS
-     - 1.06%
-     - 1.30%
+     - 0.96%
+     - 1.19%
      - 2.4%
 
-The worst places are among the cells, and the bitmap row reads 0.77% on VDD. Sign-off's IR check reads the
+The worst places are among the cells, and the bitmap row reads 0.39% on VDD. Sign-off's IR check reads the
 drop again with placed power.
 
 

@@ -95,8 +95,14 @@ set bump_footprint 16.0
 set ir_limit_pct 2.4
 set ir_corners {tt 0.70 ss 0.63}
 set macro_power_mw {fakeram_256x128 6.0 fakeram_256x64 4.0 fakeregfile_64x64 2.0}
-set macro_activity {bitmap 1.0 cache 0.8 log 1.0 rob 1.0}
-set cell_power_mw 50.0
+
+# Access rates are the highest of each role in the bench's power window at
+# two slices, and the cells' power is the sign-off figure of that window less
+# its macros (94.0 - 48.8 mW). Sign-off charges each 256x128 a fixed 1.8 mW
+# on top of its view, which is added here at every rate.
+set macro_activity {bitmap 0.24 cache 0.19 log 0.19 rob 0.0}
+set macro_fixed_mw {fakeram_256x128 1.8}
+set cell_power_mw 45.2
 
 # scan
 set scan_flop_pattern {^DFF([HL])QN(x[0-9]+_ASAP7_75t_[A-Z]+)$}

@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# macro power by role, at one access per cycle times the role's activity
+# macro power by role, at one access per cycle times the role's activity,
+# plus any fixed charge of its type
 set macro_total 0.0
 foreach inst [macro_instances] {
     set master [[$inst getMaster] getName]
@@ -12,6 +13,9 @@ foreach inst [macro_instances] {
     foreach {role role_master pattern} $macro_roles {
         if {$master eq $role_master && [regexp $pattern $name]} {
             set power [expr {[dict get $macro_power_mw $master] * [dict get $macro_activity $role]}]
+            if {[dict exists $macro_fixed_mw $master]} {
+                set power [expr {$power + [dict get $macro_fixed_mw $master]}]
+            }
             set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power * 1e-3}]
             set macro_total [expr {$macro_total + $power}]
             break
