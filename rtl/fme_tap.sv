@@ -114,9 +114,26 @@ module fme_tap
   );
 
   // the core holds these while done is high
+  // The status bits take one more stage, so that done reads 1 from the same
+  // edge on which the result fields are loaded.
+  logic        held_busy;
+  logic        held_done;
+  logic        held_refused;
   logic        held_fail;
   logic [4:0]  held_first_fail;
   logic [15:0] held_cycles;
+
+  always_ff @(posedge tck) begin
+    if (!tap_rst_n) begin
+      held_busy <= 1'b0;
+      held_done <= 1'b0;
+      held_refused <= 1'b0;
+    end else begin
+      held_busy <= busy_sync;
+      held_done <= done_sync;
+      held_refused <= refused_sync;
+    end
+  end
 
   always_ff @(posedge tck) begin
     if (!tap_rst_n) begin
@@ -135,7 +152,7 @@ module fme_tap
   logic [7:0]  mbist_ctrl;
   logic [31:0] status_word;
 
-  assign status_word = {held_cycles, 7'd0, held_first_fail, refused_sync, held_fail, done_sync, busy_sync};
+  assign status_word = {held_cycles, 7'd0, held_first_fail, held_refused, held_fail, held_done, held_busy};
 
   always_ff @(posedge tck) begin
     if (state == CAPTURE_DR) begin
