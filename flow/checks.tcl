@@ -7,7 +7,7 @@ set routed_stage [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED
 
 # parasitics of the stage
 if {$routed_stage} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_layout
 } else {
     estimate_parasitics -placement
 }

@@ -2,6 +2,14 @@ set ::clock_tree_built 1
 set stage_input $::env(LAYOUT_DIR)/5_2_route.odb
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scenes.tcl
+
+# The test modes, which the earlier stages leave to the final checks, are
+# repaired here too: their port budgets count from their own mean arrival.
+foreach mode $check_modes {
+    read_sdc -mode $mode constraints/$mode.sdc
+    define_scene ${mode}_slow -mode $mode -liberty $liberty_files
+    define_scene ${mode}_fast -mode $mode -liberty $fast_liberty_files
+}
 set_propagated_clock [all_clocks]
 source_hook eco
 
@@ -9,15 +17,14 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # timing on the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
+extract_layout
 write_spef $layout_dir/5_3_eco_before.spef
 read_spef $layout_dir/5_3_eco_before.spef
 report_stage $layout_dir/5_3_eco_before.rpt
 
 set misses {}
 foreach scene [sta::scenes] {
-    foreach side {max min} margin [list 0 $eco_hold_margin] {
+    foreach side {max min} margin [list $eco_setup_margin $eco_hold_margin] {
         set slack [worst_slack $scene $side]
         if {$slack < $margin} {
             lappend misses [format "%s %s %.1f ps" [$scene name] [dict get {max setup min hold} $side] $slack]
@@ -41,8 +48,8 @@ if {[llength $misses]} {
 
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_hold $eco_hold_margin
     foreach inst $standing {
         $inst setPlacementStatus LOCKED
     }
@@ -75,7 +82,7 @@ if {[llength $misses]} {
 
 write_db $layout_dir/5_3_eco.odb
 
-extract_parasitics -ext_model_file $extraction_rules
+extract_layout
 write_spef $layout_dir/5_3_eco.spef
 read_spef $layout_dir/5_3_eco.spef
 report_stage $layout_dir/5_3_eco.rpt

@@ -42,8 +42,7 @@ foreach mode $check_modes {
 set main_mode [lindex $timing_modes 0]
 define_scene ${main_mode}_typical -mode $main_mode -liberty $typical_liberty_files
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
+extract_layout
 write_spef $layout_dir/6_final.spef
 read_spef $layout_dir/6_final.spef
 report_stage $layout_dir/6_final.rpt

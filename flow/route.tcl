@@ -20,7 +20,7 @@ if {$step eq "global"} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
     detailed_placement
     check_placement
     global_route -end_incremental -congestion_report_file $layout_dir/5_1_congestion.rpt
@@ -56,8 +56,7 @@ if {$step eq "global"} {
     write_db $layout_dir/5_2_route.odb
 
     # timing on extracted wires
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $extraction_rules
+    extract_layout
     write_spef $layout_dir/5_2_route.spef
     read_spef $layout_dir/5_2_route.spef
     report_stage $layout_dir/5_2_route.rpt

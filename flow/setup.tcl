@@ -13,6 +13,22 @@ proc source_hook {name} {
     }
 }
 
+# Hold repair alone may use the delay cells.
+proc repair_hold {margin} {
+    unset_dont_use $::delay_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::delay_cells
+}
+
+# extraction of the routed wires, vias with their resistance
+proc extract_layout {} {
+    foreach {layer ohms} $::via_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::extraction_rules
+}
+
 # queries that several stages need
 proc macro_instances {} {
     set macros {}
