@@ -19,6 +19,14 @@ foreach vt {R SL} {
     lappend dont_use DFF*_ASAP7_75t_$vt SDF*_ASAP7_75t_$vt DHL*_ASAP7_75t_$vt DLL*_ASAP7_75t_$vt
 }
 
+# The kit's delay cells fall under the xp pattern above. Freed for hold
+# repair, an HB4xp67 gives about two and a half times the delay of a BUFx2
+# for 1.4 times its area. They serve hold repair alone, and stay out of SLVT.
+set delay_cells {}
+foreach vt {L R} {
+    lappend delay_cells HB1xp67_ASAP7_75t_$vt HB2xp67_ASAP7_75t_$vt HB3xp67_ASAP7_75t_$vt HB4xp67_ASAP7_75t_$vt
+}
+
 # floorplan: outline
 set site asap7sc7p5t
 set core_utilization 0.63
@@ -42,8 +50,8 @@ set pin_channel 15.0
 set macro_halo_x 0.4
 set macro_halo_y 1.0
 set channel_mouth 3.0
-set hold_buffer_cell BUFx2_ASAP7_75t_R
-set hold_buffers_per_pin 5
+set hold_buffer_cell HB1xp67_ASAP7_75t_R
+set hold_buffers_per_pin 1
 set macro_roles {
     bitmap fakeram_256x128   {^g_slice\[(\d+)\]\.u_slice\.g_bank\[(\d+)\]\.}
     cache  fakeram_256x128   {^g_slice\[(\d+)\]\.u_slice\.u_cache\.g_macro\[(\d+)\]\.}
@@ -122,6 +130,7 @@ set scan_columns 4
 set main_clock clk
 set scan_clock_order {reg_clk tck clk}
 set lockup_cell DLLx1_ASAP7_75t_L
+set scan_clock_pin CLK
 set sync_first_stage {^(.*\.u_[a-z_]+_sync\.)meta(.*)$}
 set sync_second_stage {\1q\2}
 set scan_exclusions {
@@ -142,11 +151,13 @@ set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_options {}
 set balanced_clocks {reg_clk tck}
 set tree_delay_cell BUFx4_ASAP7_75t_L
+set clock_gate_clock_pin CLK
+set macro_clock_levels 1
 set tree_balance_tolerance 8
 
 # timing repair
 set setup_margin 10
-set hold_margin 5
+set hold_margin 2
 
 # routing
 set routing_adjustment 0.25
@@ -154,7 +165,14 @@ set congestion_iterations 100
 set route_entry_miss 20
 set extraction_rules $platform/rcx_patterns.rules
 
+# The technology LEF gives the cut layers no resistance, so extraction
+# would take every via as ideal. These are the platform's RC settings in
+# ohms, which the estimates use already. It gives none for V9, which takes
+# the value of V8.
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # engineering change
+set eco_setup_margin 10
 set eco_hold_margin 0
 
 # finishing

@@ -32,6 +32,42 @@ foreach clock [all_clocks] {
     }
 }
 
+# The macros need about 50 ps of hold at every corner, and the registers
+# that drive their inputs sit beside them on the same tree, so each hold
+# path took buffers. A macro's clock gate is taken up the tree by a set
+# number of buffer levels, which clocks the macro earlier than those
+# registers. Its input paths have the time to spare, and its read paths
+# gain it.
+foreach macro [macro_instances] {
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set gate [[$net getFirstOutput] getInst]
+        if {![regexp $clock_gate_pattern [[$gate getMaster] getName]] || [info exists advanced([$gate getName])]} {
+            continue
+        }
+        set advanced([$gate getName]) 1
+        set clock_pin [$gate findITerm $clock_gate_clock_pin]
+        set source [$clock_pin getNet]
+        set levels 0
+        while {$levels < $macro_clock_levels} {
+            set driver [$source getFirstOutput]
+            if {$driver eq "NULL" || [lsearch -exact $clock_buffer_cells [[[$driver getInst] getMaster] getName]] < 0} {
+                break
+            }
+            set source [[[$driver getInst] findITerm A] getNet]
+            incr levels
+        }
+        $clock_pin disconnect
+        $clock_pin connect $source
+        puts "[$gate getName]: clock taken up $levels levels to [$source getName]"
+    }
+}
+
+source $flow_dir/scan_order.tcl
+
 # In shift mode one tester source drives every clock pin, and the crossings
 # between the clocks are timed like other paths. Buffers at the roots of the
 # smaller trees bring them to the main tree's mean arrival at the fast
@@ -60,7 +96,7 @@ estimate_parasitics -placement
 # repair at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

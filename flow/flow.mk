@@ -73,7 +73,7 @@ LAYOUT_LATE = $(LAYOUT_COMMON) flow/scenes.tcl
 CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
 $(eval $(call content_sum,stitch,$(LAYOUT_COMMON) flow/stitch.tcl $(wildcard tools/layout_stitch.tcl)))
-$(eval $(call content_sum,cts,$(LAYOUT_LATE) flow/cts.tcl $(wildcard tools/layout_cts.tcl)))
+$(eval $(call content_sum,cts,$(LAYOUT_LATE) flow/cts.tcl flow/scan_order.tcl $(wildcard tools/layout_cts.tcl)))
 $(eval $(call content_sum,grt,$(LAYOUT_LATE) flow/route.tcl $(wildcard tools/layout_route.tcl)))
 $(eval $(call content_sum,route,$(LAYOUT_LATE) flow/route.tcl $(wildcard tools/layout_route.tcl tools/layout_routed.tcl)))
 $(eval $(call content_sum,eco,$(LAYOUT_LATE) flow/eco.tcl $(wildcard tools/layout_eco.tcl)))
@@ -123,3 +123,11 @@ route: $(LAYOUT_DIR)/5_2_route.odb
 eco: $(LAYOUT_DIR)/5_3_eco.odb
 finish: $(LAYOUT_DIR)/6_final.def
 gds: $(LAYOUT_DIR)/6_final.gds
+
+# hold buffers of a stage by the class of the endpoints they serve
+HOLD_STAGE ?= 6_final
+.PHONY: hold-buffers
+hold-buffers:
+	HOLD_DB=$(LAYOUT_DIR)/$(HOLD_STAGE).odb HOLD_OUT=$(LAYOUT_DIR)/$(HOLD_STAGE)_hold_buffers.rpt \
+		$(LAYOUT) -log $(LAYOUT_DIR)/$(HOLD_STAGE)_hold_buffers.log scripts/hold_buffers.tcl
+	cat $(LAYOUT_DIR)/$(HOLD_STAGE)_hold_buffers.rpt
