@@ -56,7 +56,7 @@ the mean. The ``reg_clk`` and ``tck`` trees are padded to arrive with ``clk``.
      - 172
 
 In ``shift`` mode every clock pin must be driven at 8 ns from one tester source, because one scan chain passes
-between the three clock domains through lockup latches that assume one source.
+between the three clock domains through a lockup latch and a falling-edge flop that assume one source.
 
 
 Resets
@@ -227,8 +227,8 @@ be joined to the chip's chains or brought to test pins directly. In ``shift`` mo
 test enable of every clock gate in the block.
 
 The chains are stitched after placement, so the RTL and the synthesized netlist have none. Chain 21 starts
-with the ``reg_clk`` and ``tck`` flops and continues with ``clk`` flops, through the block's two lockup
-latches. The 14 flops that are reset asynchronously, in the reset synchronizers and the TAP's controller, are
+with the ``reg_clk`` and ``tck`` flops and continues with ``clk`` flops, through the block's one lockup
+latch. The 14 flops that are reset asynchronously, in the reset synchronizers and the TAP's controller, are
 not scanned. The chains of the present layout are listed in the document Scan chains, and the chip's test
 patterns must be generated from the final netlist.
 

@@ -696,9 +696,10 @@ Test-Logic-Reset, whether that is entered by ``trst_n`` or by ``tms``.
      - cycles
      - core cycles of the whole run
 
-Busy, done and refused are synchronized levels and reach the register two to three ``tck`` cycles after they
-change in the core. Fail, the first failing macro and the cycle count are held by the core from the end of a
-run, and the TAP captures them while its synchronized done is high. They are valid while done reads 1.
+Busy, done and refused are synchronized levels and reach the register three to four ``tck`` cycles after
+they change in the core. Fail, the first failing macro and the cycle count are held by the core from the end of
+a run, and the TAP loads them on the same ``tck`` edge on which done reaches the register. They are valid
+whenever done reads 1.
 
 .. list-table:: Macro ids
    :header-rows: 1
@@ -727,7 +728,7 @@ Scan and test
 In ``shift`` mode ``test_mode`` and ``scan_en`` are 1, and every clock pin is driven at 8 ns from one tester
 source. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The 32 chains hold 799 or 800 flops each, so
 800 shift cycles load every chain. One chain passes from ``reg_clk`` flops to ``tck`` flops and then to
-``clk`` flops through lockup latches, which rely on the single tester source. In ``capture`` mode
+``clk`` flops, through a lockup latch and a falling-edge flop, which rely on the single tester source. In ``capture`` mode
 ``test_mode`` is 1, ``scan_en`` is 0, and the clocks run as in functional mode. In ``test_mode`` the three
 resets act straight from their pins, so the tester must hold them high except when it means to reset. In
 functional mode ``scan_en`` and ``test_mode`` are held at 0 and ``scan_in`` is ignored.

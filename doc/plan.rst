@@ -617,8 +617,10 @@ Scan flops are swapped in after the floorplan and stitched by location after pla
 or 800 flops, 25,577 in all. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and both ends of every
 chain lie at the south edge.
 
-The ``reg_clk`` and ``tck`` flops lead one chain, ahead of its ``clk`` flops, so two lockup latches serve the
-whole design, one after the last flop of each smaller clock. Each synchronizer's first stage is followed in
+The ``reg_clk`` and ``tck`` flops lead one chain, ahead of its ``clk`` flops. A lockup latch follows the last
+``reg_clk`` flop. The last ``tck`` flop captures on the falling edge and hands its bit to the first ``clk`` flop
+half a period before that flop's rising edge, so it needs no latch, and one lockup latch serves the whole
+design. Each synchronizer's first stage is followed in
 its chain by its own second stage, so no chain ends on a first stage. The chains, the latches and the flops
 left out are listed in the document Scan chains, which the flow writes from the placed layout. The RTL leaves
 ``scan_in`` unconnected and ties ``scan_out`` low.

@@ -184,7 +184,11 @@ foreach strip $strips pair $pairs {
     set clocks {}
     foreach name $flops {
         set flop [$block findInst $name]
-        if {$previous ne "" && [clock_of $previous] ne [clock_of $name]} {
+        # A falling-edge flop already hands its bit over half a period before
+        # the next rising edge, so only a rising-edge flop needs a latch behind
+        # it. A latch there would be open as the flop launches, and its path
+        # would show the borrowed time as zero setup slack.
+        if {$previous ne "" && [clock_of $previous] ne [clock_of $name] && [lindex $domain($previous) 1] eq "rise"} {
             set from [$block findInst $previous]
             set latch_name "scan_lockup_${chain}_[llength $lockups]"
             set latch [odb::dbInst_create $block $lockup_master $latch_name]
@@ -318,7 +322,9 @@ from [literal [string map {%d k} $scan_in_port]] to [literal [string map {%d k} 
 [format %d $longest] flops long, [format %.2f $spread]% from the mean of [format %.1f $mean] at most (the\
 specification allows 2%). The chains are ordered by placement. Each takes a strip of the die, counted from the\
 west, and runs north and south through it in $scan_columns columns, so that both of its ends lie at the south\
-edge, where the scan pins are. A flop's scan input is fed from the output of the flop ahead of it, which is\
+edge, where the scan pins are. Once the clock tree stands, the inside of each chain's run of\
+[literal $main_clock] flops is put in order of the nets at the flops' clock pins, which keeps every chain's ends\
+and length as listed here. A flop's scan input is fed from the output of the flop ahead of it, which is\
 inverted (``QN``) on every scan flop of the kit."
 puts $doc ""
 puts $doc "The flops of the smaller clocks ([join [lmap clock [lrange $scan_clock_order 0 end-1] {literal $clock}] {, }]) lead\
@@ -326,8 +332,8 @@ chain $head_chain, ahead of its [literal $main_clock] flops, so that [llength $l
 ([literal $lockup_cell]) serve the whole design. A lockup latch is clocked by the flop ahead of it and is open\
 while that clock is low, so the next clock's flop takes the bit half a shift period later, whatever the skew\
 between the trees. The falling-edge flops ([join [lmap name $falling {literal $name}] {, }]) come last among the flops\
-of their clock. Each captures half a period after the rising-edge flop ahead of it, and the lockup latch behind it\
-holds its bit over the next rising edge. Each of the $sync_count synchronizer first stages is followed in its chain by its own second stage, so no chain\
+of their clock. Each captures half a period after the rising-edge flop ahead of it and hands its bit to the next\
+clock's flop half a period before that flop's rising edge, so it needs no lockup latch behind it. Each of the $sync_count synchronizer first stages is followed in its chain by its own second stage, so no chain\
 ends on a first stage."
 puts $doc ""
 puts $doc "Chains"

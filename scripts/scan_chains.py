@@ -11,6 +11,7 @@ SCAN_OUT = re.compile(r"^scan_out\[(\d+)\]$")
 FIRST_STAGE = re.compile(r"_sync\.meta")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
 LATCH = re.compile(r"^(DLL|DHL)")
+FALLING = re.compile(r"^(DFFL|SDFL)")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -286,12 +287,14 @@ def check(design, chains, scan_flops, seen, problems, args):
                 faults.append(f"chain {chain}: no clock port found behind {instance}")
             if previous and previous[1] != clock:
                 crossings.append(chain)
-                if latch is None:
+                if latch is None and previous[2]:
+                    pass
+                elif latch is None:
                     faults.append(f"chain {chain}: {previous[0]} ({previous[1]}) to {instance} ({clock}) without a latch")
                 elif design.clock_of(latch) != previous[1]:
                     faults.append(f"chain {chain}: latch {latch} is clocked by {design.clock_of(latch)}, "
                                   f"not by {previous[1]} of the flop ahead of it")
-            previous = (instance, clock)
+            previous = (instance, clock, FALLING.match(master) is not None)
             latch = None
     latches = sum(1 for entry in chains.values() for _, master in entry["elements"] if LATCH.match(master))
     report.result(not faults, "lockups",

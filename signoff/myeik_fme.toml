@@ -44,7 +44,7 @@ reason = "scan chains are stitched after placement, so the synthesized netlist a
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from the reg_clk and tck flops to the clk flops"
+reason = "the lockup latch where a scan chain passes from the reg_clk flops to the tck flops"
 
 [[allow]]
 what = "unread_input"
