@@ -69,6 +69,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) design.json tools/synth.tcl
 include flow/flow.mk
 include ci.mk
 include signoff.mk
+include flow/handoff.mk
 
 # equivalence of the synthesized and placed netlists with the RTL
 include tools/equiv.mk
@@ -98,6 +99,7 @@ bench:
 	$(SIMULATE) -nospecify -v $(CLOCK_GATE_MODEL) $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) $(PLUSARGS) \
 		> $(BENCH_DIR)/$(TEST).log 2>&1 || (tail -20 $(BENCH_DIR)/$(TEST).log; exit 1)
 	tail -5 $(BENCH_DIR)/$(TEST).log
+	grep -q '^BENCH PASS' $(BENCH_DIR)/$(TEST).log
 
 # constraints on the synthesized netlist
 early: $(SYNTH_NETLIST)

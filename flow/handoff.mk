@@ -1,0 +1,77 @@
+HANDOFF_DIR ?= build/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS = slow fast
+HANDOFF_MODES = func shift capture mbist
+HANDOFF_INPUTS = $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
+HANDOFF_CASE = tests/cases/handoff_model_fault.sed
+export HANDOFF_DIR
+
+.PHONY: handoff handoff-models handoff-views handoff-check handoff-case
+
+# The views are read from the final layout as it stands. It is checked for
+# but never named as a prerequisite, since make would then rebuild the layout
+# stages.
+handoff:
+	$(MAKE) handoff-models
+	$(MAKE) handoff-views
+
+handoff-models handoff-views handoff-check: override THREADS = $(HANDOFF_THREADS)
+
+# Parasitics and a timing model for each corner, each corner in a session of
+# its own. The models read a copy of the constraints without driving cells,
+# whose delay would otherwise be counted into every arc from the clock pins.
+handoff-models:
+	@$(call require,$(LAYOUT_DIR)/6_final.odb)
+	mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/model_sdc
+	cp constraints/*.sdc $(HANDOFF_DIR)/model_sdc/
+	sed -i '/^ *set_driving_cell /d' $(HANDOFF_DIR)/model_sdc/*.sdc
+	@! grep -l set_driving_cell $(HANDOFF_DIR)/model_sdc/*.sdc || { echo "FAIL handoff-models: driving cells left"; exit 1; }
+	for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_CORNER=$$corner $(LAYOUT) -log $(HANDOFF_DIR)/logs/model_$$corner.log flow/handoff_model.tcl || exit 1; \
+	done
+
+# copies of the routed layout, the netlists, the abstract and the constraints
+# of every mode as they apply to the final netlist
+handoff-views:
+	@$(call require,$(HANDOFF_INPUTS) $(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef)
+	mkdir -p $(HANDOFF_DIR)/logs
+	cp $(LAYOUT_DIR)/6_final.odb $(HANDOFF_DIR)/$(DESIGN_NAME).odb
+	cp $(LAYOUT_DIR)/6_final.def $(HANDOFF_DIR)/$(DESIGN_NAME).def
+	cp $(LAYOUT_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+	$(LAYOUT) -log $(HANDOFF_DIR)/logs/views.log flow/handoff.tcl
+	$(PYTHON) scripts/handoff_abstract.py $(HANDOFF_DIR)/$(DESIGN_NAME)_raw.lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --tech $(TECH_LEF)
+	for mode in $(HANDOFF_MODES); do \
+		HANDOFF_MODE=$$mode $(LAYOUT) -log $(HANDOFF_DIR)/logs/sdc_$$mode.log flow/handoff_sdc.tcl || exit 1; \
+	done
+	ls -l $(HANDOFF_DIR)
+
+# Read-back: the abstract and the models under a top built from the final
+# netlist, then the models' port timing against the extracted layout's at
+# each corner. The top takes the block's constraints less its environment.
+handoff-check:
+	@$(call require,$(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).v \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef))
+	mkdir -p $(HANDOFF_DIR)/check
+	sed '/environment.sdc/d' $(HANDOFF_DIR)/model_sdc/func.sdc > $(HANDOFF_DIR)/model_sdc/wrapper.sdc
+	$(PYTHON) scripts/handoff_compare.py wrapper $(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)/check/wrapper.v
+	$(LAYOUT) -log $(HANDOFF_DIR)/check/wrapper.log flow/handoff_wrapper.tcl
+	for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_CORNER=$$corner $(LAYOUT) -log $(HANDOFF_DIR)/check/timing_$$corner.log flow/handoff_timing.tcl || exit 1; \
+	done
+	$(PYTHON) scripts/handoff_compare.py pins --netlist $(HANDOFF_DIR)/$(DESIGN_NAME).v --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
+		--liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+		--wrapper $(HANDOFF_DIR)/check/wrapper.figures
+	status=0; for corner in $(HANDOFF_CORNERS); do \
+		$(PYTHON) scripts/handoff_compare.py timing $(HANDOFF_DIR)/$(DESIGN_NAME)_$$corner.lib \
+			$(HANDOFF_DIR)/check/timing_$$corner.figures || status=1; \
+	done; exit $$status
+
+# A model with one setup value raised must fail the comparison.
+handoff-case:
+	@$(call require,$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib $(HANDOFF_DIR)/check/timing_slow.figures)
+	sed -f $(HANDOFF_CASE) $(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib > $(HANDOFF_DIR)/check/fault.lib
+	! cmp -s $(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib $(HANDOFF_DIR)/check/fault.lib
+	$(PYTHON) scripts/handoff_compare.py timing $(HANDOFF_DIR)/check/fault.lib $(HANDOFF_DIR)/check/timing_slow.figures \
+		> $(HANDOFF_DIR)/check/case.log; test $$? -eq 1
+	cat $(HANDOFF_DIR)/check/case.log
+	grep -q '^FAIL evt_valid .* setup  rise' $(HANDOFF_DIR)/check/case.log
