@@ -9,7 +9,7 @@ EQUIV_LAYOUT_STAGES = 3_place 6_final
 
 .PHONY: ci ci-function ci-flow ci-early flow-check flow-check-case
 
-ci: ci-function ci-flow ci-early check-floorplan check-floorplan-case flow-check-case equiv equiv-case \
+ci: ci-function ci-flow ci-early check-floorplan check-floorplan-case flow-check-case equiv equiv-case bench-cases \
 	scan-shift x-after-reset chains vt-mix own-checks-cases
 	@echo "ci: every check passed"
 
@@ -54,3 +54,20 @@ flow-check-case:
 	$(PYTHON) scripts/check_flow.py route tests/cases/flow_figures_bad.txt tests/cases/flow_check_bad.log /dev/null \
 		> $(CI_DIR)/flow_check_case.log; test $$? -eq 1
 	test $$(grep -c '^FAIL' $(CI_DIR)/flow_check_case.log) -eq 8
+
+# The bench must fail on each deliberate fault: the patch goes onto a copy
+# of the current RTL file, and the run named beside it must end in a fail.
+BENCH_CASES = bench_tap_status_early:bist bench_harvest_urgent_late:starvation
+.PHONY: bench-cases
+bench-cases:
+	for entry in $(BENCH_CASES); do \
+		case=$${entry%%:*}; test=$${entry#*:}; dir=$(BENCH_DIR)/$$case; \
+		file=$$(sed -n 's|^+++ b/||p' tests/cases/$$case.patch); \
+		rm -rf $$dir && mkdir -p $$dir/rtl && cp $$file $$dir/rtl/ && \
+		patch -d $$dir -p1 --no-backup-if-mismatch < tests/cases/$$case.patch || exit 1; \
+		rtl=$$(for source in $(RTL_FILES); do test $$source = $$file && echo $$dir/$$file || echo $$source; done); \
+		$(SIMULATE) -nospecify -v $(CLOCK_GATE_MODEL) $$rtl $(BENCH_FILES) $(MACRO_MODELS) \
+			+test=$$test > $$dir/bench.log 2>&1; \
+		grep -q '^BENCH FAIL' $$dir/bench.log || { echo "the bench passed $$case"; exit 1; }; \
+		echo "$$case: +test=$$test failed as it should"; \
+	done

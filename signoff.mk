@@ -136,6 +136,8 @@ macro-power-case:
 # then the scripts of the project's own
 .PHONY: signoff
 
+SIGNOFF_ARGS ?=
+
 signoff: gds
-	signoff run signoff/$(DESIGN_NAME).toml
+	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS)
 	$(MAKE) own-checks

@@ -448,6 +448,20 @@ module fme_tb;
     check_counters();
   endtask
 
+  // a core reset between two sequences of one run, so that the second starts from zeroed memories and the
+  // bench settings of power-on
+  task automatic restart_core();
+    events.drain();
+    events.defaults();
+    memory.defaults();
+    egress.defaults();
+    core_reset(20);
+    wait_core_ready();
+    write_reg(REG_STATUS, 32'h6);
+    expect_reg("STATUS after a core reset between sequences", REG_STATUS, 32'h1);
+    expect_reg("PHASE after a core reset between sequences", REG_PHASE, 32'h0);
+  endtask
+
   // words 0 and 1 of every bank fill the cache exactly
   function automatic void resident_pool();
     events.clear_pool();
@@ -893,6 +907,97 @@ module fme_tb;
     final_sequence();
   endtask
 
+  // a pass over slice 0 with events streaming on none, one or both of words 254 and 255 of bank 1. every other
+  // word of the bank holds one entry stored empty, whose harvest misses and leaves a flow-table request a fixed
+  // number of cycles after the bank grants it. the streamed bits stay off cache macro 0, where those entries lie,
+  // to keep their lookups from waiting behind cache writes
+  task automatic stream_pass(input int streamed, output longint requested[254]);
+    longint issued;
+    int index;
+
+    for (int w = 0; w < 254; w++) begin
+      events.send(model.make_index(0, 1, w, 4 * (w % 32)), OP_EMPTY);
+    end
+    events.idle_script();
+    wait_cycles(300);
+
+    events.clear_pool();
+    if (streamed > 0) begin
+      events.alternate_slice = 0;
+      events.alternate_bank = 1;
+      events.alternate_words = '{254, streamed > 1 ? 255 : 254};
+      events.alternate_bits.delete();
+      for (int b = 0; b < 128; b++) begin
+        if (b % 4 != 0) begin
+          events.alternate_bits.push_back(b);
+        end
+      end
+      events.rate = 100;
+      events.pause = 1'b0;
+      wait_cycles(40);
+    end
+    start_pass(issued);
+    finish_pass(issued);
+    events.drain();
+    events.alternate_slice = -1;
+
+    for (int w = 0; w < 254; w++) begin
+      index = model.make_index(0, 1, w, 4 * (w % 32));
+      if (!memory.requested_at.exists(index) || memory.requested_at[index] < issued) begin
+        model.error($sformatf("entry %0d of word %0d of bank 1 was not requested in the pass from cycle %0d", index, w,
+                              issued));
+        requested[w] = 0;
+      end else begin
+        requested[w] = memory.requested_at[index];
+      end
+    end
+  endtask
+
+  // two streamed words hold both write-back buffer entries, so a harvest op on a third word of the bank is
+  // refused by admission when it turns urgent, and issues once the event ops have left and an entry is written
+  // back. an op admitted when urgent issues after 16 cycles. the wait of each op is its request spacing less
+  // that of the quiet pass
+  task automatic run_harvest_refused();
+    longint quiet[254];
+    longint one_word[254];
+    longint two_words[254];
+    int     wait_one;
+    int     wait_two;
+    int     longest_one;
+    int     longest_two;
+    int     refused;
+
+    set_tracking(1'b1);
+    stream_pass(0, quiet);
+    stream_pass(1, one_word);
+    stream_pass(2, two_words);
+
+    longest_one = 0;
+    longest_two = 0;
+    refused = 0;
+    for (int w = 1; w < 254; w++) begin
+      wait_one = int'((one_word[w] - one_word[w - 1]) - (quiet[w] - quiet[w - 1]));
+      wait_two = int'((two_words[w] - two_words[w - 1]) - (quiet[w] - quiet[w - 1]));
+      longest_one = wait_one > longest_one ? wait_one : longest_one;
+      longest_two = wait_two > longest_two ? wait_two : longest_two;
+      if (wait_two > 16) begin
+        refused++;
+      end
+      if (wait_two > 21) begin
+        model.error($sformatf("harvest op on word %0d of bank 1 waited %0d cycles with two words streaming", w,
+                              wait_two));
+      end
+    end
+    $display("harvest_refused: longest harvest wait %0d cycles with one word streaming, %0d with two", longest_one,
+             longest_two);
+    $display("harvest_refused: %0d of 253 harvest ops waited past 16 cycles with two words streaming", refused);
+    if (refused == 0) begin
+      model.error("no harvest op waited past 16 cycles with two words streaming, so none was refused by admission");
+    end
+
+    final_sequence();
+  endtask
+
   // each reset alone in mid-traffic, each port used in its first cycle after release
 
   task automatic run_resets();
@@ -1233,6 +1338,130 @@ module fme_tb;
     final_sequence();
   endtask
 
+  // trst_n alone resets the tap, and a bist run in progress goes on to its end
+  task automatic run_tap_reset();
+    longint issued;
+    bit [31:0] status;
+    bit [31:0] idcode;
+    bit [31:0] phase_before;
+    bit [31:0] phase_after;
+    bit [15:0] first_cycles;
+    longint reset_cycle;
+    longint read_cycle;
+    int polls;
+    int seen_busy;
+    int seen_done;
+
+    // trst_n alone during a pass under traffic
+    set_tracking(1'b1);
+    resident_pool();
+    run_events(300, 100);
+    events.rate = 100;
+    events.pause = 1'b0;
+    start_pass(issued);
+    wait_cycles(200);
+    tap.reset_alone(3);
+    tap.scan_dr(32, '0, idcode);
+    model.check_register("IDCODE after trst_n in a pass", idcode, IDCODE_VALUE);
+    events.drain();
+    finish_pass(issued);
+    set_tracking(1'b0);
+
+    // a first run to its end
+    tap.write_start(1'b1);
+    bist_status_wait(status);
+    first_cycles = status[31:16];
+    $display("tap_reset: first bist run, MBIST_STATUS %h", status);
+    if (status[3:2] != 2'b00 || status[8:4] != 0) begin
+      model.error($sformatf("first bist run reports fail %0d refused %0d (first macro %0d)", status[2], status[3],
+                            status[8:4]));
+    end
+    if (first_cycles == 0 || first_cycles > 20000) begin
+      model.error($sformatf("first bist run took %0d core cycles", first_cycles));
+    end
+    tap.write_start(1'b0);
+    model.bist_ran();
+
+    // a second run, with trst_n asserted alone once it is busy
+    tap.write_start(1'b1);
+    status = '0;
+    for (polls = 0; polls < 20 && !status[0]; polls++) begin
+      tap.read_status(status);
+    end
+    if (!status[0]) begin
+      model.error($sformatf("second bist run not busy, MBIST_STATUS %h", status));
+    end
+    reset_cycle = cycle;
+    tap.reset_alone(3);
+    tap.scan_dr(32, '0, idcode);
+    model.check_register("IDCODE in the first access after trst_n", idcode, IDCODE_VALUE);
+    read_phase(phase_before);
+    tap.read_status(status);
+    read_cycle = cycle;
+    read_phase(phase_after);
+    if (phase_before[4] && phase_after[4]) begin
+      model.check_register("MBIST_STATUS after trst_n in a run", status, 32'h0000_0001);
+    end else begin
+      model.error($sformatf("second bist run ended before MBIST_STATUS was read after trst_n (PHASE %h, then %h)",
+                            phase_before, phase_after));
+    end
+    tap.write_start(1'b0);
+    read_phase(phase_after);
+    if (!phase_after[4]) begin
+      model.error("second bist run ended before MBIST_CTRL was read after trst_n");
+    end
+
+    // the run ends with its own result
+    bist_status_wait(status);
+    $display("tap_reset: second bist run, MBIST_STATUS %h, trst_n at cycle %0d, status read by cycle %0d", status,
+             reset_cycle, read_cycle);
+    $display("tap_reset: done read by cycle %0d", cycle);
+    model.check_register("MBIST_STATUS at the end of the run that trst_n met", status, {first_cycles, 16'h0002});
+    model.bist_ran();
+    wait_cycles(400);
+    tap.read_status(status);
+    model.check_register("MBIST_STATUS 400 cycles later", status, {first_cycles, 16'h0002});
+
+    // one run for each capture edge around the end of a run, each met by trst_n, so that one capture is the
+    // first to see done. tap pauses are off to keep the edges of each run in the same place. busy and done
+    // have synchronizers of their own, so busy is not judged at the end of the run
+    tap.pauses = 1'b0;
+    seen_busy = 0;
+    seen_done = 0;
+    for (int offset = 247; offset <= 251; offset++) begin
+      tap.write_start(1'b0);
+      tap.align();
+      tap.write_start(1'b1);
+      tap.idle_until(tap.update_edge + 100);
+      tap.reset_alone(3);
+      tap.read_status_at(tap.update_edge + offset, status);
+      if (status[1]) begin
+        seen_done++;
+        model.check_register($sformatf("MBIST_STATUS captured %0d tck edges after the start", offset),
+                             status & ~32'h1, {first_cycles, 16'h0002});
+      end else begin
+        seen_busy++;
+        model.check_register($sformatf("MBIST_STATUS captured %0d tck edges after the start", offset),
+                             status & ~32'h1, 32'h0);
+        bist_status_wait(status);
+      end
+      model.bist_ran();
+    end
+    tap.pauses = 1'b1;
+    tap.write_start(1'b0);
+    $display("tap_reset: %0d captures before the end of the run, %0d after", seen_busy, seen_done);
+    if (seen_busy == 0 || seen_done == 0) begin
+      model.error("the captures did not straddle the end of the run");
+    end
+
+    // tracking after the runs
+    set_tracking(1'b1);
+    evicting_pool();
+    events.spacing = 128;
+    run_events(400, 100);
+    final_sequence();
+  endtask
+
   // a stuck bit in one cache macro is reported with its macro id
   string fault_macro = "g_slice[1].u_slice.u_cache.g_macro[0].u_sram.u_macro";
 
@@ -1314,11 +1543,21 @@ module fme_tb;
       "collisions": run_collisions();
       "misses": run_misses();
       "replay": run_replay();
-      "starvation": run_starvation();
+      "starvation": begin
+        run_starvation();
+        restart_core();
+        run_harvest_refused();
+      end
       "resets": run_resets();
       "registers": run_registers();
-      "bist": run_bist();
+      "bist": begin
+        run_bist();
+        restart_core();
+        run_tap_reset();
+      end
       "bist_fault": run_bist_fault();
+      "harvest_refused": run_harvest_refused();
+      "tap_reset": run_tap_reset();
       default: model.error($sformatf("unknown test %s", test));
     endcase
     finish_run();

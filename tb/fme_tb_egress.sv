@@ -44,6 +44,13 @@ module fme_tb_egress
     eg_tready = 1'b0;
   end
 
+  function automatic void defaults();
+    ready_percent = 100;
+    stall = 0;
+    stall_after_beat = -1;
+    stall_after_length = 0;
+  endfunction
+
   function automatic int kept_entries(logic [63:0] keep);
     for (int n = 1; n <= 4; n++) begin
       if (keep == {64{1'b1}} >> (64 - 16 * n)) begin

@@ -30,9 +30,14 @@ module fme_tb_events
   int       sweep_bank = 0;
   int       sweep_word = 0;
   int       sweep_bits = 128;
+  int       alternate_slice = -1;
+  int       alternate_bank = 0;
+  int       alternate_words[2] = '{0, 1};
+  int       alternate_bits[$];
 
   // state
   bit       busy = 1'b0;
+  bit       alternate_turn = 1'b0;
   entry_t   word = '0;
   int       gap_left = 0;
   int       bag[$];
@@ -110,6 +115,14 @@ module fme_tb_events
     if (pause || rate == 0 || $urandom_range(99) >= rate) begin
       return 1'b0;
     end
+    if (alternate_slice >= 0) begin
+      index = model.make_index(alternate_slice, alternate_bank, alternate_words[alternate_turn],
+                               alternate_bits.size() > 0 ? alternate_bits[$urandom_range(alternate_bits.size() - 1)]
+                                                         : $urandom_range(127));
+      alternate_turn = !alternate_turn;
+      word = model.write_entry(index, pick_op(), empty_deletes);
+      return 1'b1;
+    end
     if (sweep_slice >= 0) begin
       index = model.make_index(sweep_slice, sweep_bank, sweep_word, $urandom_range(sweep_bits - 1));
       sweep_word = (sweep_word + 1) % 256;
@@ -161,6 +174,27 @@ module fme_tb_events
     end
     bag.delete();
     sweep_slice = -1;
+    alternate_slice = -1;
+  endfunction
+
+  // settings as at power-on, for a second sequence in the same run
+  function automatic void defaults();
+    clear_pool();
+    rate = 0;
+    balanced = 1'b0;
+    pause = 1'b0;
+    spacing = 0;
+    age_percent = 10;
+    delete_percent = 10;
+    empty_percent = 0;
+    empty_deletes = 1'b0;
+    sweep_bank = 0;
+    sweep_word = 0;
+    sweep_bits = 128;
+    alternate_bank = 0;
+    alternate_words = '{0, 1};
+    alternate_bits.delete();
+    alternate_turn = 1'b0;
   endfunction
 
   function automatic void add(int index);

@@ -43,6 +43,7 @@ module fme_tb_flow_memory
   // statistics
   int        requests = 0;
   int        requests_of[int];
+  longint    requested_at[int];
   int        wrong_sent = 0;
   int        strays_sent = 0;
   int        retries_seen = 0;
@@ -55,6 +56,17 @@ module fme_tb_flow_memory
     ftm_rsp_tag = '0;
     ftm_rsp_data = '0;
   end
+
+  function automatic void defaults();
+    latency_min = 2;
+    latency_max = 24;
+    credit_delay_max = 4;
+    wrong_index = 0;
+    strays = 0;
+    stray_in_reset = 1'b0;
+    hold_index = -1;
+    hold_cycles = 0;
+  endfunction
 
   function automatic int open_count();
     int count;
@@ -76,6 +88,7 @@ module fme_tb_flow_memory
     requests++;
     model.count_misses++;
     requests_of[index] = requests_of.exists(index) ? requests_of[index] + 1 : 1;
+    requested_at[index] = cycle;
     if (credits <= 0) begin
       model.error($sformatf("cycle %0d: flow-table request (tag %0d, index %0d) without a credit", cycle, tag, index));
     end

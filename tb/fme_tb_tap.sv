@@ -16,6 +16,15 @@ module fme_tb_tap
 
   bit [3:0] instruction = IR_IDCODE;
   bit [7:0] control = '0;
+  bit       pauses = 1'b1;
+
+  // falling edges of tck, so the rising edge that follows a falling edge has its number
+  longint   falls = 0;
+  longint   update_edge = 0;
+
+  always @(negedge tck) begin
+    falls++;
+  end
 
   initial begin
     trst_n = 1'b0;
@@ -49,6 +58,25 @@ module fme_tb_tap
     @(posedge tck);
   endtask
 
+  // trst_n alone for some tck cycles from a falling edge, with tms low, so that the rising edge after the
+  // release already moves the controller on to run-test/idle
+  task automatic reset_alone(input int low_cycles);
+    @(negedge tck);
+    trst_n = 1'b0;
+    tms = 1'b0;
+    tdi = 1'b0;
+    for (int k = 0; k < low_cycles; k++) begin
+      @(posedge tck);
+      if (k > 0 && tdo !== 1'b0) begin
+        model.error($sformatf("tdo reads %b at the rising edge %0d after trst_n fell", tdo, k + 1));
+      end
+      @(negedge tck);
+    end
+    trst_n = 1'b1;
+    instruction = IR_IDCODE;
+    control = '0;
+  endtask
+
   // tms and tdi change at the falling edge, and tdo is sampled at the rising edge
   task automatic step(input bit mode, input bit data, output bit sampled);
     @(negedge tck);
@@ -79,7 +107,7 @@ module fme_tb_tap
   task automatic shift_bits(input int width, input bit [31:0] value, output bit [31:0] captured);
     int pause_at;
     captured = '0;
-    pause_at = $urandom_range(3) == 0 ? $urandom_range(width - 2) : -1;
+    pause_at = pauses && $urandom_range(3) == 0 ? $urandom_range(width - 2) : -1;
     for (int i = 0; i < width; i++) begin
       step(i == width - 1 || i == pause_at, value[i], captured[i]);
       if (i == pause_at) begin
@@ -137,6 +165,7 @@ module fme_tb_tap
     end
     value = {$urandom_range(127), level};
     scan_dr(8, {24'd0, value}, previous);
+    update_edge = falls;
     if (previous[7:0] !== control) begin
       model.error($sformatf("MBIST_CTRL captured %h, it holds %h", previous[7:0], control));
     end
@@ -148,6 +177,33 @@ module fme_tb_tap
     if (instruction != IR_MBIST_STATUS) begin
       scan_ir(IR_MBIST_STATUS, captured, $urandom_range(1));
     end
+    scan_dr(32, '0, value);
+  endtask
+
+  // run-test/idle until the given rising edge, or until the edge count is a multiple of four, at which tck and
+  // the core clock are in the same phase again
+  task automatic idle_until(input longint target);
+    while (falls < target) begin
+      walk(1'b0);
+    end
+  endtask
+
+  task automatic align();
+    while (falls % 4 != 0) begin
+      walk(1'b0);
+    end
+  endtask
+
+  // MBIST_STATUS captured at a given rising edge, three edges into its scan
+  task automatic read_status_at(input longint target, output bit [31:0] value);
+    bit [3:0] captured;
+    if (instruction != IR_MBIST_STATUS) begin
+      scan_ir(IR_MBIST_STATUS, captured);
+    end
+    if (falls > target - 3) begin
+      model.error($sformatf("MBIST_STATUS capture asked for at tck edge %0d, edge %0d has passed", target, falls));
+    end
+    idle_until(target - 3);
     scan_dr(32, '0, value);
   endtask
 
