@@ -124,7 +124,47 @@ nearer the 80,000 placed cells of the statement of work. A four-slice netlist wo
      - 102,695
      -
 
-The counts are those of the run records ``synth_02``, ``place_02`` and ``route_02``. Collars and wrappers are
+The counts are those of the run records ``synth_02``, ``place_02`` and ``route_02``. The planned size of the
+block, corrected from the estimate of the statement of work, is that of the layout after hold buffering was
+mended at its causes (run record ``closure_01``), counted as placed cells without taps, fill and macros.
+Cells that repair added or rebuilt are counted with the unit whose cells they join.
+
+.. list-table:: Planned size, placed cells by unit, two slices
+   :header-rows: 1
+
+   * - Unit
+     - Placed cells
+   * - Egress packer and CRC-32
+     - 20,019
+   * - Bitmap banks, both slices
+     - 18,567
+   * - Entry caches, both slices
+     - 18,170
+   * - Harvesters, both slices
+     - 8,431
+   * - Slice queues, both slices
+     - 6,095
+   * - Change logs, both slices
+     - 2,064
+   * - Other slice logic, both slices
+     - 8,700
+   * - Reorder buffer and miss channel
+     - 4,807
+   * - Phase controller, register port, TAP, BIST controller, intake, synchronizers
+     - 3,071
+   * - Hold buffers
+     - 2,942
+   * - Clock trees
+     - 1,356
+   * - Port buffers and lockup latch
+     - 998
+   * - Other layout cells
+     - 16
+   * - Placed cells
+     - 95,236
+
+The block is 19% above the statement of work's estimate of 80,000 placed cells. The block is neither padded
+nor cut to meet that estimate. Collars and wrappers are
 counted in the unit that holds their macro. The counts exceed the estimate made before synthesis, 74,500
 synthesized cells at four slices against the 115,729 measured, mostly because of register storage. Flops are
 31% of the two-slice cells, and about 18,600 of them hold 128-bit words:

@@ -29,6 +29,11 @@ Run                        Stage reached  WNS   TNS     Hold  Overflow  DRC  Are
 `signoff_01`_, halo gaps   sign-off       +0    0       +2    0         0    42,803      99,445
 `signoff_01`_, port bufs   GDS            +9    0       +5    0         0    42,764      99,355
 `signoff_02`_              SIGNOFF PASS   +0    0       +4    0         0    42,764      99,355
+`ir_early_02`_, 2 slices   power grid     -     -       -     -         -    -           -
+`closure_01`_, base        GDS            +9    0       +4    0         0    42,706      98,826
+`closure_01`_, trial 1     GDS            -6    -126    -3    0         0    42,466      96,615
+`closure_01`_, trial 2     GDS            +4    0       -4    0         0    42,307      94,769
+`closure_01`_, trial 3     GDS            +8    0       +7    0         0    42,532      95,236
 =========================  =============  ====  ======  ====  ========  ===  ==========  =======
 
 Area is the cells' and the macros' area by Liberty. The worst slack of synthesis is
@@ -46,8 +51,11 @@ the worst hold slack at the fast corner, over the modes that the run repaired,
 on estimated wires before detailed routing and on extracted wires after it.
 DRC is the router's count of violations.
 
-Other records: `equiv_01`_ proves the flow's netlists equal to the RTL, and
-`own_checks_01`_ runs the project's own sign-off scripts.
+Other records: `equiv_01`_ proves the flow's netlists equal to the RTL,
+`own_checks_01`_ runs the project's own sign-off scripts, `bench_01`_ records
+the bench's new runs and mutant survivors, and `handoff_01`_ the hand-off views
+and their read-back. The closure trials' worst slack is the flow's, over every
+mode, and the rebuilt base is the layout of ``signoff_02`` built again.
 
 .. _signoff_01: signoff_01.rst
 .. _signoff_02: signoff_02.rst
@@ -63,3 +71,7 @@ Other records: `equiv_01`_ proves the flow's netlists equal to the RTL, and
 .. _route_02: route_02.rst
 .. _equiv_01: equiv_01.rst
 .. _own_checks_01: own_checks_01.rst
+.. _ir_early_02: ir_early_02.rst
+.. _closure_01: closure_01.rst
+.. _bench_01: bench_01.rst
+.. _handoff_01: handoff_01.rst
