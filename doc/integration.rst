@@ -206,7 +206,8 @@ The receiver takes standard AXI4-Stream beats of 512 bits on the east edge. It m
 
 The receiver may hold ``eg_tready`` low for as long as it needs. A pass or replay cannot end while it does,
 because it ends only once its last beat has gone. With two slices the egress averages at most two entries per
-cycle, a full beat every second cycle, though beats may come on consecutive cycles while the lane FIFOs drain.
+cycle, 256 of its 512 bits each 640 ps cycle, or a full beat every second cycle, though beats may come on
+consecutive cycles while the lane FIFOs drain.
 
 
 Register host
@@ -254,12 +255,52 @@ the block. The block's static drop limit is 2.4% at the peak workload's power, w
 level of its own between the bumps and the block, the two drops add, and the block's share must be agreed and
 its limit lowered to match. Chip signals cannot cross the block on M8 or M9.
 
+Sign-off read the block's own static drop as 1.28% at the workload's power (run record ``signoff_02``), which
+is 1.6% at 1.25 times that power, so the chip's grid above the bumps has 1.4% of the 3% left.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views below into ``build/handoff`` from the final layout, and ``make
+handoff-check`` reads the abstract and the timing models back (run record ``handoff_01``). Every timing
+figure rests on the macros' typical-only views and is an estimate.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - View file
+     - Corner
+     - Rests on
+   * - ``myeik_fme.odb``, ``myeik_fme.def``, ``myeik_fme.gds``
+     - any
+     - copies of the final layout, with the macros as empty cells in the GDS
+   * - ``myeik_fme.v``
+     - any
+     - final netlist without taps and fill
+   * - ``myeik_fme_lvs.v``
+     - any
+     - final netlist with supply pins and taps, without fill, for LVS at the chip
+   * - ``myeik_fme_slow.spef``, ``myeik_fme_fast.spef``
+     - slow, fast
+     - the platform's extraction rules, which hold one model, so both carry the same wires
+   * - ``myeik_fme.lef``
+     - any
+     - outline, signal pins on M4 and M5, supply pins on M9, M1 to M9 closed over the outline
+   * - ``myeik_fme_slow.lib``, ``myeik_fme_fast.lib``
+     - SS, FF
+     - ``func`` on the extracted layout, without driving cells
+   * - ``myeik_fme_func.sdc``, ``_shift.sdc``, ``_capture.sdc``, ``_mbist.sdc``
+     - both
+     - each mode's constraints on the final netlist, port delays at the mean clock arrival
+
+The timing models carry no derate on their clock-to-output arcs, which the chip must apply, and keep the
+``scan_out`` arcs that the block's constraints cut, which the chip must cut too. The mode SDCs name the SS
+library in ``set_driving_cell``, which must be changed for another corner.
+
 
 Status
 ======
 
-The block is routed to GDS with two slices. On wires extracted with the platform's rules it shows no negative
-setup or hold slack in any mode at the slow and fast corners (run record ``route_02``), on the macros'
-typical-only views. The router leaves 10 M4 spacing violations where macros abut. Sign-off's timing,
-electrical, DRC and LVS checks have not been run on the layout. The outline, pin positions and power figures
-above follow the present netlist and are fixed when the outline is frozen at RTL freeze.
+The block is signed off with two slices (run record ``signoff_02``, SIGNOFF PASS in every mode), on the
+macros' typical-only views. The state of the present layout and its sign-off is given in the README.
