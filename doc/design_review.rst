@@ -57,8 +57,8 @@ A run marked planned has not been run.
      - A core reset ends tracking, and after release every bitmap and cache word is zeroed, eight macros at a
        time, with ``evt_ready`` low. Log pointers restart, and ``STATUS.core_reset_seen`` records the reset.
      - bench run resets (``rst_n`` in mid-traffic, an event offered through the reset and taken in the first
-       cycle that ``evt_ready`` allows), bench run registers (accesses during a core reset), sign-off
-       gate-level runs from random start states (planned)
+       cycle that ``evt_ready`` allows), bench run registers (accesses during a core reset), sign-off's
+       gate-level runs of the bench (``signoff_02``)
    * - DR-5
      - Twenty misses are outstanding at ``rst_n``. Their late responses fill reallocated slots with the wrong
        entries, and their late credits raise the count above the memory's queue.
@@ -93,7 +93,7 @@ A run marked planned has not been run.
        rate is specified on dense words of resident entries, and the workload run uses them.
      - ``events_per_cycle`` and ``entries_per_slice_cycle`` of the workload run (1.00 and 1.00), bench run
        collisions (events on one cache macro while its slice harvests dense words), sign-off goals
-       (planned)
+       (``signoff_02``)
    * - DR-9
      - The fakeram views already charge 4.2 mW per macro at one access per cycle. Adding the specified 6, 4
        and 2 mW on top doubles the macro power, and leaving it out under-counts each 256x128 by 1.8 mW.
@@ -101,8 +101,8 @@ A run marked planned has not been run.
      - 1.8 mW is added to every 256x128 and nothing to the others, whose views already exceed the specified
        figures.
      - ``ir_early_01``, which charges the specified figures, then a comparison of each macro's reported
-       power with its specified figure at its measured access rate, and sign-off's power and IR checks
-       (planned)
+       power with its specified figure at its measured access rate (the own check macro-power), and sign-off's
+       power and IR checks (``signoff_02``)
    * - DR-10
      - About 150 mW on 0.058 mm2 is 2.6 W/mm2, and a bitmap stripe reaches about 3.8 W/mm2. Scaling a drop of
        1.3% at 1.6 W/mm2 with 50 um bumps gives about 2.2% on average and about 3% over the bitmap row,
@@ -110,8 +110,8 @@ A run marked planned has not been run.
      - medium
      - The specification states the power budget. A static IR analysis of the floorplan's grid sizes the
        straps before placement, and M7 carries straps under M8.
-     - ``ir_early_01`` and the grid of ``place_02`` (1.11% on VDD and 1.06% on VSS against 2.4%), sign-off's
-       IR check (planned)
+     - ``ir_early_01``, ``ir_early_02`` at two-slice rates (1.48% on VDD at TT against 2.4%), and sign-off's
+       IR check (1.28% in ``signoff_02``)
    * - DR-11
      - The locked ceiling of 160,000 cells lets a synthesis of up to 240,000 cells pass the size check.
      - medium
@@ -199,8 +199,8 @@ A run marked planned has not been run.
        buffer drains, and the harvest op issues at most 21 cycles after it is first presented. An assertion
        in the bank holds this bound.
      - bitmap bank model (three-word run) and its variant bitmap_bank_urgent_refused, the bank's assertion in
-       every bench run, a directed bench test of events alternating on two words of one bank while the
-       harvester needs a third (planned)
+       every bench run, and the bench run starvation, whose second part alternates events on two words of one
+       bank while the harvester needs a third, sees the urgent op refused and holds its wait to 21 cycles
 
 The first review also checked the following and found them sound: the 6-cycle event latency, set over clear
 and the cache-before-bit rule for same-cycle and near collisions, out-of-order responses into tagged slots,
