@@ -67,7 +67,12 @@ $(EQUIV_DIR)/case/netlist.v: $(EQUIV_DIR)/synth/netlist.v $(EQUIV_FAULT)
 
 # $(1) folder, $(2) reference, $(3) variable with the inputs held, $(4) the
 # exit status that passes: 0 for a proof, 1 for the fault case. A run that
-# gives no answer (2) or is refused fails.
+# gives no answer (2) or is refused fails, with one exception for the fault
+# case: the checker may end a real difference as no answer (2) when it can't
+# rule out the registers that no name pairs, as it did once in CI on the
+# same netlist. There 2 counts only if the diagnosis names the faulted port
+# among the points that differ; the check itself still passes on 0 alone.
+EQUIV_FAULT_POINT = evt_ready
 define equiv_check
 $(EQUIV_DIR)/$(1)/job.yaml: tools/equiv_job.yaml tools/equiv.mk
 	mkdir -p $$(@D)
@@ -89,7 +94,8 @@ $(EQUIV_DIR)/$(1)/verdict: $(EQUIV_DIR)/$(1)/job.yaml $(EQUIV_DIR)/$(1)/netlist.
 		> $(EQUIV_DIR)/$(1)/check.out 2>&1; \
 	status=$$$$?; \
 	grep -h 'Verdict' $(EQUIV_DIR)/$(1)/check.out; \
-	if [ $$$$status -ne $(4) ]; then \
+	if [ $$$$status -ne $(4) ] && ! { [ "$(1)" = case ] && [ $$$$status -eq 2 ] && \
+		grep -q 'diagnosis: points that differ.*: \(.*, \)*$(EQUIV_FAULT_POINT)\(,\|$$$$\)' $(EQUIV_DIR)/$(1)/check.out; }; then \
 		grep -h 'diagnosis' $(EQUIV_DIR)/$(1)/check.out | head -20; \
 		echo "$(1): exit status $$$$status, $(4) expected"; \
 		exit 1; \
