@@ -53,7 +53,7 @@ flow-check-case:
 	mkdir -p $(CI_DIR)
 	$(PYTHON) scripts/check_flow.py route tests/cases/flow_figures_bad.txt tests/cases/flow_check_bad.log /dev/null \
 		> $(CI_DIR)/flow_check_case.log; test $$? -eq 1
-	test $$(grep -c '^FAIL' $(CI_DIR)/flow_check_case.log) -eq 8
+	test $$(grep -c '^FAIL' $(CI_DIR)/flow_check_case.log) -eq 9
 
 # The bench must fail on each deliberate fault: the patch goes onto a copy
 # of the current RTL file, and the run named beside it must end in a fail.

@@ -79,6 +79,13 @@ if {[info exists ::env(CHECK_DRC)] && $::env(CHECK_DRC) ne ""} {
     puts $out "router_violations $markers"
 }
 
+# slew and load violators on the routed wires, with scan_en and test_mode
+# free, since sign-off limits them at every pin whatever the mode; this
+# reads the functional constraints, as the first session of the check does
+if {$routed_stage && ![info exists ::env(MODE_SDC)]} {
+    puts $out "electrical_violators [regexp -all {VIOLATED} [electrical_violators {}]]"
+}
+
 # slack at this stage and corner, in ps
 puts $out "setup_slack_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]"
 puts $out "hold_slack_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]"

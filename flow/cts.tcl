@@ -94,7 +94,7 @@ reread_constraints
 estimate_parasitics -placement
 
 # repair at both corners
-repair_design
+repair_design_all_nets
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement

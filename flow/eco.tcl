@@ -32,6 +32,13 @@ foreach scene [sta::scenes] {
     }
 }
 
+# slew and load on the routed wires, the test controls' nets included
+set violators [electrical_violators]
+if {$violators ne ""} {
+    set count [regexp -all {VIOLATED} $violators]
+    lappend misses "$count slew or load violators"
+}
+
 # Without a miss the layout is written as it stands.
 if {[llength $misses]} {
     puts "eco: [join $misses {, }]"
@@ -47,7 +54,7 @@ if {[llength $misses]} {
     }
 
     global_route -start_incremental
-    repair_design
+    repair_design_all_nets
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_hold $eco_hold_margin
     foreach inst $standing {

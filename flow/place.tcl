@@ -13,7 +13,7 @@ global_placement -incremental -timing_driven -density $place_density
 
 # electrical and setup repair
 estimate_parasitics -placement
-repair_design
+repair_design_all_nets ""
 repair_timing -setup
 
 # legal placement

@@ -18,7 +18,7 @@ if {$step eq "global"} {
     # repair on global routes
     estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_design
+    repair_design_all_nets
     repair_timing -setup -setup_margin $setup_margin
     repair_hold $hold_margin
     detailed_placement

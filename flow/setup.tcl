@@ -20,6 +20,49 @@ proc repair_hold {margin} {
     set_dont_use $::delay_cells
 }
 
+# Every mode holds scan_en and test_mode by case analysis, which hides the
+# slew and load of their nets from electrical repair, while sign-off limits
+# both at every pin whatever the mode. Electrical repair therefore runs with
+# the two free in the functional mode ("" for a stage that reads that mode's
+# constraints alone), and holds them at 0 again afterwards, as the functional
+# constraints do.
+proc write_test_controls {file command} {
+    set out [open $file w]
+    puts $out "$command \[get_ports {scan_en test_mode}\]"
+    close $out
+}
+
+proc read_mode_sdc {mode file} {
+    if {$mode eq ""} {
+        read_sdc $file
+    } else {
+        read_sdc -mode $mode $file
+    }
+}
+
+proc repair_design_all_nets {{mode func}} {
+    set free [file join $::layout_dir test_controls_free.sdc]
+    set held [file join $::layout_dir test_controls_held.sdc]
+    write_test_controls $free unset_case_analysis
+    write_test_controls $held "set_case_analysis 0"
+    read_mode_sdc $mode $free
+    repair_design
+    read_mode_sdc $mode $held
+}
+
+# slew and load violators with the test controls free, as sign-off counts
+# them; the report's text, empty without a violator
+proc electrical_violators {{mode func}} {
+    set free [file join $::layout_dir test_controls_free.sdc]
+    set held [file join $::layout_dir test_controls_held.sdc]
+    write_test_controls $free unset_case_analysis
+    write_test_controls $held "set_case_analysis 0"
+    read_mode_sdc $mode $free
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    read_mode_sdc $mode $held
+    return [string trim $text]
+}
+
 # extraction of the routed wires, vias with their resistance
 proc extract_layout {} {
     foreach {layer ohms} $::via_resistance {

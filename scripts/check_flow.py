@@ -12,6 +12,7 @@ RULES = {
     "unconnected_supply_pins": ("flow-supply", 0),
     "unrouted_nets": ("flow-unrouted", 0),
     "router_violations": ("flow-router-drc", 0),
+    "electrical_violators": ("flow-electrical", 0),
 }
 SLACKS = {"setup_slack_ps": "flow-setup", "hold_slack_ps": "flow-hold"}
 IDEAL_CLOCK_STAGES = {"floorplan", "place"}
@@ -46,7 +47,8 @@ def main():
         if len(words) != 2:
             sys.exit(f"FAIL {figures_file}:{number}: cannot read '{line}'")
         figures[words[0]] = float(words[1])
-    for needed in ("unconstrained_endpoints", "illegal_macros", "unconnected_supply_pins", *SLACKS):
+    routed = ("unrouted_nets", "router_violations", "electrical_violators") if "unrouted_nets" in figures else ()
+    for needed in ("unconstrained_endpoints", "illegal_macros", "unconnected_supply_pins", *routed, *SLACKS):
         if needed not in figures:
             sys.exit(f"FAIL {figures_file}: no figure {needed}")
 
