@@ -75,8 +75,9 @@ A run marked planned has not been run.
      - A start is accepted only while the phase controller is idle, and a refusal shows in
        ``MBIST_STATUS``. During a run ``evt_ready`` is low and the harvesters stop. The run leaves every macro
        at zero.
-     - bench run bist (a start refused while tracking, then three sessions with events offered, 7,686
-       cycles), bench run bist_fault (a stuck bit named by its macro id, a core reset during a run)
+     - bench run bist (a start refused while tracking, then five sessions with events offered, 12,806
+       cycles), bench run bist_fault (a stuck bit named by its macro id, a macro of the first session named
+       ahead of later ones, a core reset during a run)
    * - DR-7
      - With random events 9 to 21% of harvested entries miss. In strict harvest order a slice waits out each
        flow-table round trip, ships about 0.2 entries per cycle, and pre-copy never converges.

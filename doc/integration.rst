@@ -167,8 +167,8 @@ Event source
 ============
 
 The match-action pipeline must send an event only after the matching flow-table write is visible to
-flow-table reads. ``evt_ready`` may stay low for up to 600 ``clk`` cycles after a core reset and for the
-length of a memory BIST run, 7,686 cycles. The source must hold its events in that time, since the block
+flow-table reads. ``evt_ready`` may stay low for up to 1,100 ``clk`` cycles after a core reset and for the
+length of a memory BIST run, 12,806 cycles. The source must hold its events in that time, since the block
 takes none.
 
 

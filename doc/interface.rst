@@ -715,6 +715,10 @@ whenever done reads 1.
    * - reorder buffer, low and high halves
      - 20 and 21
 
+A run tests the macros in five sessions of 2,560 cycles, in this order: ids 8 to 11, 12 to 15, 0 to 3, 4 to 7,
+and 16 to 21. With the final compare a run takes 12,806 core cycles. A failing macro of an earlier session is
+therefore named ahead of any failing macro of a later session, whatever their ids.
+
 A run is requested by a rising edge of ``MBIST_CTRL[0]``, as seen in the core after synchronization. The host
 writes 1, polls ``MBIST_STATUS`` until done reads 1, and writes 0 before it requests another run. A run is
 accepted only in the idle phase with no pass, replay, zeroing or other run in progress. The run takes the
@@ -749,7 +753,7 @@ edge of its clock after its reset pin falls, and leaves it two edges after the p
      - ``reg_rst_n``
      - ``trst_n``
    * - Event bus
-     - ``evt_ready`` low until the zeroing ends, at most 600 ``clk`` cycles after ``rst_n`` rises. An event
+     - ``evt_ready`` low until the zeroing ends, at most 1,100 ``clk`` cycles after ``rst_n`` rises. An event
        transferred at the first edge of the reset is lost with the rest of the tracking state.
      - no effect
      - no effect

@@ -594,8 +594,8 @@ The egress receiver and the flow-table memory's request queue and credit return 
 their own state with it. The log tail, window start and append count of every slice restart at 0.
 
 After release, ``evt_ready`` stays low while the BIST controller writes every bitmap and cache word to zero
-through the collars, eight macros at a time: first the 8 bitmap macros, then the 8 cache macros, 256 cycles
-each and 512 in all. ``STATUS.core_ready`` rises when the zeroing ends. The change logs and the reorder buffer
+through the collars, four macros at a time: the bitmap macros of slice 0 and then of slice 1, then the cache
+macros of slice 0 and of slice 1, 256 cycles each and 1,024 in all. ``STATUS.core_ready`` rises when the zeroing ends. The change logs and the reorder buffer
 are not zeroed, because nothing reads them outside a window or a completed slot.
 
 Register-port reset
@@ -669,11 +669,13 @@ Memory BIST
 -----------
 
 BIST runs March C-, {up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}, on all 22 macros in
-three sessions so that its power stays under the peak workload:
+five sessions so that its power stays under the peak workload:
 
-1. the 8 cache macros,
-2. the 8 bitmap macros,
-3. the 4 change logs and the two reorder-buffer halves, which are accessed only where the top two address bits
+1. the cache macros 8 to 11,
+2. the cache macros 12 to 15,
+3. the bitmap macros 0 to 3,
+4. the bitmap macros 4 to 7,
+5. the 4 change logs and the two reorder-buffer halves, which are accessed only where the top two address bits
    are 0.
 
 A run is requested through the TAP and starts only while the phase controller is idle with nothing running.
@@ -1062,19 +1064,25 @@ allocation order, a slow response also holds the completed misses behind it in i
 Reset to ready
 --------------
 
-After ``rst_n`` rises, ``evt_ready`` rises at the 522nd ``clk`` edge: 2 edges in the reset synchronizer, 512
-cycles of zeroing, 6 cycles in which the last compare drains, and the registers of ``core_ready`` and
-``evt_ready``. The interface document allows 600 cycles.
+After ``rst_n`` rises, ``evt_ready`` rises at the 1,034th ``clk`` edge: 2 edges in the reset synchronizer,
+1,024 cycles of zeroing, 6 cycles in which the last compare drains, and the registers of ``core_ready`` and
+``evt_ready``. The interface document allows 1,100 cycles.
 
 Memory BIST length
 ------------------
 
 March C- makes 10 accesses per address, so one session over 256 addresses takes 10 x 256 = 2,560 cycles. The
-three sessions take 7,680 cycles, and 6 more cycles let the last compare reach the result, 7,686 cycles in
-all against the specification's limit of 20,000. A session drives at most 8 macros of 6 mW, or 48 mW, and the
-third session 4 x 4 + 2 x 2 = 20 mW, both well under the macro power of the peak workload. All 22 macros at
-once would draw 116 mW, more than the workload, which is why the run is split. The zeroing after a core reset
-uses the w0 element alone on eight macros at a time, 2 x 256 = 512 cycles at 48 mW.
+five sessions take 12,800 cycles, and 6 more cycles let the last compare reach the result, 12,806 cycles in
+all against the specification's limit of 20,000.
+
+The session size is set by measured power, not by the macros' specified figures alone. Three sessions of 8, 8
+and 6 macros (48, 48 and 20 mW of macros by the specified figures) were measured on the final layout of the
+closure work, from gate-level activity over each session's window at the typical corner, with the clock tree
+and the collars. The two sessions of eight 256x128 macros drew 101.6 and 101.9 mW against 97.5 mW for the peak
+workload measured the same way, because every macro of a session is accessed in every cycle, where the
+workload spreads its accesses. Four such macros (24 mW) take about 18 mW off a session, which leaves it well
+under the workload. The zeroing after a core reset uses the w0 element alone on the same four-macro groups,
+4 x 256 = 1,024 cycles. The measured power of each session is in the BIST power record in ``runs/``.
 
 
 Protocol models

@@ -1,7 +1,7 @@
 module fme_mbist_collar
   import fme_pkg::*;
 #(
-  parameter int GROUP = BIST_GROUP_CACHE,
+  parameter int SESSION = BIST_SESSION_CACHE_LOW,
   parameter int DATA_W = 128,
   parameter int ADDR_W = 8,
   parameter bit SPLIT = 1'b0,
@@ -15,7 +15,7 @@ module fme_mbist_collar
   output logic                  bist_fail
 );
 
-  localparam logic [2:0] GROUP_SELECT = 3'b001 << GROUP;
+  localparam logic [BIST_SESSIONS-1:0] SESSION_SELECT = BIST_SESSIONS'(1) << SESSION;
 
   // bus fields
   logic       bus_active;
@@ -27,7 +27,7 @@ module fme_mbist_collar
   logic       bus_expect;
   logic       bus_in_range;
 
-  assign bus_active = |(bist_bus[15:13] & GROUP_SELECT);
+  assign bus_active = |(bist_bus[BIST_BUS_W-1 -: BIST_SESSIONS] & SESSION_SELECT);
   assign bus_ce = bist_bus[12];
   assign bus_we = bist_bus[11];
   assign bus_addr = bist_bus[10:3];

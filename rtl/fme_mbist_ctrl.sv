@@ -21,9 +21,11 @@ module fme_mbist_ctrl
   // collar register, macro read, collar compare, input register here, fold into the result
   localparam int DRAIN_CYCLES = 6;
 
-  localparam logic [2:0] SELECT_CACHE = 3'b001 << BIST_GROUP_CACHE;
-  localparam logic [2:0] SELECT_BITMAP = 3'b001 << BIST_GROUP_BITMAP;
-  localparam logic [2:0] SELECT_LOG = 3'b001 << BIST_GROUP_LOG;
+  // one bit a session; a run takes them in index order, the zeroing after a
+  // core reset takes the bitmap halves, then the cache halves
+  localparam logic [BIST_SESSIONS-1:0] SELECT_FIRST = BIST_SESSIONS'(1) << BIST_SESSION_CACHE_LOW;
+  localparam logic [BIST_SESSIONS-1:0] SELECT_ZERO_FIRST = BIST_SESSIONS'(1) << BIST_SESSION_BITMAP_LOW;
+  localparam logic [BIST_SESSIONS-1:0] SELECT_ZERO_SWITCH = BIST_SESSIONS'(1) << BIST_SESSION_BITMAP_HIGH;
 
   typedef enum logic [1:0] {
     S_ZERO,
@@ -33,7 +35,7 @@ module fme_mbist_ctrl
   } state_t;
 
   state_t     state;
-  logic [2:0] group_select;
+  logic [BIST_SESSIONS-1:0] group_select;
   logic [2:0] element;
   logic [7:0] address;
   logic       second;
@@ -83,14 +85,14 @@ module fme_mbist_ctrl
   assign last_address = down ? (address == 8'd0) : (address == 8'd255);
   assign last_op = ~two_ops | second;
   assign last_element = zeroing | (element == 3'd5);
-  assign last_group = zeroing ? group_select[BIST_GROUP_CACHE] : group_select[BIST_GROUP_LOG];
+  assign last_group = zeroing ? group_select[BIST_SESSION_CACHE_HIGH] : group_select[BIST_SESSION_LOG];
 
   // sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= S_ZERO;
       zeroing <= 1'b1;
-      group_select <= SELECT_BITMAP;
+      group_select <= SELECT_ZERO_FIRST;
       element <= 3'd0;
       address <= 8'd0;
       second <= 1'b0;
@@ -101,7 +103,7 @@ module fme_mbist_ctrl
           if (accept) begin
             state <= S_MARCH;
             zeroing <= 1'b0;
-            group_select <= SELECT_CACHE;
+            group_select <= SELECT_FIRST;
             element <= 3'd0;
             address <= 8'd0;
             second <= 1'b0;
@@ -119,7 +121,7 @@ module fme_mbist_ctrl
               element <= element + 3'd1;
               address <= (element == 3'd2 || element == 3'd3) ? 8'd255 : 8'd0;
             end else if (!last_group) begin
-              group_select <= zeroing ? SELECT_CACHE : group_select[BIST_GROUP_CACHE] ? SELECT_BITMAP : SELECT_LOG;
+              group_select <= (zeroing && group_select == SELECT_ZERO_SWITCH) ? SELECT_FIRST : group_select << 1;
               element <= 3'd0;
               address <= 8'd0;
             end else begin
@@ -232,7 +234,7 @@ module fme_mbist_ctrl
   end
 
   // checks
-  a_one_group: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(bist_bus[15:13]));
+  a_one_group: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(bist_bus[BIST_BUS_W-1 -: BIST_SESSIONS]));
   a_busy_not_done: assert property (@(posedge clk) disable iff (!rst_n) !(busy && done));
   a_quiet_when_idle: assert property (@(posedge clk) disable iff (!rst_n) !active |-> !issuing);
 

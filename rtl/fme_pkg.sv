@@ -32,12 +32,30 @@ package fme_pkg;
   localparam int PACKET_BEATS = 16;
   localparam int IDLE_CLOSE_CYCLES = 32;
 
-  // memory bist bus: {active[2:0], ce, we, addr[7:0], data, check, expect}
-  localparam int BIST_BUS_W = 16;
+  // memory bist bus: {session[4:0], ce, we, addr[7:0], data, check, expect}
+  localparam int BIST_SESSIONS = 5;
+  localparam int BIST_BUS_W = BIST_SESSIONS + 13;
   localparam int BIST_GROUP_CACHE = 0;
   localparam int BIST_GROUP_BITMAP = 1;
   localparam int BIST_GROUP_LOG = 2;
   localparam int MACROS = 22;
+
+  // bist sessions in the order a run takes them: four macros of 256x128 in
+  // each of the first four, so that no session draws more than the peak
+  // workload, and the six smaller macros in the last
+  localparam int BIST_SESSION_CACHE_LOW = 0;   // macros 8 to 11
+  localparam int BIST_SESSION_CACHE_HIGH = 1;  // macros 12 to 15
+  localparam int BIST_SESSION_BITMAP_LOW = 2;  // macros 0 to 3
+  localparam int BIST_SESSION_BITMAP_HIGH = 3; // macros 4 to 7
+  localparam int BIST_SESSION_LOG = 4;         // macros 16 to 21
+
+  function automatic int bist_session(input int macro_id);
+    if (macro_id < 4) return BIST_SESSION_BITMAP_LOW;
+    if (macro_id < 8) return BIST_SESSION_BITMAP_HIGH;
+    if (macro_id < 12) return BIST_SESSION_CACHE_LOW;
+    if (macro_id < 16) return BIST_SESSION_CACHE_HIGH;
+    return BIST_SESSION_LOG;
+  endfunction
 
   // register map
   localparam logic [7:0] REG_ID = 8'h00;

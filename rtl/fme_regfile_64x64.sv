@@ -28,10 +28,10 @@ module fme_regfile_64x64
   end
 
   fme_mbist_collar #(
-    .GROUP  (GROUP),
-    .DATA_W (64),
-    .ADDR_W (6),
-    .SPLIT  (1'b1)
+    .SESSION (bist_session(MACRO_ID)),
+    .DATA_W  (64),
+    .ADDR_W  (6),
+    .SPLIT   (1'b1)
   ) u_collar (
     .clk        (clk),
     .bist_bus   (bist_bus),

@@ -26,10 +26,10 @@ module fme_sram_256x128
   end
 
   fme_mbist_collar #(
-    .GROUP  (GROUP),
-    .DATA_W (128),
-    .ADDR_W (8),
-    .SPLIT  (1'b0)
+    .SESSION (bist_session(MACRO_ID)),
+    .DATA_W  (128),
+    .ADDR_W  (8),
+    .SPLIT   (1'b0)
   ) u_collar (
     .clk        (clk),
     .bist_bus   (bist_bus),

@@ -192,8 +192,8 @@ module fme_tb;
       if (evt_ready === 1'b1 && !zeroing_checked) begin
         zeroing_checked = 1'b1;
         ready_cycle = cycle;
-        if (cycle - release_cycle < 512 || cycle - release_cycle > 600) begin
-          model.error($sformatf("evt_ready rose %0d cycles after core reset, zeroing takes 512 and ends by 600",
+        if (cycle - release_cycle < 1024 || cycle - release_cycle > 1100) begin
+          model.error($sformatf("evt_ready rose %0d cycles after core reset, zeroing takes 1024 and ends by 1100",
                                 cycle - release_cycle));
         end
       end
@@ -1273,7 +1273,7 @@ module fme_tb;
     set_tracking(1'b0);
     events.drain();
 
-    // three sessions with traffic offered and refused at the event bus
+    // five sessions with traffic offered and refused at the event bus
     events.rate = 100;
     events.pause = 1'b0;
     tap.write_start(1'b1);
@@ -1424,11 +1424,12 @@ module fme_tb;
 
     // one run for each capture edge around the end of a run, each met by trst_n, so that one capture is the
     // first to see done. tap pauses are off to keep the edges of each run in the same place. busy and done
-    // have synchronizers of their own, so busy is not judged at the end of the run
+    // have synchronizers of their own, so busy is not judged at the end of the run. a run of 12,806 cycles
+    // shows done first at edge 413
     tap.pauses = 1'b0;
     seen_busy = 0;
     seen_done = 0;
-    for (int offset = 247; offset <= 251; offset++) begin
+    for (int offset = 411; offset <= 415; offset++) begin
       tap.write_start(1'b0);
       tap.align();
       tap.write_start(1'b1);
@@ -1481,6 +1482,20 @@ module fme_tb;
       model.error($sformatf("bist names macro %0d as the first failure, the fault is in macro %0d", status[8:4], fault_id));
     end
     $display("FIGURE mbist_cycles %0d", status[31:16]);
+    tap.write_start(1'b0);
+    model.bist_ran();
+
+    // the same stuck bit in every 256x128 macro, as the path suffix matches each bitmap and cache macro. the four
+    // macros of the first session, ids 8 to 11, fail in one cycle, so 8 is named ahead of the bitmaps' 0
+    fme_macro_fault_pkg::fault_path = "u_sram.u_macro";
+    tap.write_start(1'b1);
+    bist_status_wait(status);
+    if (!status[2]) begin
+      model.error($sformatf("stuck bit in every bitmap and cache macro not found, MBIST_STATUS %h", status));
+    end else if (status[8:4] != model.cache_macro(0, 0)) begin
+      model.error($sformatf("bist names macro %0d as the first failure, the first session fails first in macro %0d",
+                            status[8:4], model.cache_macro(0, 0)));
+    end
     tap.write_start(1'b0);
     fme_macro_fault_pkg::fault_path = "";
     model.bist_ran();
@@ -1565,8 +1580,11 @@ module fme_tb;
 
   // watchdog
   initial begin
+    string name;
+    name = test;
+    void'($value$plusargs("test=%s", name));
     if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
-      watchdog_ns = 80000.0;
+      watchdog_ns = name == "bist" || name == "tap_reset" ? 120000.0 : 80000.0;
     end
     #(watchdog_ns);
     model.error($sformatf("watchdog: test %s still running at %0.0f ns", test, watchdog_ns));

@@ -178,7 +178,7 @@ module fme_reset_tb;
     #17.7 rst_n = 1'b1;
 
     // zeroing, then traffic in every domain
-    #400;
+    #720;
     access(1'b0, 8'h04, 32'd0);
     access(1'b1, 8'h10, 32'd1);
     access(1'b0, 8'h18, 32'd0);
@@ -193,7 +193,7 @@ module fme_reset_tb;
         #12.9 rst_n = 1'b1;
       end
     join
-    #400;
+    #720;
     access(1'b0, 8'h04, 32'd0);
 
     fork
