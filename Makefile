@@ -69,6 +69,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) design.json tools/synth.tcl
 include flow/flow.mk
 include ci.mk
 include signoff.mk
+include records.mk
 include flow/handoff.mk
 
 # equivalence of the synthesized and placed netlists with the RTL
