@@ -256,7 +256,16 @@ foreach bterm [$block getBTerms] {
             set bare 1
         }
     }
-    if {!$bare || [llength [$net getITerms]] == 0} {
+    if {[llength [$net getITerms]] == 0} {
+        continue
+    }
+
+    # A repair buffer that already stands alone at the port serves as its
+    # buffer, and is kept from later repair, which removed one at rst_n.
+    if {!$bare} {
+        foreach iterm [$net getITerms] {
+            [$iterm getInst] setDoNotTouch 1
+        }
         continue
     }
     set box [$bterm getBBox]
