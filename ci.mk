@@ -29,7 +29,7 @@ ci-early: $(LAYOUT_DIR)/6_final.def
 
 # the flow's own ends: unconstrained endpoints, constraints that match
 # nothing, illegal macros, unconnected supplies, unrouted nets, router
-# violations and negative slack that signoff/pending does not list
+# violations and negative slack that flow/pending does not list
 STAGE ?= place
 STAGE_DB_place = $(LAYOUT_DIR)/3_place.odb
 STAGE_ROUTED_place = 0
@@ -44,7 +44,7 @@ flow-check:
 		$(LAYOUT) -log $(CI_DIR)/$(STAGE)_check.log flow/checks.tcl
 	CHECK_DB=$(STAGE_DB_$(STAGE)) CHECK_ROUTED=0 MODE_SDC=constraints/shift.sdc CHECK_OUT=$(CI_DIR)/$(STAGE)_shift.figures \
 		$(LAYOUT) -log $(CI_DIR)/$(STAGE)_shift_check.log flow/checks.tcl
-	$(PYTHON) scripts/check_flow.py $(STAGE) $(CI_DIR)/$(STAGE).figures $(CI_DIR)/$(STAGE)_check.log \
+	$(PYTHON) scripts/check_flow.py $(STAGE) $(CI_DIR)/$(STAGE).figures $(CI_DIR)/$(STAGE)_check.log flow/pending \
 		$(if $(STAGE_SCENES_$(STAGE)),--scenes $(STAGE_SCENES_$(STAGE))) \
 		--modes $(CI_DIR)/$(STAGE)_shift.figures.unconstrained
 

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Hold one stage of the flow to what CI demands, less what signoff/pending lists."""
+"""Hold one stage of the flow to what CI demands, less what flow/pending lists."""
 import argparse
 import re
 import sys
 from pathlib import Path
 
-# figure: (own key in signoff/pending, limit)
+# figure: (own key in flow/pending, limit)
 RULES = {
     "unconstrained_endpoints": ("flow-unconstrained", 0),
     "illegal_macros": ("flow-macros", 0),
@@ -33,7 +33,7 @@ def main():
     parser.add_argument("stage")
     parser.add_argument("figures", help="figures of flow/checks.tcl, one 'name value' a line")
     parser.add_argument("log", help="log of the session that read the constraints")
-    parser.add_argument("pending", nargs="?", default="signoff/pending")
+    parser.add_argument("pending", nargs="?", default="flow/pending")
     parser.add_argument("--scenes", help="the stage's table of slack by mode and corner")
     parser.add_argument("--modes", nargs="*", default=[],
                         help="unconstrained endpoints found under each other mode's constraints; "
