@@ -125,8 +125,9 @@ nearer the 80,000 placed cells of the statement of work. A four-slice netlist wo
      -
 
 The counts are those of the run records ``synth_02``, ``place_02`` and ``route_02``. The planned size of the
-block, corrected from the estimate of the statement of work, is that of the layout after hold buffering was
-mended at its causes (run record ``closure_01``), counted as placed cells without taps, fill and macros.
+block, corrected from the estimate of the statement of work, is that of the final layout, after hold buffering
+was mended at its causes (run record ``closure_01``) and the scan enable tree was repaired for slew (run record
+``signoff_03``), counted as placed cells without taps, fill and macros.
 Cells that repair added or rebuilt are counted with the unit whose cells they join.
 
 .. list-table:: Planned size, placed cells by unit, two slices
@@ -135,35 +136,35 @@ Cells that repair added or rebuilt are counted with the unit whose cells they jo
    * - Unit
      - Placed cells
    * - Egress packer and CRC-32
-     - 20,019
+     - 19,744
    * - Bitmap banks, both slices
-     - 18,567
+     - 19,096
    * - Entry caches, both slices
-     - 18,170
+     - 17,822
    * - Harvesters, both slices
-     - 8,431
+     - 8,516
    * - Slice queues, both slices
-     - 6,095
+     - 6,186
    * - Change logs, both slices
-     - 2,064
+     - 2,067
    * - Other slice logic, both slices
-     - 8,700
+     - 8,403
    * - Reorder buffer and miss channel
-     - 4,807
+     - 4,745
    * - Phase controller, register port, TAP, BIST controller, intake, synchronizers
-     - 3,071
+     - 3,079
    * - Hold buffers
-     - 2,942
+     - 3,285
    * - Clock trees
-     - 1,356
+     - 952
    * - Port buffers and lockup latch
-     - 998
+     - 999
    * - Other layout cells
-     - 16
+     - 17
    * - Placed cells
-     - 95,236
+     - 94,911
 
-The block is 19% above the statement of work's estimate of 80,000 placed cells. The block is neither padded
+The block is 18.6% above the statement of work's estimate of 80,000 placed cells. The block is neither padded
 nor cut to meet that estimate. Collars and wrappers are
 counted in the unit that holds their macro. The counts exceed the estimate made before synthesis, 74,500
 synthesized cells at four slices against the 115,729 measured, mostly because of register storage. Flops are
