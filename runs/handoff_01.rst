@@ -205,3 +205,18 @@ slew, and the model's tables were not checked at other slews or loads. The
 mode constraints were written, not read back into a later session. The LVS
 netlist was not run through LVS, the abstract was not placed or routed in a
 chip, and the GDS, DEF and database copies were compared byte for byte only.
+
+On the final layout
+-------------------
+
+``make handoff handoff-check`` ran again on the final layout of commit f3e76f7 (``6_final.odb`` sha256
+``1830dcf3a939b826...``, 94,911 cells), the layout of ``signoff_04``, in 113 s. The LEF, both models and the
+wrapper read back as before (1,052 signal pins, 741 on M4 and 311 on M5, supply pins on M9, every layer
+closed). The fast model agreed within 0.43 ps on all 104 figures. The slow model again asks more setup on
+``eg_tready`` than the layout needs, now at both edges, and ``make handoff-check`` fails on it::
+
+    FAIL eg_tready          clk     setup  rise     -29.19     -26.60     2.59
+    FAIL eg_tready          clk     setup  fall     -28.99     -27.71     1.28
+    104 figures, 2 off or missing, largest difference 2.59 ps
+
+The failing case was not run again on this layout.
