@@ -255,8 +255,9 @@ the block. The block's static drop limit is 2.4% at the peak workload's power, w
 level of its own between the bumps and the block, the two drops add, and the block's share must be agreed and
 its limit lowered to match. Chip signals cannot cross the block on M8 or M9.
 
-Sign-off read the block's own static drop as 1.28% at the workload's power (run record ``signoff_02``), which
-is 1.6% at 1.25 times that power, so the chip's grid above the bumps has 1.4% of the 3% left.
+Sign-off read the block's own static drop as 1.90% on VDD at the workload's power (run record
+``signoff_04``), which is 2.4% at 1.25 times that power, so the chip's grid above the bumps has 0.6% of the 3%
+left. The worst point lies at a clock buffer near a macro corner. The VSS drop is 0.91%.
 
 
 Hand-off views
@@ -302,5 +303,5 @@ library in ``set_driving_cell``, which must be changed for another corner.
 Status
 ======
 
-The block is signed off with two slices (run record ``signoff_02``, SIGNOFF PASS in every mode), on the
+The block is signed off with two slices (run record ``signoff_04``, SIGNOFF PASS in every mode), on the
 macros' typical-only views. The state of the present layout and its sign-off is given in the README.

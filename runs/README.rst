@@ -34,6 +34,8 @@ Run                        Stage reached  WNS   TNS     Hold  Overflow  DRC  Are
 `closure_01`_, trial 1     GDS            -6    -126    -3    0         0    42,466      96,615
 `closure_01`_, trial 2     GDS            +4    0       -4    0         0    42,307      94,769
 `closure_01`_, trial 3     GDS            +8    0       +7    0         0    42,532      95,236
+`signoff_03`_              SIGNOFF FAIL   +10   0       +7    0         0    42,532      95,236
+`signoff_04`_              SIGNOFF PASS   +11   0       +5    0         0    42,382      94,911
 =========================  =============  ====  ======  ====  ========  ===  ==========  =======
 
 Area is the cells' and the macros' area by Liberty. The worst slack of synthesis is
@@ -53,8 +55,9 @@ DRC is the router's count of violations.
 
 Other records: `equiv_01`_ proves the flow's netlists equal to the RTL,
 `own_checks_01`_ runs the project's own sign-off scripts, `bench_01`_ records
-the bench's new runs and mutant survivors, and `handoff_01`_ the hand-off views
-and their read-back. The closure trials' worst slack is the flow's, over every
+the bench's new runs and mutant survivors, `handoff_01`_ the hand-off views
+and their read-back, `records_01`_ the scan chain, BIST and BIST power records
+on the final netlist, and `ci_01`_ the wall time of ``make ci``. The closure trials' worst slack is the flow's, over every
 mode, and the rebuilt base is the layout of ``signoff_02`` built again.
 
 .. _signoff_01: signoff_01.rst
@@ -73,5 +76,9 @@ mode, and the rebuilt base is the layout of ``signoff_02`` built again.
 .. _own_checks_01: own_checks_01.rst
 .. _ir_early_02: ir_early_02.rst
 .. _closure_01: closure_01.rst
+.. _signoff_03: signoff_03.rst
+.. _signoff_04: signoff_04.rst
+.. _records_01: records_01.rst
+.. _ci_01: ci_01.rst
 .. _bench_01: bench_01.rst
 .. _handoff_01: handoff_01.rst
