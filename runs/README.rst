@@ -36,6 +36,7 @@ Run                        Stage reached  WNS   TNS     Hold  Overflow  DRC  Are
 `closure_01`_, trial 3     GDS            +8    0       +7    0         0    42,532      95,236
 `signoff_03`_              SIGNOFF FAIL   +10   0       +7    0         0    42,532      95,236
 `signoff_04`_              SIGNOFF PASS   +11   0       +5    0         0    42,382      94,911
+`release_1_0`_, release    SIGNOFF PASS   +11   0       +5    0         0    42,382      94,911
 =========================  =============  ====  ======  ====  ========  ===  ==========  =======
 
 Area is the cells' and the macros' area by Liberty. The worst slack of synthesis is
@@ -80,5 +81,6 @@ mode, and the rebuilt base is the layout of ``signoff_02`` built again.
 .. _signoff_04: signoff_04.rst
 .. _records_01: records_01.rst
 .. _ci_01: ci_01.rst
+.. _release_1_0: release_1_0.rst
 .. _bench_01: bench_01.rst
 .. _handoff_01: handoff_01.rst
