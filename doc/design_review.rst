@@ -6,7 +6,7 @@ The plan was reviewed before any design work, against the statement of work and 
 reviewers worked concrete cases through it, recomputed its budgets, and reported only faults they could show
 with a failing case. The first review gave DR-1 to DR-12. A second review of the same plan gave six further
 cases, R2-1 to R2-6, and every one of them held for the plan. The Murphi models of the document Protocol
-models found two more, M-1 and M-2. The fixes are part of Myeik-FME specification and Myeik-FME interface.
+models found two more, M-1 and M-2, and E-1 was found after release 1.0 and fixed by its first ECO. The fixes are part of Myeik-FME specification and Myeik-FME interface.
 
 The last column names the runs that cover each finding:
 
@@ -202,6 +202,21 @@ A run marked planned has not been run.
      - bitmap bank model (three-word run) and its variant bitmap_bank_urgent_refused, the bank's assertion in
        every bench run, and the bench run starvation, whose second part alternates events on two words of one
        bank while the harvester needs a third, sees the urgent op refused and holds its wait to 21 cycles
+   * - E-1
+     - A ``CONTROL`` write reaches the core in the cycle in which a pass or replay ends. The phase is chosen
+       from the old ``track_enable`` while the register takes the new value, so a write of 0 leaves the phase
+       at tracking with ``track_enable`` 0 and a write of 1 leaves it idle with ``track_enable`` 1. A pending
+       stop is judged by the old value. ``start_pass`` is then ignored, and in the second state events are
+       tracked while ``PHASE`` reads idle. Found after release 1.0 by reading the phase controller for a
+       surviving mutant, which holds ``track_enable`` at 1 in the start rule.
+     - medium
+     - Release 1.1, an ECO on 1.0's routed layout: the end of a pass or replay chooses the phase from the value
+       that the write leaves in ``track_enable``, and a pending stop is taken only for 1. The outcome is
+       specified in Myeik-FME interface, section Phases and commands, and 1.0's erratum is in Myeik-FME
+       integration notes.
+     - bench run control_end, which the bench run registers also runs (writes of 0 and 1 at the end of a pass,
+       of a pass with a stop pending and of a replay, then ``start_pass`` and ``stop``). It fails on the RTL of
+       release 1.0 and passes on the ECO's (``eco_01``).
 
 The first review also checked the following and found them sound: the 6-cycle event latency, set over clear
 and the cache-before-bit rule for same-cycle and near collisions, out-of-order responses into tagged slots,

@@ -300,6 +300,50 @@ The timing models carry no derate on their clock-to-output arcs, which the chip 
 library in ``set_driving_cell``, which must be changed for another corner.
 
 
+Errata
+======
+
+Release 1.0: ``CONTROL`` write at the end of a pass or replay
+--------------------------------------------------------------
+
+On a 1.0 block a ``CONTROL`` write that reaches the core in the cycle in which a pass or replay ends leaves the
+phase chosen from the old ``track_enable``, while the register takes the value written. A stop pending in that
+pass is judged by the old value too. The block is then in one of these states:
+
+.. list-table:: Release 1.0 after the write
+   :header-rows: 1
+
+   * - Ends
+     - Written
+     - ``PHASE`` and ``CONTROL`` read
+     - Effect
+   * - pass or replay
+     - 0
+     - 1 (tracking), 0
+     - ``start_pass`` and ``stop`` are ignored, and events are dropped while ``PHASE`` reads tracking
+   * - pass or replay
+     - 1
+     - 0 (idle), 1
+     - events are tracked and logged while ``PHASE`` reads idle, and ``start_pass`` is ignored
+   * - pass with a stop pending
+     - 0
+     - 4 (stop drain), 0
+     - the stop takes effect, and a replay runs and ends in idle
+   * - pass with a stop pending
+     - 1
+     - 0 (idle), 1
+     - the stop is lost, and events are tracked while ``PHASE`` reads idle
+
+Only a write that arrives in the one core cycle of the end is affected, so it needs a ``CONTROL`` write while
+``PHASE`` reads 2, 3 or 5. A live migration can then stall until the host writes ``CONTROL`` again. Host
+software for a 1.0 block avoids it by writing ``CONTROL`` only while ``PHASE`` reads 0 or 1 and no
+``start_pass`` is outstanding. Where that cannot be ensured, it reads ``PHASE`` and ``CONTROL`` back after
+the write, and writes the same value to ``CONTROL`` again if the two disagree, which leaves idle for 0 or
+tracking for 1. The stop pending case shows as a replay that ``REPLAY_COUNT`` counts, or as a stop that never
+reaches stop drain, and the stop must then be given again. Release 1.1 corrects the phase controller by an
+ECO, and the outcome is specified in Myeik-FME interface, section Phases and commands.
+
+
 Status
 ======
 

@@ -600,6 +600,53 @@ idle. A pass or replay that is running when ``track_enable`` is cleared complete
 is dropped, because tracking is over. When a pass or replay ends, the phase goes to tracking if
 ``track_enable`` is 1 and to idle otherwise.
 
+A ``CONTROL`` write that reaches the core in the cycle in which a pass or replay ends acts before the end. The
+phase that follows the end is chosen from the value written, and a stop pending in that pass takes effect
+only if the value written is 1. ``PHASE`` and ``CONTROL.track_enable`` therefore agree once both have acted,
+and the commands that follow act as the table below gives for the resulting phase. The host reads these
+values after such a write, with ``PASS_COUNT`` or ``REPLAY_COUNT`` incremented once for the end:
+
+.. list-table:: ``CONTROL`` write in the cycle in which a pass or replay ends
+   :header-rows: 1
+
+   * - Ends
+     - ``track_enable`` before
+     - Written
+     - ``PHASE[2:0]`` after
+     - ``CONTROL`` after
+   * - pass
+     - 1
+     - 0
+     - 0, idle
+     - 0
+   * - pass
+     - 0
+     - 1
+     - 1, tracking
+     - 1
+   * - pass with a stop pending
+     - 1
+     - 0
+     - 0, idle, the stop is dropped and no replay runs
+     - 0
+   * - pass with a stop pending
+     - 0
+     - 1
+     - 4, stop drain, then 5, replay, and 1, tracking, when the replay ends
+     - 1
+   * - replay
+     - 1
+     - 0
+     - 0, idle
+     - 0
+   * - replay
+     - 0
+     - 1
+     - 1, tracking
+     - 1
+
+A write of the value that ``track_enable`` already holds changes nothing, and the end acts as usual.
+
 .. list-table:: Commands by phase
    :header-rows: 1
 
@@ -833,6 +880,10 @@ BIST start during traffic
 Stop command during a pass
   The stop waits for the pass to end (phase stop pending), then takes effect. The pass ships everything it
   would have shipped without the stop.
+
+``CONTROL`` write in the cycle in which a pass or replay ends
+  The write acts first, and the end chooses the phase from the value written, as in section Phases and
+  commands. A pending stop is taken only if the value written is 1.
 
 Stop with events still queued
   Every event transferred before the stop took effect is logged before its slice holds its tail, even if it
