@@ -1,4 +1,6 @@
-EQUIV_DIR = build/equiv
+EQUIV_DIR ?= build/equiv
+EQUIV_LAYOUT_DIR ?= $(LAYOUT_DIR)
+EQUIV_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_LAYOUT_STAGES ?= 3_place
 EQUIV_VERDICTS = $(foreach stage,synth $(EQUIV_LAYOUT_STAGES),$(EQUIV_DIR)/$(stage)/verdict)
 EQUIV_FAULT = tests/cases/equiv_fault.sed
@@ -25,7 +27,7 @@ REFERENCE = gatesyn ref --top $(DESIGN_NAME) $(addprefix -G ,$(TOP_PARAMETERS)) 
 
 $(EQUIV_DIR)/reference/rtl_no_scan.v: REFERENCE_OPTIONS = $(addprefix --remove-port ,$(EQUIV_SCAN_PORTS))
 
-$(EQUIV_DIR)/reference/%.v: $(RTL_FILES) design.json
+$(EQUIV_DIR)/reference/%.v: $(RTL_FILES) $(DESIGN_JSON)
 	mkdir -p $(@D)
 	$(REFERENCE) $(REFERENCE_OPTIONS) --findings $(@D)/$*.findings -o $@ $(RTL_FILES) \
 		> $(@D)/$*.log 2>&1 || (cat $(@D)/$*.log; exit 1)
@@ -45,13 +47,17 @@ $(EQUIV_STORED_LIBS): $(EQUIV_DIR)/liberty/%: $(LIB_DIR)/% tools/equiv_liberty.p
 # that the flop pairs with its register by name.
 EQUIV_NAMES = sed -E 's/^( +[^ ]+ \\[^ ]+)\$$_[A-Z]+_[A-Z0-9]+_ /\1 /'
 
-$(EQUIV_DIR)/synth/netlist.v: $(SYNTH_NETLIST)
+$(EQUIV_DIR)/synth/netlist.v: $(EQUIV_SYNTH_NETLIST)
 	mkdir -p $(@D)
 	$(EQUIV_NAMES) $< > $@
 
-$(EQUIV_DIR)/%/netlist.v: $(LAYOUT_DIR)/%.odb tools/equiv_netlist.tcl
+# A caller whose make must not rebuild the layout gives EQUIV_LAYOUT_PREREQ
+# empty and removes the stage's folder itself.
+EQUIV_LAYOUT_PREREQ ?= $(EQUIV_LAYOUT_DIR)/%.odb
+
+$(EQUIV_DIR)/%/netlist.v: $(EQUIV_LAYOUT_PREREQ) tools/equiv_netlist.tcl
 	mkdir -p $(@D)
-	EQUIV_LAYOUT=$< EQUIV_FULL_NETLIST=$(@D)/$*.v EQUIV_NETLIST=$(@D)/no_scan.v \
+	EQUIV_LAYOUT=$(EQUIV_LAYOUT_DIR)/$*.odb EQUIV_FULL_NETLIST=$(@D)/$*.v EQUIV_NETLIST=$(@D)/no_scan.v \
 		EQUIV_REMOVED_PORTS="$(EQUIV_SCAN_PORTS)" EQUIV_LOCKUP_CELLS="$(EQUIV_LOCKUP_CELLS)" \
 		EQUIV_SCAN_PATH_CELLS="$(EQUIV_SCAN_PATH_CELLS)" \
 		EQUIV_SCAN_INPUT_PIN=SI EQUIV_SCAN_LOOP_PIN=QN \
@@ -95,7 +101,8 @@ $(EQUIV_DIR)/$(1)/verdict: $(EQUIV_DIR)/$(1)/job.yaml $(EQUIV_DIR)/$(1)/netlist.
 	status=$$$$?; \
 	grep -h 'Verdict' $(EQUIV_DIR)/$(1)/check.out; \
 	if [ $$$$status -ne $(4) ] && ! { [ "$(1)" = case ] && [ $$$$status -eq 2 ] && \
-		grep -q 'diagnosis: points that differ.*: \(.*, \)*$(EQUIV_FAULT_POINT)\(,\|$$$$\)' $(EQUIV_DIR)/$(1)/check.out; }; then \
+		grep -q 'diagnosis: points that differ.*: \(.*, \)*$(EQUIV_FAULT_POINT)\(,\|$$$$\)' $(EQUIV_DIR)/$(1)/check.out; } && \
+		! { [ "$(1)" = base ] && [ $$$$status -eq 2 ] && grep -q 'diagnosis: points that differ' $(EQUIV_DIR)/$(1)/check.out; }; then \
 		grep -h 'diagnosis' $(EQUIV_DIR)/$(1)/check.out | head -20; \
 		echo "$(1): exit status $$$$status, $(4) expected"; \
 		exit 1; \
@@ -108,3 +115,18 @@ endef
 $(eval $(call equiv_check,synth,rtl,,0))
 $(foreach stage,$(EQUIV_LAYOUT_STAGES),$(eval $(call equiv_check,$(stage),rtl_no_scan,EQUIV_SCAN_HOLD,0)))
 $(eval $(call equiv_check,case,rtl,,1))
+
+# The logic difference of an ECO: the base's synthesized netlist against the
+# patched RTL must differ (1, or 2 with the points that differ named). The
+# diagnosis names those points and the nets where a change mends them all.
+EQUIV_BASE_NETLIST ?= build/synth/$(DESIGN_NAME).v
+
+$(EQUIV_DIR)/base/netlist.v: $(EQUIV_BASE_NETLIST)
+	mkdir -p $(@D)
+	$(EQUIV_NAMES) $< > $@
+
+$(eval $(call equiv_check,base,rtl,,1))
+
+.PHONY: equiv-difference
+equiv-difference: $(EQUIV_DIR)/base/verdict
+	grep -h 'diagnosis: \(points that differ\|suspect\)' $(EQUIV_DIR)/base/check.out | sed 's/^.*diagnosis: //'
