@@ -4,7 +4,9 @@ DESIGN_NAME = myeik_fme
 THREADS ?= 2
 PYTHON ?= python3
 
-design = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+# The ECO's patched copy has its own design description.
+DESIGN_JSON ?= design.json
+design = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))$(1)))')
 RTL_FILES := $(call design,["files"])
 MACROS := $(call design,["macros"])
 
@@ -56,17 +58,18 @@ LAYOUT_DIR = build/layout
 MODE_SDCS = $(foreach mode,func shift capture mbist,constraints/$(mode).sdc)
 export LAYOUT_DIR MODE_SDCS
 
-.PHONY: synth model bench early clean
+.PHONY: synth model bench bench-case early clean
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) design.json tools/synth.tcl
+$(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) $(DESIGN_JSON) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	cat $(SYNTH_DIR)/units.rpt
 
 # floorplan, place, check-floorplan and the other layout stages
 include flow/flow.mk
+include eco.mk
 include ci.mk
 include signoff.mk
 include records.mk
@@ -87,10 +90,11 @@ model:
 
 # testbench
 BENCH_DIR = build/bench
-BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_TIMESCALE := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"].get("timescale", "1ns/1ps"))')
+BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_TIMESCALE := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"].get("timescale", "1ns/1ps"))')
 BENCH_FILES := $(call design,["bench"]["files"])
-MACRO_MODELS = $(foreach macro,$(MACROS),tb/macros/$(macro).sv)
+SOURCE_ROOT = $(patsubst ./,,$(dir $(DESIGN_JSON)))
+MACRO_MODELS = $(foreach macro,$(MACROS),$(SOURCE_ROOT)tb/macros/$(macro).sv)
 TEST ?= workload
 SEED ?= 1
 PLUSARGS ?= +test=$(TEST)
@@ -100,7 +104,13 @@ bench:
 	$(SIMULATE) -nospecify -v $(CLOCK_GATE_MODEL) $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) $(PLUSARGS) \
 		> $(BENCH_DIR)/$(TEST).log 2>&1 || (tail -20 $(BENCH_DIR)/$(TEST).log; exit 1)
 	tail -5 $(BENCH_DIR)/$(TEST).log
-	grep -q '^BENCH PASS' $(BENCH_DIR)/$(TEST).log
+	test "$$(tail -1 $(BENCH_DIR)/$(TEST).log)" = "BENCH PASS"
+	! grep -q '^BENCH FAIL' $(BENCH_DIR)/$(TEST).log
+
+# the target must fail on a run that the bench fails
+bench-case:
+	! $(MAKE) bench TEST=unknown_test BENCH_DIR=$(BENCH_DIR)/case
+	grep '^BENCH FAIL' $(BENCH_DIR)/case/unknown_test.log
 
 # constraints on the synthesized netlist
 early: $(SYNTH_NETLIST)

@@ -2,30 +2,35 @@
 CI_DIR = build/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_FLOW_STAGE ?= gds
-CI_THREADS ?= 8
 
 # the proof covers the last netlist of the flow
 EQUIV_LAYOUT_STAGES = 3_place 6_final
 
 .PHONY: ci ci-function ci-flow ci-early flow-check flow-check-case
 
-ci: ci-function ci-flow ci-early check-floorplan check-floorplan-case flow-check-case equiv equiv-case bench-cases \
-	scan-shift x-after-reset chains vt-mix own-checks-cases
+ci: ci-function ci-flow ci-early check-floorplan check-floorplan-case flow-check-case equiv equiv-case eco-equiv \
+	bench-case ci-bench-cases scan-shift x-after-reset chains vt-mix own-checks-cases
 	@echo "ci: every check passed"
 
-ci-function:
+# the function checks of the current release, the ECO's patched copy for 1.1
+ci-function: $(CURRENT_DESIGN_JSON)
 	mkdir -p $(CI_DIR)
-	signoff run signoff/$(DESIGN_NAME).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
 
+# The base is built as make gds builds it, on the same thread counts, because
+# the ECO edits cells by the names that this layout gave them.
 ci-flow:
-	$(MAKE) $(CI_FLOW_STAGE) PLACE_THREADS=$(CI_THREADS) THREADS=$(CI_THREADS)
+	$(MAKE) $(CI_FLOW_STAGE)
 	$(MAKE) flow-check STAGE=place
 	$(MAKE) flow-check STAGE=final
+	$(MAKE) eco
+	$(MAKE) flow-check STAGE=eco
 
 # on the final layout, whose chains are stitched, so that the cuts on the
 # scan pins match their paths
-ci-early: $(LAYOUT_DIR)/6_final.def
-	signoff run signoff/$(DESIGN_NAME).toml --early $(LAYOUT_DIR)/6_final.def --out $(CI_DIR)/early
+ci-early: $(CURRENT_DESIGN_JSON)
+	@$(call require,$(FINAL_DEF))
+	signoff run $(SIGNOFF_CONFIG) --early $(FINAL_DEF) --out $(CI_DIR)/early
 
 # the flow's own ends: unconstrained endpoints, constraints that match
 # nothing, illegal macros, unconnected supplies, unrouted nets, router
@@ -37,6 +42,10 @@ STAGE_DB_final = $(LAYOUT_DIR)/6_final.odb
 STAGE_ROUTED_final = 1
 STAGE_DRC_final = $(LAYOUT_DIR)/6_final_drc.rpt
 STAGE_SCENES_final = $(LAYOUT_DIR)/6_final.rpt
+STAGE_DB_eco = $(ECO_LAYOUT_DIR)/6_final.odb
+STAGE_ROUTED_eco = 1
+STAGE_DRC_eco = $(ECO_LAYOUT_DIR)/6_final_drc.rpt
+STAGE_SCENES_eco = $(ECO_LAYOUT_DIR)/6_final.rpt
 
 flow-check:
 	mkdir -p $(CI_DIR)
@@ -57,15 +66,24 @@ flow-check-case:
 
 # The bench must fail on each deliberate fault: the patch goes onto a copy
 # of the current RTL file, and the run named beside it must end in a fail.
+# The cases run on the source of the current release. For 1.1 one case takes
+# the phase controller back to 1.0, where the run control_end must fail.
 BENCH_CASES = bench_tap_status_early:bist bench_harvest_urgent_late:starvation
-.PHONY: bench-cases
+ifneq ($(RELEASE),1.0)
+BENCH_CASES += bench_control_at_end_1_0:control_end
+endif
+
+.PHONY: bench-cases ci-bench-cases
+ci-bench-cases: $(CURRENT_DESIGN_JSON)
+	$(MAKE) bench-cases DESIGN_JSON=$(CURRENT_DESIGN_JSON)
+
 bench-cases:
 	for entry in $(BENCH_CASES); do \
 		case=$${entry%%:*}; test=$${entry#*:}; dir=$(BENCH_DIR)/$$case; \
 		file=$$(sed -n 's|^+++ b/||p' tests/cases/$$case.patch); \
-		rm -rf $$dir && mkdir -p $$dir/rtl && cp $$file $$dir/rtl/ && \
+		rm -rf $$dir && mkdir -p $$dir/rtl && cp $(SOURCE_ROOT)$$file $$dir/rtl/ && \
 		patch -d $$dir -p1 --no-backup-if-mismatch < tests/cases/$$case.patch || exit 1; \
-		rtl=$$(for source in $(RTL_FILES); do test $$source = $$file && echo $$dir/$$file || echo $$source; done); \
+		rtl=$$(for source in $(RTL_FILES); do test $$source = $(SOURCE_ROOT)$$file && echo $$dir/$$file || echo $$source; done); \
 		$(SIMULATE) -nospecify -v $(CLOCK_GATE_MODEL) $$rtl $(BENCH_FILES) $(MACRO_MODELS) \
 			+test=$$test > $$dir/bench.log 2>&1; \
 		grep -q '^BENCH FAIL' $$dir/bench.log || { echo "the bench passed $$case"; exit 1; }; \

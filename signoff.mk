@@ -112,7 +112,7 @@ layout-figures-case:
 
 # Macro power from a whole sign-off run, against the specification's figures
 # at the access rates of the bench's power window on the RTL.
-POWER_REPORT = build/signoff/$(DESIGN_NAME)/power/instances.tsv
+POWER_REPORT = build/signoff/$(SIGNOFF_NAME)/power/instances.tsv
 POWER_BENCH = -v $(CLOCK_GATE_MODEL) $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) +test=workload
 
 $(OWN_DIR)/power/window.saif: $(RTL_FILES) $(BENCH_FILES) scripts/macro_power.py
@@ -132,12 +132,13 @@ macro-power-case:
 	cat $(OWN_DIR)/power/case.log
 	grep -q ' over$$' $(OWN_DIR)/power/case.log
 
-# the whole sign-off: the layout from a clean checkout to GDS, the command,
-# then the scripts of the project's own
+# the whole sign-off of the current release: the layouts from a clean
+# checkout to GDS, 1.0 and the ECO on it, the command, then the scripts of the
+# project's own on the final layout
 .PHONY: signoff
 
 SIGNOFF_ARGS ?=
 
-signoff: gds
-	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS)
-	$(MAKE) own-checks
+signoff: $(RELEASE_TARGET)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	$(MAKE) own-checks DESIGN_JSON=$(CURRENT_DESIGN_JSON)

@@ -114,13 +114,13 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/gds.sum $(LAYOUT_DIR)/6_final.def
 		--lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --cells $(CELL_GDS) --allow-empty '^fake' \
 		> $(LAYOUT_DIR)/6_final_gds.log || (cat $(LAYOUT_DIR)/6_final_gds.log; exit 1)
 
-.PHONY: stitch cts grt route eco finish gds
+.PHONY: stitch cts grt route timing-eco finish gds
 
 stitch: $(LAYOUT_DIR)/4_1_stitch.odb
 cts: $(LAYOUT_DIR)/4_2_cts.odb
 grt: $(LAYOUT_DIR)/5_1_grt.odb
 route: $(LAYOUT_DIR)/5_2_route.odb
-eco: $(LAYOUT_DIR)/5_3_eco.odb
+timing-eco: $(LAYOUT_DIR)/5_3_eco.odb
 finish: $(LAYOUT_DIR)/6_final.def
 gds: $(LAYOUT_DIR)/6_final.gds
 

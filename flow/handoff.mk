@@ -2,13 +2,14 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS = slow fast
 HANDOFF_MODES = func shift capture mbist
-HANDOFF_INPUTS = $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
+HANDOFF_INPUTS = $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.def $(FINAL_DIR)/6_final.gds
 HANDOFF_CASE = tests/cases/handoff_model_fault.sed
 export HANDOFF_DIR
 
 .PHONY: handoff handoff-models handoff-views handoff-check handoff-case
 
-# The views are read from the final layout as it stands. It is checked for
+# The views are read from the final layout of the current release as it
+# stands. It is checked for
 # but never named as a prerequisite, since make would then rebuild the layout
 # stages.
 handoff:
@@ -16,12 +17,13 @@ handoff:
 	$(MAKE) handoff-views
 
 handoff-models handoff-views handoff-check: override THREADS = $(HANDOFF_THREADS)
+handoff-models handoff-views handoff-check: LAYOUT_DIR = $(FINAL_DIR)
 
 # Parasitics and a timing model for each corner, each corner in a session of
 # its own. The models read a copy of the constraints without driving cells,
 # whose delay would otherwise be counted into every arc from the clock pins.
 handoff-models:
-	@$(call require,$(LAYOUT_DIR)/6_final.odb)
+	@$(call require,$(FINAL_DIR)/6_final.odb)
 	mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/model_sdc
 	cp constraints/*.sdc $(HANDOFF_DIR)/model_sdc/
 	sed -i '/^ *set_driving_cell /d' $(HANDOFF_DIR)/model_sdc/*.sdc
@@ -35,9 +37,9 @@ handoff-models:
 handoff-views:
 	@$(call require,$(HANDOFF_INPUTS) $(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef)
 	mkdir -p $(HANDOFF_DIR)/logs
-	cp $(LAYOUT_DIR)/6_final.odb $(HANDOFF_DIR)/$(DESIGN_NAME).odb
-	cp $(LAYOUT_DIR)/6_final.def $(HANDOFF_DIR)/$(DESIGN_NAME).def
-	cp $(LAYOUT_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+	cp $(FINAL_DIR)/6_final.odb $(HANDOFF_DIR)/$(DESIGN_NAME).odb
+	cp $(FINAL_DIR)/6_final.def $(HANDOFF_DIR)/$(DESIGN_NAME).def
+	cp $(FINAL_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	$(LAYOUT) -log $(HANDOFF_DIR)/logs/views.log flow/handoff.tcl
 	$(PYTHON) scripts/handoff_abstract.py $(HANDOFF_DIR)/$(DESIGN_NAME)_raw.lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --tech $(TECH_LEF)
 	for mode in $(HANDOFF_MODES); do \

@@ -1,0 +1,87 @@
+# Release 1.1 is a functional ECO on the routed database of release 1.0. The
+# RTL and bench of 1.0 stay as they are. The ECO's changes to them are the
+# patches in eco/, which apply to a copy under build/eco/source.
+ECO_DIR = build/eco
+ECO_SOURCE = $(ECO_DIR)/source
+ECO_DESIGN_JSON = $(ECO_SOURCE)/design.json
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v
+ECO_LAYOUT_DIR = $(ECO_DIR)/layout
+ECO_BASE = $(LAYOUT_DIR)/6_final.odb
+
+# Sign-off, the own checks, the records and the hand-off serve the current
+# release. RELEASE=1.0 points them at the base layout and its configuration.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+FINAL_DIR := $(LAYOUT_DIR)
+CURRENT_DESIGN_JSON = design.json
+RELEASE_TARGET = gds
+else
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_eco1.toml
+FINAL_DIR := $(ECO_LAYOUT_DIR)
+CURRENT_DESIGN_JSON = $(ECO_DESIGN_JSON)
+RELEASE_TARGET = eco
+endif
+SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
+
+.PHONY: eco-source eco-synth eco-compare eco eco-equiv eco-bench
+
+# patched copy of the source, made again only when a source or patch changes
+$(ECO_DIR)/source.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum design.json scripts/eco_source.py $(ECO_PATCHES) $$(find rtl tb model -type f | sort) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DESIGN_JSON): $(ECO_DIR)/source.sum
+	$(PYTHON) scripts/eco_source.py $(ECO_SOURCE) $(ECO_PATCHES)
+
+eco-source: $(ECO_DESIGN_JSON)
+
+eco-synth: $(ECO_DESIGN_JSON)
+	$(MAKE) synth DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+# the logic difference between 1.0's synthesized netlist and the patched RTL
+eco-compare: eco-synth $(SYNTH_NETLIST)
+	$(MAKE) equiv-difference DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(ECO_DIR)/equiv \
+		EQUIV_BASE_NETLIST=$(SYNTH_NETLIST) | tee $(ECO_DIR)/compare.rpt
+
+# the bench on the patched copy, TEST as for make bench
+eco-bench: $(ECO_DESIGN_JSON)
+	$(MAKE) bench DESIGN_JSON=$(ECO_DESIGN_JSON) BENCH_DIR=$(ECO_DIR)/bench
+
+# The ECO edits 1.0's routed database. It reruns when the base layout or the
+# content of its scripts changes.
+ECO_SCRIPTS = $(LAYOUT_LATE) flow/eco1.tcl flow/eco1_edits.tcl $(wildcard tools/layout_eco1.tcl)
+
+$(ECO_LAYOUT_DIR)/eco1.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_SCRIPTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_LAYOUT_DIR)/5_3_eco.odb: override THREADS = $(ROUTE_THREADS)
+$(ECO_LAYOUT_DIR)/5_3_eco.odb: $(ECO_LAYOUT_DIR)/eco1.sum $(ECO_BASE)
+	LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_BASE=$(ECO_BASE) $(LAYOUT) -log $(ECO_LAYOUT_DIR)/5_3_eco.log flow/eco1.tcl
+
+# the finishing stage of 1.0: fill, checks, netlist, extraction and reports
+$(ECO_LAYOUT_DIR)/6_final.odb: override THREADS = $(ROUTE_THREADS)
+$(ECO_LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/finish.sum $(ECO_LAYOUT_DIR)/5_3_eco.odb
+	LAYOUT_DIR=$(ECO_LAYOUT_DIR) $(LAYOUT) -log $(ECO_LAYOUT_DIR)/6_final.log flow/finish.tcl
+
+$(ECO_LAYOUT_DIR)/6_final.def $(ECO_LAYOUT_DIR)/6_final.v $(ECO_LAYOUT_DIR)/6_final.spef: $(ECO_LAYOUT_DIR)/6_final.odb ;
+
+$(ECO_LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/gds.sum $(ECO_LAYOUT_DIR)/6_final.def
+	$(GDS_PYTHON) flow/gds.py $(ECO_LAYOUT_DIR)/6_final.def $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --cells $(CELL_GDS) --allow-empty '^fake' \
+		> $(ECO_LAYOUT_DIR)/6_final_gds.log || (cat $(ECO_LAYOUT_DIR)/6_final_gds.log; exit 1)
+
+eco: eco-synth $(ECO_LAYOUT_DIR)/6_final.gds
+
+# The ECO's netlists against the patched RTL. The make that runs the proofs
+# takes the patched source, so it is kept from the layout stages, and the
+# proof of the final netlist is made again each time.
+eco-equiv: eco
+	rm -rf $(ECO_DIR)/equiv/6_final
+	$(MAKE) equiv DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(ECO_DIR)/equiv \
+		EQUIV_LAYOUT_DIR=$(ECO_LAYOUT_DIR) EQUIV_LAYOUT_PREREQ= EQUIV_LAYOUT_STAGES=6_final
