@@ -85,3 +85,11 @@ eco-equiv: eco
 	rm -rf $(ECO_DIR)/equiv/6_final
 	$(MAKE) equiv DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(ECO_DIR)/equiv \
 		EQUIV_LAYOUT_DIR=$(ECO_LAYOUT_DIR) EQUIV_LAYOUT_PREREQ= EQUIV_LAYOUT_STAGES=6_final
+
+# the ECO's cells marked on a crop of the final layout
+doc/eco1_layout.png: $(ECO_LAYOUT_DIR)/6_final.gds scripts/eco_picture.py
+	$(GDS_PYTHON) scripts/eco_picture.py $< $@ --def $(ECO_LAYOUT_DIR)/6_final.def --lef $(SC_LEFS) \
+		--layers $(PLATFORM_DIR)/KLayout/asap7.lyp --match 'u_phase_ctrl\.eco1_.*' --width 400 --show 7/0 19/0
+
+.PHONY: eco-picture
+eco-picture: doc/eco1_layout.png
