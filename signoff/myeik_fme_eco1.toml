@@ -12,56 +12,17 @@ gds = "build/eco/layout/6_final.gds"
 [frozen]
 start = "build/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-    "FILLER_116_2906",
-    "FILLER_116_2908",
-    "FILLER_129_2914",
-    "FILLER_129_2916",
-    "FILLER_129_2918",
-    "FILLER_142_2928",
-    "FILLER_142_2930",
-    "FILLER_142_2932",
-    "FILLER_153_2912",
-    "FILLER_153_2914",
-    "FILLER_153_2916",
-    "FILLER_157_2918",
-    "FILLER_157_2920",
-    "FILLER_157_2922",
-    "FILLER_160_2891",
-    "FILLER_160_2893",
-    "FILLER_160_2895",
-    "FILLER_160_2897",
-    "FILLER_160_2899",
-    "FILLER_164_2904",
-    "FILLER_164_2906",
-    "FILLER_164_2908",
-    "FILLER_164_2910",
-    "FILLER_164_2912",
-    "FILLER_169_2902",
-    "FILLER_169_2904",
-    "FILLER_174_2909",
-    "FILLER_174_2911",
-    "FILLER_174_2913",
-    "FILLER_174_2915",
-    "FILLER_174_2917",
-    "FILLER_176_2903",
-    "FILLER_176_2905",
-    "FILLER_176_2907",
-    "FILLER_73_2923",
-    "FILLER_73_2925"
-]
-reason = "the ECO adds eleven cells to the phase controller on filler sites, and the fillers listed gave their sites to them; every other base cell, the clock tree, the pins and the outline stay"
 
-# the ECO's figures as its layout stage counted them before sign-off: eleven
-# cells and five fillers added, 36 fillers removed, 20 nets routed again and
-# up to four more that the router may rip up
+# the ECO's figures as its layout stage counted them before sign-off, fillers
+# aside: eleven cells added, none removed, resized or moved, 20 nets routed
+# again and up to four more that the router may rip up
 [[goal]]
 figure = "cells_added"
-max = 16
+max = 11
 
 [[goal]]
 figure = "cells_removed"
-max = 36
+max = 0
 
 [[goal]]
 figure = "cells_resized"
