@@ -542,7 +542,9 @@ held. Events accepted while tracking is off are dropped. An accepted event reach
 cycles when its bank is free (section Sizes and margins).
 
 Clearing ``track_enable`` stops recording at once. A pass or replay that is running completes, and the phase
-then returns to idle. A stop pending in that pass is dropped.
+then returns to idle. A stop pending in that pass is dropped. A ``CONTROL`` write that reaches the core in the
+cycle in which a pass or replay ends acts before the end, so the phase that follows and a pending stop take
+the value written (from release 1.1, Myeik-FME interface, section Phases and commands).
 
 Pre-copy passes
 ---------------
