@@ -37,6 +37,10 @@ Run                        Stage reached  WNS   TNS     Hold  Overflow  DRC  Are
 `signoff_03`_              SIGNOFF FAIL   +10   0       +7    0         0    42,532      95,236
 `signoff_04`_              SIGNOFF PASS   +11   0       +5    0         0    42,382      94,911
 `release_1_0`_, release    SIGNOFF PASS   +11   0       +5    0         0    42,382      94,911
+`eco_01`_, version 1       ECO, routed    -122  -339    +7    -         0    42,383      94,912
+`eco_01`_, version 2       ECO, routed    -29   -81     +7    -         0    42,383      94,914
+`eco_01`_, release 1.1     GDS            +8    0       +7    -         0    42,383      94,922
+`signoff_05`_              SIGNOFF PASS   +11   0       +5    0         0    42,383      94,922
 =========================  =============  ====  ======  ====  ========  ===  ==========  =======
 
 Area is the cells' and the macros' area by Liberty. The worst slack of synthesis is
@@ -84,3 +88,8 @@ mode, and the rebuilt base is the layout of ``signoff_02`` built again.
 .. _release_1_0: release_1_0.rst
 .. _bench_01: bench_01.rst
 .. _handoff_01: handoff_01.rst
+.. _eco_01: eco_01.rst
+.. _signoff_05: signoff_05.rst
+.. _records_02: records_02.rst
+.. _ci_02: ci_02.rst
+.. _handoff_02: handoff_02.rst

@@ -18,3 +18,22 @@ myeik_fme,setup_slack_ns,0.010815
 myeik_fme,synth_cells,83618
 myeik_fme,timed_endpoints,223809
 myeik_fme,wire_length_um,1.03553e+06
+myeik_fme_eco1,bench_cycles,10777
+myeik_fme_eco1,bench_entries_per_slice_cycle,1
+myeik_fme_eco1,bench_events_per_cycle,1
+myeik_fme_eco1,bench_mbist_cycles,12806
+myeik_fme_eco1,bench_peak_end_ns,5004.16
+myeik_fme_eco1,bench_peak_start_ns,4127.36
+myeik_fme_eco1,cell_area_um2,16634.4
+myeik_fme_eco1,core_area_um2,65960.4
+myeik_fme_eco1,die_area_um2,68259.6
+myeik_fme_eco1,excepted_endpoints,7153
+myeik_fme_eco1,exceptions,27
+myeik_fme_eco1,hold_slack_ns,0.005326
+myeik_fme_eco1,max_delays_ns,24.64
+myeik_fme_eco1,period_ns,0.64
+myeik_fme_eco1,power_mw,93.5813
+myeik_fme_eco1,setup_slack_ns,0.010882
+myeik_fme_eco1,synth_cells,82958
+myeik_fme_eco1,timed_endpoints,223809
+myeik_fme_eco1,wire_length_um,1.03562e+06
