@@ -347,5 +347,7 @@ ECO, and the outcome is specified in Myeik-FME interface, section Phases and com
 Status
 ======
 
-The block is signed off with two slices (run record ``signoff_04``, SIGNOFF PASS in every mode), on the
-macros' typical-only views. The state of the present layout and its sign-off is given in the README.
+Release 1.1 is signed off with two slices (run record ``signoff_05``, SIGNOFF PASS in every mode), on the
+macros' typical-only views. It is release 1.0 with the ECO that corrects the erratum above, and its hand-off
+views are built from the ECO's database. The state of the present layout and its sign-off is given in the
+README.

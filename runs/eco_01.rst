@@ -9,6 +9,10 @@ to a copy under ``build/eco/source``. The figures below come from commit 02e0ed6
 ``make gds`` rebuilt bit for bit, ``6_final.def`` sha256 ``6ee2fb1c24123602``), and the ECO's own
 ``6_final.def`` is ``261e49c621a05eb4``.
 
+Before any ECO work, ``make gds`` on a clean checkout of commit 38587ac rebuilt 1.0's layout bit for bit in 10
+minutes, with the ``6_final.def`` sha256 that ``runs/release_1_0.rst`` gives. The clean checkouts of
+``ci_02`` and ``signoff_05`` built it so again.
+
 Failing case
 ------------
 
