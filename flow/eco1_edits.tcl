@@ -3,11 +3,6 @@
 # A pin moves only from the net that 1.0's layout gave it, so that a base
 # built otherwise stops the ECO. Flop names hold brackets, so pins are found
 # in the database rather than by pattern.
-proc pin_net {inst pin} {
-    set iterm [[[ord::get_db_block] findInst $inst] findITerm $pin]
-    return [[$iterm getNet] getName]
-}
-
 proc move_pin {inst pin from to} {
     set block [ord::get_db_block]
     set iterm [[$block findInst $inst] findITerm $pin]
@@ -18,10 +13,17 @@ proc move_pin {inst pin from to} {
     $iterm connect [$block findNet $to]
 }
 
+# A new cell must not be in the base, and a net of the base must be there.
 proc add_cell {name master connections} {
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        error "eco1: $name is in the base already"
+    }
     make_instance $name $master
     foreach {pin net} $connections {
         if {[get_nets -quiet $net] eq ""} {
+            if {![string match u_phase_ctrl.eco1_* $net]} {
+                error "eco1: the base has no net $net"
+            }
             make_net $net
         }
         connect_pin $net $name/$pin
@@ -68,12 +70,11 @@ add_cell u_phase_ctrl.eco1_tracking_nor NOR2x1_ASAP7_75t_R \
 # fastest threshold voltage, since the paths of 1.0 to these pins leave about
 # 50 ps.
 set eco_nets {}
-foreach {flop value name} {
-    u_phase_ctrl.phase[0]$_DFFE_PP_ u_phase_ctrl.eco1_tracking u_phase_ctrl.eco1_phase0
-    u_phase_ctrl.phase[2]$_DFFE_PP_ u_phase_ctrl.eco1_stop u_phase_ctrl.eco1_phase2
-    u_phase_ctrl.stop_mark$_DFF_P_ u_phase_ctrl.eco1_stop u_phase_ctrl.eco1_stop_mark
+foreach {flop old value name} {
+    u_phase_ctrl.phase[0]$_DFFE_PP_ u_phase_ctrl._0840_ u_phase_ctrl.eco1_tracking u_phase_ctrl.eco1_phase0
+    u_phase_ctrl.phase[2]$_DFFE_PP_ u_phase_ctrl._0844_ u_phase_ctrl.eco1_stop u_phase_ctrl.eco1_phase2
+    u_phase_ctrl.stop_mark$_DFF_P_ u_phase_ctrl._1096_ u_phase_ctrl.eco1_stop u_phase_ctrl.eco1_stop_mark
 } {
-    set old [pin_net $flop D]
     add_cell ${name}_ao AO22x1_ASAP7_75t_SL \
         [list A1 u_phase_ctrl.eco1_fix A2 $value B1 u_phase_ctrl.eco1_fix_n B2 $old Y ${name}_d]
     move_pin $flop D $old ${name}_d

@@ -97,6 +97,12 @@ gaps. 20 nets were routed again: the eleven new ones, the three D nets, and the 
 cells (``u_phase_ctrl._0746_``, ``_0465_``, ``u_phase_ctrl._0422_``, ``_0427_``, ``_0236_`` and the core run
 net ``net23963``). The router left no violation, and the finishing stage's rule check none.
 
+The edits name the cells and nets of 1.0's layout, so the script stops on a base that it does not expect: a
+new cell must not exist yet, a net of the base must exist, and a flop's D pin moves only from the net that 1.0
+gave it. Run on the ECO's own database, it stopped at the first new cell (``eco1:
+u_phase_ctrl.eco1_write_control_inv is in the base already``). These checks were added after the release run
+``release_1_1`` had started, and ``make eco`` with them rebuilt the same ``6_final.def`` bit for bit.
+
 ``make eco-equiv`` proves the ECO's synthesized netlist and its final netlist equal to the patched RTL
 (10 s and 9 s). The same proof of the first version's netlist passed too, so only timing decided between them.
 
