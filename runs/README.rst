@@ -41,6 +41,7 @@ Run                        Stage reached  WNS   TNS     Hold  Overflow  DRC  Are
 `eco_01`_, version 2       ECO, routed    -29   -81     +7    -         0    42,383      94,914
 `eco_01`_, release 1.1     GDS            +8    0       +7    -         0    42,383      94,922
 `signoff_05`_              SIGNOFF PASS   +11   0       +5    0         0    42,383      94,922
+`release_1_1`_, release    SIGNOFF PASS   +11   0       +5    0         0    42,383      94,922
 =========================  =============  ====  ======  ====  ========  ===  ==========  =======
 
 Area is the cells' and the macros' area by Liberty. The worst slack of synthesis is
@@ -93,3 +94,4 @@ mode, and the rebuilt base is the layout of ``signoff_02`` built again.
 .. _records_02: records_02.rst
 .. _ci_02: ci_02.rst
 .. _handoff_02: handoff_02.rst
+.. _release_1_1: release_1_1.rst
