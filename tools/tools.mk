@@ -9,3 +9,6 @@ SIMULATE = poppy sim --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) --seed $(
 
 # equivalence
 PROVE = eqcheck
+
+# a session of the router that a stage starts for a check of its own
+export LAYOUT_SESSION = laypnr -exit -no_splash -threads $(THREADS)
