@@ -70,6 +70,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) $(DESIGN_JSON) tools/synth.tcl
 # floorplan, place, check-floorplan and the other layout stages
 include flow/flow.mk
 include eco.mk
+include release12.mk
 include ci.mk
 include signoff.mk
 include records.mk

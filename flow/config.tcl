@@ -69,6 +69,10 @@ set pin_sides {
 set pin_layers_horizontal M4
 set pin_layers_vertical M5
 set pin_corner_keepout 3.0
+
+# A later layout of the same block keeps the pins of an earlier one: a table
+# of them, which replaces the pins that the floorplan places ("" for none).
+set pin_table ""
 set port_register_depth 6.0
 
 # floorplan: taps and routing layers
@@ -138,6 +142,9 @@ set scan_exclusions {
     {^u_tap\.(state|instruction)} {TAP state or instruction register, reset asynchronously by trst_n}
 }
 set port_buffer_cell BUFx4_ASAP7_75t_R
+
+# the listing of the chains that the stitching stage writes
+set scan_listing doc/scan_chains.rst
 
 # timing scenes from the clock tree on
 set fast_liberty_files [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)]

@@ -253,6 +253,10 @@ foreach {side names} $pin_sides {
 }
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
     -corner_avoidance $pin_corner_keepout
+if {$pin_table ne ""} {
+    source $flow_dir/pin_table.tcl
+    restore_pins $pin_table
+}
 
 # The event bus leaves only about 200 ps from the pin to its first register,
 # so the registers on the event pins are fenced into a strip beside them.

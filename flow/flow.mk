@@ -12,13 +12,23 @@ $(LAYOUT_DIR)/$(1).sum: $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-LAYOUT_COMMON = flow/config.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(wildcard tools/layout_setup.tcl)
+# A later release's layout runs these stages with settings, hooks, data and
+# stage scripts of its own (release12.mk); release 1.0's take none.
+FLOW_SETTINGS ?=
+FLOW_HOOKS ?=
+FLOW_DATA ?=
+CTS_SCRIPT ?= flow/cts.tcl
+TIMING_ECO_SCRIPT ?= flow/eco.tcl
+export FLOW_SETTINGS FLOW_HOOKS
+hooks = $(wildcard tools/layout_$(1).tcl $(if $(FLOW_HOOKS),$(FLOW_HOOKS)/layout_$(1).tcl))
 
-$(eval $(call content_sum,floorplan,$(LAYOUT_COMMON) flow/floorplan.tcl $(wildcard tools/layout_floorplan.tcl),$(SYNTH_NETLIST)))
-$(eval $(call content_sum,pdn,$(LAYOUT_COMMON) flow/pdn.tcl $(wildcard tools/layout_pdn.tcl)))
+LAYOUT_COMMON = flow/config.tcl flow/setup.tcl $(FLOW_SETTINGS) $(FLOW_DATA) $(wildcard constraints/*.sdc) $(call hooks,setup)
+
+$(eval $(call content_sum,floorplan,$(LAYOUT_COMMON) flow/floorplan.tcl flow/pin_table.tcl $(call hooks,floorplan),$(SYNTH_NETLIST)))
+$(eval $(call content_sum,pdn,$(LAYOUT_COMMON) flow/pdn.tcl $(call hooks,pdn)))
 $(eval $(call content_sum,ir_early,$(LAYOUT_COMMON) flow/ir_early.tcl))
-$(eval $(call content_sum,scan,$(LAYOUT_COMMON) flow/scan_swap.tcl $(wildcard tools/layout_scan.tcl)))
-$(eval $(call content_sum,place,$(LAYOUT_COMMON) flow/place.tcl $(wildcard tools/layout_place.tcl)))
+$(eval $(call content_sum,scan,$(LAYOUT_COMMON) flow/scan_swap.tcl $(call hooks,scan)))
+$(eval $(call content_sum,place,$(LAYOUT_COMMON) flow/place.tcl $(call hooks,place)))
 
 $(LAYOUT_DIR)/2_1_floorplan.odb: $(LAYOUT_DIR)/floorplan.sum
 	$(LAYOUT) -log $(LAYOUT_DIR)/2_1_floorplan.log flow/floorplan.tcl
@@ -72,12 +82,12 @@ GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 LAYOUT_LATE = $(LAYOUT_COMMON) flow/scenes.tcl
 CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
-$(eval $(call content_sum,stitch,$(LAYOUT_COMMON) flow/stitch.tcl $(wildcard tools/layout_stitch.tcl)))
-$(eval $(call content_sum,cts,$(LAYOUT_LATE) flow/cts.tcl flow/scan_order.tcl $(wildcard tools/layout_cts.tcl)))
-$(eval $(call content_sum,grt,$(LAYOUT_LATE) flow/route.tcl $(wildcard tools/layout_route.tcl)))
-$(eval $(call content_sum,route,$(LAYOUT_LATE) flow/route.tcl $(wildcard tools/layout_route.tcl tools/layout_routed.tcl)))
-$(eval $(call content_sum,eco,$(LAYOUT_LATE) flow/eco.tcl $(wildcard tools/layout_eco.tcl)))
-$(eval $(call content_sum,finish,$(LAYOUT_LATE) flow/finish.tcl $(wildcard tools/layout_finish.tcl)))
+$(eval $(call content_sum,stitch,$(LAYOUT_COMMON) flow/stitch.tcl $(call hooks,stitch)))
+$(eval $(call content_sum,cts,$(LAYOUT_LATE) $(CTS_SCRIPT) flow/scan_order.tcl $(call hooks,cts)))
+$(eval $(call content_sum,grt,$(LAYOUT_LATE) flow/route.tcl $(call hooks,route)))
+$(eval $(call content_sum,route,$(LAYOUT_LATE) flow/route.tcl $(call hooks,route) $(call hooks,routed)))
+$(eval $(call content_sum,eco,$(LAYOUT_LATE) $(TIMING_ECO_SCRIPT) $(call hooks,eco)))
+$(eval $(call content_sum,finish,$(LAYOUT_LATE) flow/finish.tcl $(call hooks,finish)))
 $(eval $(call content_sum,gds,flow/gds.py))
 
 $(LAYOUT_DIR)/4_1_stitch.odb: $(LAYOUT_DIR)/stitch.sum $(LAYOUT_DIR)/3_place.odb
@@ -87,7 +97,7 @@ $(LAYOUT_DIR)/4_1_stitch.def doc/scan_chains.rst: $(LAYOUT_DIR)/4_1_stitch.odb ;
 
 $(LAYOUT_DIR)/4_2_cts.odb: override THREADS = $(ROUTE_THREADS)
 $(LAYOUT_DIR)/4_2_cts.odb: $(LAYOUT_DIR)/cts.sum $(LAYOUT_DIR)/4_1_stitch.odb
-	$(LAYOUT) -log $(LAYOUT_DIR)/4_2_cts.log flow/cts.tcl
+	$(LAYOUT) -log $(LAYOUT_DIR)/4_2_cts.log $(CTS_SCRIPT)
 
 $(LAYOUT_DIR)/5_1_grt.odb: override THREADS = $(ROUTE_THREADS)
 $(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/grt.sum $(LAYOUT_DIR)/4_2_cts.odb
@@ -99,7 +109,7 @@ $(LAYOUT_DIR)/5_2_route.odb: $(LAYOUT_DIR)/route.sum $(LAYOUT_DIR)/5_1_grt.odb
 
 $(LAYOUT_DIR)/5_3_eco.odb: override THREADS = $(ROUTE_THREADS)
 $(LAYOUT_DIR)/5_3_eco.odb: $(LAYOUT_DIR)/eco.sum $(LAYOUT_DIR)/5_2_route.odb
-	$(LAYOUT) -log $(LAYOUT_DIR)/5_3_eco.log flow/eco.tcl
+	$(LAYOUT) -log $(LAYOUT_DIR)/5_3_eco.log $(TIMING_ECO_SCRIPT)
 
 $(LAYOUT_DIR)/6_final.odb: override THREADS = $(ROUTE_THREADS)
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/finish.sum $(LAYOUT_DIR)/5_3_eco.odb

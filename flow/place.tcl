@@ -6,10 +6,12 @@ source_hook place
 global_placement -timing_driven -density $place_density
 
 # Pins are placed again beside their registers, each interface within the
-# stretch of edge that the floorplan gave it.
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-    -corner_avoidance $pin_corner_keepout
-global_placement -incremental -timing_driven -density $place_density
+# stretch of edge that the floorplan gave it, unless a table holds them.
+if {$pin_table eq ""} {
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+        -corner_avoidance $pin_corner_keepout
+    global_placement -incremental -timing_driven -density $place_density
+}
 
 # electrical and setup repair
 estimate_parasitics -placement

@@ -1,5 +1,13 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/config.tcl
+
+# A later release's layout reads its own settings after these, and its own
+# hooks after the stock ones (FLOW_SETTINGS, FLOW_HOOKS).
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    foreach file $::env(FLOW_SETTINGS) {
+        source $file
+    }
+}
 if {[info exists ::env(MODE_SDC)]} {
     set sdc_file $::env(MODE_SDC)
 }
@@ -7,9 +15,14 @@ if {[info exists ::env(MODE_SDC)]} {
 # Commands that only the installed router knows stay in tools/, one hook per
 # stage. The flow runs without them.
 proc source_hook {name} {
-    set hook [file join tools layout_$name.tcl]
-    if {[file exists $hook]} {
-        uplevel #0 [list source $hook]
+    set hooks [list [file join tools layout_$name.tcl]]
+    if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+        lappend hooks [file join $::env(FLOW_HOOKS) layout_$name.tcl]
+    }
+    foreach hook $hooks {
+        if {[file exists $hook]} {
+            uplevel #0 [list source $hook]
+        }
     }
 }
 

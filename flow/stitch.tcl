@@ -320,7 +320,7 @@ set spread [expr {100.0 * max($longest - $mean, $mean - $shortest) / $mean}]
 set head_chain [lindex $pairs $head_strip 0]
 set sync_count [array size follower]
 
-set doc [open doc/scan_chains.rst w]
+set doc [open $scan_listing w]
 puts $doc ".. This file is written by flow/stitch.tcl (make stitch) from the placed layout. Edit the script, not this file."
 puts $doc ""
 puts $doc "Scan chains"

@@ -1,0 +1,156 @@
+# Release 1.2's last repair on the routed layout (power plan: downsizing off
+# the critical paths after routing). Setup, hold, slew and load are repaired
+# as in release 1.0's stage (flow/eco.tcl), which this script replaces for
+# 1.2 alone, and cells with slack to spare are then sized down. New, resized and moved cells are legalized around the cells that
+# stand, and only their nets are routed again.
+set ::clock_tree_built 1
+set stage_input $::env(LAYOUT_DIR)/5_2_route.odb
+source [file join [file dirname [file normalize [info script]]] .. setup.tcl]
+source $flow_dir/scenes.tcl
+
+foreach mode $check_modes {
+    read_sdc -mode $mode constraints/$mode.sdc
+    define_scene ${mode}_slow -mode $mode -liberty $liberty_files
+    define_scene ${mode}_fast -mode $mode -liberty $fast_liberty_files
+}
+set_propagated_clock [all_clocks]
+source_hook eco
+
+# A session of both corners reads the port budgets of the balanced classes
+# from one reference register for both corners (port_check.tcl), so its
+# setup there is left out of the repairs here, and hold is aimed further on
+# at those ports' registers. The stage balances the two at its end, a corner
+# a session.
+set balanced_ports {}
+foreach class $port_balance_classes {
+    lappend balanced_ports {*}[dict get $port_check_classes $class]
+}
+set inputs [get_ports -quiet -filter "direction == input" $balanced_ports]
+set outputs [get_ports -quiet -filter "direction == output" $balanced_ports]
+set clock_pins {}
+foreach end [get_fanout -from $inputs -endpoints_only] {
+    lappend clock_pins [get_full_name [$end instance]]/CLK
+}
+set exception [file join $layout_dir port_balance_paths.sdc]
+set file [open $exception w]
+puts $file "set_false_path -setup -from \[get_ports {[lmap port $inputs {get_full_name $port}]}\]"
+puts $file "set_false_path -setup -to \[get_ports {[lmap port $outputs {get_full_name $port}]}\]"
+puts $file "set_clock_uncertainty -hold $port_balance_hold_uncertainty_ps \[get_pins {$clock_pins}\]"
+close $file
+foreach mode $port_check_modes {
+    read_sdc -mode $mode $exception
+}
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# timing on the routed wires
+extract_layout
+write_spef $layout_dir/5_3_eco_before.spef
+read_spef $layout_dir/5_3_eco_before.spef
+report_stage $layout_dir/5_3_eco_before.rpt
+
+set standing {}
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend standing [$inst getName]
+    }
+}
+
+global_route -start_incremental
+
+# the misses that remain, repaired as in release 1.0's stage
+set misses {}
+foreach scene [sta::scenes] {
+    foreach side {max min} margin [list $eco_setup_margin $eco_hold_margin] {
+        set slack [worst_slack $scene $side]
+        if {$slack < $margin} {
+            lappend misses [format "%s %s %.1f ps" [$scene name] [dict get {max setup min hold} $side] $slack]
+        }
+    }
+}
+set violators [electrical_violators]
+if {$violators ne ""} {
+    lappend misses "[regexp -all {VIOLATED} $violators] slew or load violators"
+}
+if {[llength $misses]} {
+    puts "eco: [join $misses {, }]"
+    repair_design_all_nets
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_hold $eco_hold_margin
+}
+
+# Then cells with slack beyond the setup margin are sized down or take a
+# higher threshold voltage; the clock trees stay as they are. The repair
+# gives nothing away while a path misses the margin. Hold is repaired again
+# after it.
+repair_timing -recover_power $power_recovery_share -setup_margin $eco_setup_margin
+repair_hold $eco_hold_margin
+
+# Cells that repair removed are gone from the block, so each is found again
+# by its name.
+set locked {}
+foreach name $standing {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets at new, resized or moved cells lose their wires and are routed again.
+set changed 0
+set rerouted 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+}
+puts "eco: $changed cells new, resized or moved, $rerouted nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $layout_dir/5_3_eco_drc.rpt -verbose 1
+
+# The balanced ports, a corner a session on the routed wires, then threshold
+# voltage swaps on their paths, twice.
+source $flow_dir/release12/port_balance.tcl
+for {set round 1} {$round <= 2} {incr round} {
+    set base $layout_dir/5_3_ports_$round
+    write_db $base.odb
+    extract_layout
+    write_spef $base.spef
+    foreach corner {slow fast} {
+        set ::env(PORT_CHECK_CORNER) $corner
+        set ::env(PORT_CHECK_DB) $base.odb
+        set ::env(PORT_CHECK_SPEF) $base.spef
+        set ::env(PORT_CHECK_OUT) ${base}_$corner.txt
+        exec {*}$::env(LAYOUT_SESSION) -log ${base}_$corner.log $flow_dir/release12/port_check.tcl
+    }
+    set swaps 0
+    foreach class $port_balance_classes {
+        incr swaps [balance_ports ${base}_slow.txt.ends ${base}_fast.txt.ends $class \
+            [expr {$port_check_setup_ps + $port_balance_guard_ps}] [expr {$port_check_hold_ps + $port_balance_guard_ps}]]
+    }
+    puts "ports: round $round, [exec cat ${base}_slow.txt ${base}_fast.txt], $swaps threshold voltage swaps"
+    file delete $base.odb
+}
+
+write_db $layout_dir/5_3_eco.odb
+
+extract_layout
+write_spef $layout_dir/5_3_eco.spef
+read_spef $layout_dir/5_3_eco.spef
+report_stage $layout_dir/5_3_eco.rpt
