@@ -6,7 +6,10 @@ The plan was reviewed before any design work, against the statement of work and 
 reviewers worked concrete cases through it, recomputed its budgets, and reported only faults they could show
 with a failing case. The first review gave DR-1 to DR-12. A second review of the same plan gave six further
 cases, R2-1 to R2-6, and every one of them held for the plan. The Murphi models of the document Protocol
-models found two more, M-1 and M-2, and E-1 was found after release 1.0 and fixed by its first ECO. The fixes are part of Myeik-FME specification and Myeik-FME interface.
+models found two more, M-1 and M-2, and E-1 was found after release 1.0 and fixed by its first ECO. The power
+plan of release 1.2 (Myeik-FME specification, sections Clocking and Power grid and IR drop) changes the clock
+structure, so it had a review of its own, against the statement of work and the plan alone, which gave
+R3-1 to R3-5. The fixes are part of Myeik-FME specification and Myeik-FME interface.
 
 The last column names the runs that cover each finding:
 
@@ -217,6 +220,54 @@ A run marked planned has not been run.
      - bench run control_end, which the bench run registers also runs (writes of 0 and 1 at the end of a pass,
        of a pass with a stop pending and of a replay, then ``start_pass`` and ``stop``). It fails on the RTL of
        release 1.0 and passes on the ECO's (``eco_01``).
+
+   * - R3-1
+     - A 50 ps skew bound lets a port register sit more than 32 ps from its clock's mean arrival, for example
+       36 ps early with most sinks 45 to 50 ps after the earliest and the register on a short branch. The
+       event bus loses that much more setup and the port-register window fails, where release 1.1's 25 ps
+       bound held the window by itself.
+     - medium
+     - The specification states that the bound does not hold the window, and the finishing stage and
+       sign-off check it at every corner on the final layout.
+     - the finishing stage's report of the 1.2 layout (``6_final_checks.rpt``) and the clocks check of
+       ``signoff_06`` (port registers of ``clk``, ``reg_clk`` and ``tck`` at SS, TT and FF)
+   * - R3-2
+     - In ``shift`` one tester clock drives all three trees. A crossing from a ``reg_clk`` register to the
+       first synchronizer stage on ``clk`` needs up to 66 ps of delay at FF with a 50 ps spread, where a
+       clock-to-Q and a short wire give 15 to 25 ps, so the claim that these paths need no hold buffers fails.
+       The root delays of release 1.1 would also miss 1.2's ``clk`` mean.
+     - medium
+     - The root delays are found anew at each layout's clock tree stage against its own ``clk`` mean, and
+       these paths get hold repair in ``shift`` like any other. The claim is gone from the specification.
+     - hold in ``shift`` at FF and SS in ``signoff_06``
+   * - R3-3
+     - With the 50 ps bound, a macro's gate one level up may clock 14 to 25 ps later against its pin
+       registers than release 1.1 allowed, which takes a sixth BUFx2 on each macro input. The room that the
+       floorplan keeps at the macro pins (101 to 108 um2 a half channel) holds five.
+     - medium
+     - None in the plan. The kept room guides placement and is no limit: hold repair puts in what each input
+       needs, and the placer legalizes the cells nearby.
+     - hold at FF at the macro inputs, legal placement and a clean route in ``signoff_06``, and the hold
+       buffers by class in ``power_02``
+   * - R3-4
+     - The levers leave about 0.9 mW below the 88.9 mW goal. Four percent more clock-pin energy at the
+       slower leaf edges and one more hold buffer a macro input cost 0.99 mW, which takes 1.2 to 88.99 mW.
+     - medium
+     - Each trial is judged by the whole block's power at the workload, every cell counted, and the goal
+       stands only on the sign-off figure.
+     - the trials of ``power_02`` and the power check of ``signoff_06``
+   * - R3-5
+     - The 60 ps clock-pin slew limit is stated at the typical corner. Read at SS, the 55 ps aim leaves 5 ps,
+       and a leaf net routed 10% over its estimate reaches 60.5 ps.
+     - none
+     - Not a fault: sign-off limits clock-pin slew at the typical corner, and the finishing stage holds the
+       worst slew over all corners to 60 ps as well.
+     - the finishing stage's report of the 1.2 layout and the clocks check of ``signoff_06``
+
+The review of the power plan found these cases sound: event bus setup and hold while the port-register window
+holds, the crossings in ``func``, the lockup latch and the falling-edge hand-off in ``shift``, the BIST sessions
+against 1.2's lower workload (80.4 mW at worst against at least 86.0 mW), the static drop (about 1.7% against
+2.4%), the barred dual-drive gates and downsizing beyond the setup margin.
 
 The first review also checked the following and found them sound: the 6-cycle event latency, set over clear
 and the cache-before-bit rule for same-cycle and near collisions, out-of-order responses into tagged slots,

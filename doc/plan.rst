@@ -826,6 +826,40 @@ The ``reg_clk`` and ``tck`` trees are much shorter than the ``clk`` tree. Buffer
 until their mean arrival at the fast corner lies within 8 ps of the ``clk`` mean. The paths between domains
 that ``shift`` times as ordinary paths then need no hold buffers.
 
+Clock trees from release 1.2
+----------------------------
+
+Release 1.2 is a new layout of release 1.1's function with its own clock trees. In release 1.1 the ``clk``
+tree drew 14.5 mW in 906 buffers over 11 levels, mostly BUFx12f at the leaves, whose input takes 2.44 fF
+against 0.55 fF for a BUFx4. Its 25 ps skew bound made the tree builder keep 48 ps back for legalizing and
+routing and balance every branch (run record ``power_01``). The 1.2 trees are built as follows.
+
+* The ``clk`` tree is bounded to 50 ps of skew, and its leaves aim at a 55 ps slew at the slow corner, within
+  the 60 ps that the clock pins may see at the typical corner.
+* The tree is built of BUFx4 and BUFx8 in LVT, with a BUFx12f at the root.
+* Clock gates are ICGx1 to ICGx5. The dual-drive ICGx5p33DC to ICGx8DC are barred, because their clock pin
+  takes 6.17 fF against 2.27 fF. A gate that drives more than one of these can takes a buffer behind it,
+  which switches only while the gate is open.
+* Placement prices power by the workload's activity and draws registers together by their clock, which cut
+  the routed clock wire from 54.2 mm to about 44 mm in trials.
+* Port registers must stay within 32 ps of their clock's mean arrival at every corner. The 50 ps bound does not
+  hold that window by itself, so the finishing stage and sign-off check it on the final layout at every
+  corner. The macros' gates still take their clock one buffer level up.
+* The ``reg_clk`` and ``tck`` trees keep their delay buffers at the roots, which draw 0.02 mW. Their number is
+  found anew at each layout's clock tree stage, against that layout's ``clk`` mean at the fast corner. The
+  paths between domains that ``shift`` times as ordinary paths get hold repair like any other.
+
+The event bus inputs have the least margin of the block. Their budget counts from the mean arrival, and
+neither the reference nor the port register shares a clock path with the other, so both derates count in
+full. Setup at SS and hold at FF together leave about 23 ps on each event input (setup slack plus 1.8 times
+hold slack), against 15 ps for the aims of 10 ps and 5 ps. The port buffers are LVT, whose delay at SS is 1.8
+times that at FF, against 1.9 for RVT. A timing session with both corners reads the mean arrival from one
+reference register for both corners, and on these ports that reading parted from a session of one corner
+by up to 14 ps. The last repair after routing therefore balances setup against hold on the event bus in
+sessions of one corner each, as sign-off reads it, by the threshold voltage of the buffers and delay cells
+on each path. A step to a faster voltage gains about 3 ps of setup for each picosecond of hold that it
+costs.
+
 .. list-table:: Clock-domain crossings
    :header-rows: 1
 
@@ -941,6 +975,49 @@ are estimates, from typical-only macro views.
 The worst places are among the cells, and the bitmap row reads 0.39% on VDD. Sign-off's IR check reads the
 drop again with placed power.
 
+
+Power plan
+----------
+
+Release 1.1 draws 93.6 mW at the peak workload. The macros take 48.5 mW, which the access pattern and the
+per-access figures fix. The other 45.1 mW was never planned for power, and most of it is clock: 17.9 mW in the
+registers, 14.5 mW in the clock tree buffers and 3.0 mW in the clock gates (run record ``power_01``). Release
+1.2 must draw at most 88.9 mW at the same workload, 5% less, with no margin given away.
+
+.. list-table:: Power levers of release 1.2
+   :header-rows: 1
+
+   * - Lever
+     - Basis
+     - Expected saving
+   * - Looser ``clk`` tree of BUFx4 and BUFx8 (section Clocking)
+     - 906 tree buffers drew 14.5 mW; trial trees of 360 to 650 buffers drew 8.7 to 9.8 mW
+     - 4 to 5 mW
+   * - Registers drawn together by their clock, placement priced by the workload's activity
+     - routed clock wire 54.2 mm, about 44 mm in trials
+     - 1 to 2 mW
+   * - No dual-drive clock gates
+     - 141 such gates drew 0.53 mW, twice a plain gate each
+     - 0.3 mW
+   * - Downsizing and higher threshold voltages after routing, beyond 10 ps of setup slack
+     - 5,411 cells resized in a trial, 0.6 mW less at SS
+     - 0.3 mW
+
+Levers that were measured and left out:
+
+* Smaller clock-gated groups. Synthesis gates 21,030 of the 21,214 enabled register bits already. Four bits
+  a gate in place of 16 gated 183 more bits with 2,223 more gates.
+* Registers in RVT. Their clock energy is 2.7% under LVT's, about 0.4 mW, and every path would lose setup.
+* Threshold voltage for leakage. The cells leak 0.26 mW at the typical corner, SLVT 0.16 mW of it.
+* Fewer hold buffers. All 3,285 draw 0.18 mW. Delay cells in LVT alone, which would serve the event bus,
+  drew 0.50 mW in 6,081 hold buffers of a trial, so hold repair keeps both LVT and RVT delay cells.
+
+The memory BIST sessions must stay under the peak workload. On release 1.1 they drew 80.0 to 84.7 mW
+against 93.6 mW, 16.0 mW of it in the clock network. The new trees save about as much in every session as at
+the workload, so the margin of at least 4 mW is expected to hold, and the test records measure each session
+again against 1.2's own workload figure. Static drop is taken at the workload's power, so the lower power
+lowers it. Registers drawn together by their clock raise the local current density, which sign-off's drop
+check reads on the final layout.
 
 Sizes and margins
 =================
