@@ -6,25 +6,36 @@ CI_FLOW_STAGE ?= gds
 # the proof covers the last netlist of the flow
 EQUIV_LAYOUT_STAGES = 3_place 6_final
 
-.PHONY: ci ci-function ci-flow ci-early flow-check flow-check-case
+.PHONY: ci ci-release ci-function ci-flow ci-floorplan ci-equiv ci-early flow-check flow-check-case
 
-ci: ci-function ci-flow ci-early check-floorplan check-floorplan-case flow-check-case equiv equiv-case eco-equiv \
-	bench-case ci-bench-cases scan-shift x-after-reset chains vt-mix own-checks-cases
+# CI serves the release under work, 1.2, whose flow runs at full size to GDS.
+# The flows of 1.0 and of the ECO (release 1.1) are left to make gds and make
+# eco, so that CI stays near half an hour.
+CI_RELEASE = 1.2
+
+ci:
+	$(MAKE) ci-release RELEASE=$(CI_RELEASE)
 	@echo "ci: every check passed"
+
+ci-release: ci-function ci-flow ci-early ci-floorplan check-floorplan-case flow-check-case ci-equiv equiv-case \
+	bench-case ci-bench-cases scan-shift x-after-reset chains vt-mix own-checks-cases pin-table-case
 
 # the function checks of the current release, the ECO's patched copy for 1.1
 ci-function: $(CURRENT_DESIGN_JSON)
 	mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
 
-# The base is built as make gds builds it, on the same thread counts, because
-# the ECO edits cells by the names that this layout gave them.
+# release 1.2's layout on the thread counts of make release12, and its checks
+# at placement and on the final layout, against its own list of open items
 ci-flow:
-	$(MAKE) $(CI_FLOW_STAGE)
-	$(MAKE) flow-check STAGE=place
-	$(MAKE) flow-check STAGE=final
-	$(MAKE) eco
-	$(MAKE) flow-check STAGE=eco
+	$(MAKE) release12
+	$(R12_LAYOUT) flow-check STAGE=place FLOW_PENDING=flow/release12/pending CI_DIR=$(CI_DIR)/release12
+	$(R12_LAYOUT) flow-check STAGE=final FLOW_PENDING=flow/release12/pending CI_DIR=$(CI_DIR)/release12
+
+ci-floorplan:
+	$(R12_LAYOUT) check-floorplan
+
+ci-equiv: release12-equiv
 
 # on the final layout, whose chains are stitched, so that the cuts on the
 # scan pins match their paths
@@ -36,6 +47,7 @@ ci-early: $(CURRENT_DESIGN_JSON)
 # nothing, illegal macros, unconnected supplies, unrouted nets, router
 # violations and negative slack that flow/pending does not list
 STAGE ?= place
+FLOW_PENDING ?= flow/pending
 STAGE_DB_place = $(LAYOUT_DIR)/3_place.odb
 STAGE_ROUTED_place = 0
 STAGE_DB_final = $(LAYOUT_DIR)/6_final.odb
@@ -53,7 +65,7 @@ flow-check:
 		$(LAYOUT) -log $(CI_DIR)/$(STAGE)_check.log flow/checks.tcl
 	CHECK_DB=$(STAGE_DB_$(STAGE)) CHECK_ROUTED=0 MODE_SDC=constraints/shift.sdc CHECK_OUT=$(CI_DIR)/$(STAGE)_shift.figures \
 		$(LAYOUT) -log $(CI_DIR)/$(STAGE)_shift_check.log flow/checks.tcl
-	$(PYTHON) scripts/check_flow.py $(STAGE) $(CI_DIR)/$(STAGE).figures $(CI_DIR)/$(STAGE)_check.log flow/pending \
+	$(PYTHON) scripts/check_flow.py $(STAGE) $(CI_DIR)/$(STAGE).figures $(CI_DIR)/$(STAGE)_check.log $(FLOW_PENDING) \
 		$(if $(STAGE_SCENES_$(STAGE)),--scenes $(STAGE_SCENES_$(STAGE))) \
 		--modes $(CI_DIR)/$(STAGE)_shift.figures.unconstrained
 

@@ -11,18 +11,31 @@ ECO_LAYOUT_DIR = $(ECO_DIR)/layout
 ECO_BASE = $(LAYOUT_DIR)/6_final.odb
 
 # Sign-off, the own checks, the records and the hand-off serve the current
-# release. RELEASE=1.0 points them at the base layout and its configuration.
+# release, the newest whose release run passed: RELEASE=1.0 points them at the
+# base layout and its configuration, RELEASE=1.2 at the new layout of
+# release12.mk.
 RELEASE ?= 1.1
 ifeq ($(RELEASE),1.0)
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 FINAL_DIR := $(LAYOUT_DIR)
 CURRENT_DESIGN_JSON = design.json
 RELEASE_TARGET = gds
-else
+SCAN_LISTING = doc/scan_chains.rst
+else ifeq ($(RELEASE),1.1)
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_eco1.toml
 FINAL_DIR := $(ECO_LAYOUT_DIR)
 CURRENT_DESIGN_JSON = $(ECO_DESIGN_JSON)
 RELEASE_TARGET = eco
+SCAN_LISTING = doc/scan_chains.rst
+else ifeq ($(RELEASE),1.2)
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_1_2.toml
+FINAL_DIR := build/release12/layout
+CURRENT_DESIGN_JSON = $(ECO_DESIGN_JSON)
+# sign-off's frozen table starts from release 1.1's final layout
+RELEASE_TARGET = eco release12
+SCAN_LISTING = doc/scan_chains_1_2.rst
+else
+$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
 endif
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 

@@ -74,7 +74,7 @@ x-after-reset-case:
 # chains of the final layout
 chains:
 	@$(call require,$(FINAL_DEF))
-	$(PYTHON) scripts/scan_chains.py check $(FINAL_DEF) --lef $(CELL_LEFS)
+	$(PYTHON) scripts/scan_chains.py check $(FINAL_DEF) --lef $(CELL_LEFS) --listing $(SCAN_LISTING)
 
 chains-case:
 	mkdir -p $(OWN_DIR)
