@@ -13,7 +13,8 @@ $(LAYOUT_DIR)/$(1).sum: $(3) FORCE
 endef
 
 # A later release's layout runs these stages with settings, hooks, data and
-# stage scripts of its own (release12.mk); release 1.0's take none.
+# stage scripts of its own (release12.mk); release 1.0's take none. A stage
+# script may be followed by the files that it sources.
 FLOW_SETTINGS ?=
 FLOW_HOOKS ?=
 FLOW_DATA ?=
@@ -86,7 +87,7 @@ $(eval $(call content_sum,stitch,$(LAYOUT_COMMON) flow/stitch.tcl $(call hooks,s
 $(eval $(call content_sum,cts,$(LAYOUT_LATE) $(CTS_SCRIPT) flow/scan_order.tcl $(call hooks,cts)))
 $(eval $(call content_sum,grt,$(LAYOUT_LATE) flow/route.tcl $(call hooks,route)))
 $(eval $(call content_sum,route,$(LAYOUT_LATE) flow/route.tcl $(call hooks,route) $(call hooks,routed)))
-$(eval $(call content_sum,eco,$(LAYOUT_LATE) $(TIMING_ECO_SCRIPT) $(call hooks,eco)))
+$(eval $(call content_sum,eco,$(LAYOUT_LATE) $(TIMING_ECO_SCRIPT) $(call hooks,eco) $(call hooks,power_recovery)))
 $(eval $(call content_sum,finish,$(LAYOUT_LATE) flow/finish.tcl $(call hooks,finish)))
 $(eval $(call content_sum,gds,flow/gds.py))
 
@@ -109,7 +110,7 @@ $(LAYOUT_DIR)/5_2_route.odb: $(LAYOUT_DIR)/route.sum $(LAYOUT_DIR)/5_1_grt.odb
 
 $(LAYOUT_DIR)/5_3_eco.odb: override THREADS = $(ROUTE_THREADS)
 $(LAYOUT_DIR)/5_3_eco.odb: $(LAYOUT_DIR)/eco.sum $(LAYOUT_DIR)/5_2_route.odb
-	$(LAYOUT) -log $(LAYOUT_DIR)/5_3_eco.log $(TIMING_ECO_SCRIPT)
+	$(LAYOUT) -log $(LAYOUT_DIR)/5_3_eco.log $(firstword $(TIMING_ECO_SCRIPT))
 
 $(LAYOUT_DIR)/6_final.odb: override THREADS = $(ROUTE_THREADS)
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/finish.sum $(LAYOUT_DIR)/5_3_eco.odb

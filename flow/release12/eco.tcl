@@ -16,31 +16,6 @@ foreach mode $check_modes {
 set_propagated_clock [all_clocks]
 source_hook eco
 
-# A session of both corners reads the port budgets of the balanced classes
-# from one reference register for both corners (port_check.tcl), so its
-# setup there is left out of the repairs here, and hold is aimed further on
-# at those ports' registers. The stage balances the two at its end, a corner
-# a session.
-set balanced_ports {}
-foreach class $port_balance_classes {
-    lappend balanced_ports {*}[dict get $port_check_classes $class]
-}
-set inputs [get_ports -quiet -filter "direction == input" $balanced_ports]
-set outputs [get_ports -quiet -filter "direction == output" $balanced_ports]
-set clock_pins {}
-foreach end [get_fanout -from $inputs -endpoints_only] {
-    lappend clock_pins [get_full_name [$end instance]]/CLK
-}
-set exception [file join $layout_dir port_balance_paths.sdc]
-set file [open $exception w]
-puts $file "set_false_path -setup -from \[get_ports {[lmap port $inputs {get_full_name $port}]}\]"
-puts $file "set_false_path -setup -to \[get_ports {[lmap port $outputs {get_full_name $port}]}\]"
-puts $file "set_clock_uncertainty -hold $port_balance_hold_uncertainty_ps \[get_pins {$clock_pins}\]"
-close $file
-foreach mode $port_check_modes {
-    read_sdc -mode $mode $exception
-}
-
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -49,6 +24,47 @@ extract_layout
 write_spef $layout_dir/5_3_eco_before.spef
 read_spef $layout_dir/5_3_eco_before.spef
 report_stage $layout_dir/5_3_eco_before.rpt
+
+# The port budgets count from the mean clock arrival. This session, with both
+# corners, reads it from one reference register for both, where sign-off
+# reads it a corner a session; on the event bus the two parted by up to
+# 14 ps in trials. Sessions of one corner give each balanced port's slack,
+# and the uncertainty at those ports' registers is set here so that this
+# session reads the same before it repairs them.
+source $flow_dir/release12/port_balance.tcl
+proc check_ports {base spef} {
+    write_db $base.odb
+    foreach corner {slow fast} {
+        set ::env(PORT_CHECK_CORNER) $corner
+        set ::env(PORT_CHECK_DB) $base.odb
+        set ::env(PORT_CHECK_SPEF) $spef
+        set ::env(PORT_CHECK_OUT) ${base}_$corner.txt
+        exec {*}$::env(LAYOUT_SESSION) -log ${base}_$corner.log $::flow_dir/release12/port_check.tcl >@ stdout 2>@ stderr
+    }
+    file delete $base.odb
+    puts "ports: [join [split [exec cat ${base}_slow.txt ${base}_fast.txt] \n] {, }]"
+}
+
+set base $layout_dir/5_3_ports_0
+check_ports $base $layout_dir/5_3_eco_before.spef
+set calibration [file join $layout_dir port_calibration.sdc]
+foreach class $port_balance_classes {
+    foreach {mode lines} [calibrate_ports ${base}_slow.txt.ends ${base}_fast.txt.ends $class] {
+        set file [open $calibration w]
+        puts $file [join $lines \n]
+        close $file
+        read_sdc -mode $mode $calibration
+    }
+    calibrate_ports ${base}_slow.txt.ends ${base}_fast.txt.ends $class
+}
+
+# A first balance, so that the event bus keeps neither repair nor power
+# recovery from the rest of the block; the swaps keep every wire.
+foreach class $port_balance_classes {
+    set swaps [balance_ports ${base}_slow.txt.ends ${base}_fast.txt.ends $class \
+        [expr {$port_check_setup_ps + $port_balance_guard_ps}] [expr {$port_check_hold_ps + $port_balance_guard_ps}]]
+    puts "ports: before the repairs, $swaps threshold voltage swaps"
+}
 
 set standing {}
 foreach inst [$block getInsts] {
@@ -85,6 +101,7 @@ if {[llength $misses]} {
 # higher threshold voltage; the clock trees stay as they are. The repair
 # gives nothing away while a path misses the margin. Hold is repaired again
 # after it.
+source_hook power_recovery
 repair_timing -recover_power $power_recovery_share -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin
 
@@ -124,28 +141,19 @@ puts "eco: $changed cells new, resized or moved, $rerouted nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $layout_dir/5_3_eco_drc.rpt -verbose 1
 
-# The balanced ports, a corner a session on the routed wires, then threshold
+# The balanced ports a corner a session on the routed wires, then threshold
 # voltage swaps on their paths, twice.
-source $flow_dir/release12/port_balance.tcl
 for {set round 1} {$round <= 2} {incr round} {
     set base $layout_dir/5_3_ports_$round
-    write_db $base.odb
     extract_layout
     write_spef $base.spef
-    foreach corner {slow fast} {
-        set ::env(PORT_CHECK_CORNER) $corner
-        set ::env(PORT_CHECK_DB) $base.odb
-        set ::env(PORT_CHECK_SPEF) $base.spef
-        set ::env(PORT_CHECK_OUT) ${base}_$corner.txt
-        exec {*}$::env(LAYOUT_SESSION) -log ${base}_$corner.log $flow_dir/release12/port_check.tcl
-    }
+    check_ports $base $base.spef
     set swaps 0
     foreach class $port_balance_classes {
         incr swaps [balance_ports ${base}_slow.txt.ends ${base}_fast.txt.ends $class \
             [expr {$port_check_setup_ps + $port_balance_guard_ps}] [expr {$port_check_hold_ps + $port_balance_guard_ps}]]
     }
-    puts "ports: round $round, [exec cat ${base}_slow.txt ${base}_fast.txt], $swaps threshold voltage swaps"
-    file delete $base.odb
+    puts "ports: round $round, $swaps threshold voltage swaps"
 }
 
 write_db $layout_dir/5_3_eco.odb

@@ -11,9 +11,9 @@ proc read_port_ends {file class} {
     set ends [dict create]
     set in [open $file]
     while {[gets $in line] >= 0} {
-        lassign $line line_class end slack cells
+        lassign $line line_class end slack cells by_mode
         if {$line_class eq $class} {
-            dict set ends $end [list $slack $cells]
+            dict set ends $end [list $slack $cells $by_mode]
         }
     }
     close $in
@@ -77,17 +77,34 @@ proc balance_ports {slow_file fast_file class setup_aim hold_aim} {
                 dict set cells $inst [lreplace [dict get $cells $inst] 2 2 $delay]
             }
         }
+        # Deficits first. With both aims met, the margins are evened so that
+        # the setup margin is about twice the hold margin, since a step
+        # trades about three picoseconds of setup for one of hold.
         if {$hold < $hold_aim && $setup > $setup_aim} {
             set direction slower
         } elseif {$setup < $setup_aim && $hold > $hold_aim} {
             set direction faster
+        } elseif {$setup >= $setup_aim && $hold >= $hold_aim} {
+            if {$setup - $setup_aim < 2.0 * ($hold - $hold_aim) - 3.0} {
+                set direction faster
+            } elseif {$hold - $hold_aim < ($setup - $setup_aim) / 2.0 - 1.5} {
+                set direction slower
+            } else {
+                continue
+            }
         } else {
             continue
         }
 
-        # one step at a time, the cell that moves the short side most for
-        # what the other side gives
-        while {($direction eq "slower" && $hold < $hold_aim) || ($direction eq "faster" && $setup < $setup_aim)} {
+        while {1} {
+            set setup_margin [expr {$setup - $setup_aim}]
+            set hold_margin [expr {$hold - $hold_aim}]
+            if {$direction eq "slower" && $hold_margin >= 0 && $hold_margin >= $setup_margin / 2.0 - 1.5} {
+                break
+            }
+            if {$direction eq "faster" && $setup_margin >= 0 && $setup_margin >= 2.0 * $hold_margin - 3.0} {
+                break
+            }
             set best ""
             set best_ratio 0.0
             dict for {inst cell} $cells {
@@ -105,6 +122,13 @@ proc balance_ports {slow_file fast_file class setup_aim hold_aim} {
                 if {($direction eq "slower" && $new_setup < $setup_aim) || ($direction eq "faster" && $new_hold < $hold_aim)} {
                     continue
                 }
+                # a step that evens the margins may not overshoot by more than itself
+                if {$direction eq "faster" && $setup_margin >= 0 && $new_setup - $setup_aim > 2.0 * ($new_hold - $hold_aim) + 3.0} {
+                    continue
+                }
+                if {$direction eq "slower" && $hold_margin >= 0 && $new_hold - $hold_aim > ($new_setup - $setup_aim) / 2.0 + 1.5} {
+                    continue
+                }
                 set ratio [expr {$direction eq "slower" ? $hold_change / max(-$setup_change, 0.01) : $setup_change / max(-$hold_change, 0.01)}]
                 if {$ratio > $best_ratio} {
                     set best_ratio $ratio
@@ -116,9 +140,49 @@ proc balance_ports {slow_file fast_file class setup_aim hold_aim} {
             }
             lassign $best inst master slow_delay fast_delay setup hold
             dict set cells $inst [list $master $slow_delay $fast_delay]
-            [$block findInst [string map {\\ {}} $inst]] swapMaster [$db findMaster $master]
+            set cell [$block findInst [string map {\\ {}} $inst]]
+            set kept [$cell isDoNotTouch]
+            $cell setDoNotTouch 0
+            $cell swapMaster [$db findMaster $master]
+            $cell setDoNotTouch $kept
             incr swaps
         }
     }
     return $swaps
+}
+
+# The slack that this session reads on the same ends, and the uncertainty at
+# their registers that brings it to what the sessions of one corner read:
+# the worst of each mode, its median over the ends.
+proc calibrate_ports {slow_file fast_file class} {
+    set slow_ends [read_port_ends $slow_file $class]
+    set fast_ends [read_port_ends $fast_file $class]
+    set lines {}
+    foreach {ends side corner} [list $slow_ends max slow $fast_ends min fast] {
+        set gaps [dict create]
+        set pins [dict create]
+        dict for {end entry} $ends {
+            if {![string match */D $end]} {
+                continue
+            }
+            foreach {mode single} [lindex $entry 2] {
+                set paths [find_timing_paths -path_delay $side -scenes [sta::find_scene ${mode}_$corner] -to [get_pins $end]]
+                if {![llength $paths]} {
+                    continue
+                }
+                dict lappend gaps $mode [expr {[get_property [lindex $paths 0] slack] - $single}]
+                dict lappend pins $mode [string range $end 0 end-2]/CLK
+            }
+        }
+        dict for {mode values} $gaps {
+            set sorted [lsort -real $values]
+            set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+            set uncertainty [dict get $::port_clock_uncertainty_ps $mode [dict get {max setup min hold} $side]]
+            set calibrated [expr {max(0.0, $uncertainty + $median)}]
+            puts [format "ports: %s %s, this session reads %+.1f ps against one corner (%.1f to %.1f), uncertainty %.1f ps at %d registers" \
+                $mode [dict get {max setup min hold} $side] $median [lindex $sorted 0] [lindex $sorted end] $calibrated [llength $values]]
+            dict lappend lines $mode "set_clock_uncertainty -[dict get {max setup min hold} $side] $calibrated \[get_pins {[dict get $pins $mode]}\]"
+        }
+    }
+    return $lines
 }

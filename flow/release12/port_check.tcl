@@ -50,12 +50,14 @@ foreach {class ports} $port_check_classes {
     set where ""
     foreach end $ends {
         set end_worst ""
+        set by_mode {}
         foreach mode $port_check_modes {
             set paths [find_timing_paths -path_delay $side -scenes [sta::find_scene ${mode}_$corner] -to $end]
             if {![llength $paths]} {
                 continue
             }
             set slack [get_property [lindex $paths 0] slack]
+            lappend by_mode $mode $slack
             if {$end_worst eq "" || $slack < $end_worst} {
                 set end_worst $slack
                 set end_path [lindex $paths 0]
@@ -65,7 +67,7 @@ foreach {class ports} $port_check_classes {
         if {$end_worst eq ""} {
             continue
         }
-        puts $details [list $class [get_full_name $end] $end_worst [data_cells $end_path]]
+        puts $details [list $class [get_full_name $end] $end_worst [data_cells $end_path] $by_mode]
         if {$worst eq "" || $end_worst < $worst} {
             set worst $end_worst
             set where "[get_full_name $end] in $end_mode"

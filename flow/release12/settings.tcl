@@ -17,7 +17,7 @@ set scan_listing doc/scan_chains_1_2.rst
 # clock tree: BUFx4 and BUFx8 below the root, and no dual-drive clock gates,
 # whose clock pin takes 6.17 fF against 2.27 fF
 set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-lappend dont_use ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*
+lappend dont_use ICG*DC_ASAP7_*
 set hold_margin 4
 
 # routed repair: the last hold aim, and the share of the paths with slack
@@ -30,14 +30,20 @@ set power_recovery_share 100
 # bus that reading parted from a session of one corner by up to 14 ps in
 # trials. The routed repair checks these ports a corner a session, as
 # sign-off does, and balances the event bus there.
-set port_check_modes {func capture mbist}
+set port_check_modes {func shift capture mbist}
 set port_check_classes {
     event_bus {evt_valid evt_ready evt_data[*]}
     egress {eg_*}
     flow_table {ftm_*}
+    scan {scan_in[*] scan_out[*]}
 }
 set port_check_setup_ps 10.0
 set port_check_hold_ps 5.0
 set port_balance_classes {event_bus}
-set port_balance_guard_ps 1.0
-set port_balance_hold_uncertainty_ps 14
+set port_balance_guard_ps 1.5
+set port_clock_uncertainty_ps {
+    func {setup 19.2 hold 8.0}
+    shift {setup 240.0 hold 8.0}
+    capture {setup 19.2 hold 8.0}
+    mbist {setup 19.2 hold 8.0}
+}
