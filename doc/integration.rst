@@ -36,24 +36,33 @@ at the block's south pin.
 
 The port budgets count from the mean arrival of each clock at the block's own registers, not from its clock
 pin. The chip's tree must therefore clock the neighbouring registers level with that arrival, or charge the
-difference to the neighbour's share of the budget. The registers on the ports of ``clk`` lie within 7 ps of
-the mean. The ``reg_clk`` and ``tck`` trees are padded to arrive with ``clk``.
+difference to the neighbour's share of the budget. The registers on the ports of ``clk`` lie within 10 ps of
+the mean. The ``reg_clk`` and ``tck`` trees are padded to arrive with ``clk``. Release 1.2 has new clock trees,
+so its arrivals differ from those of releases 1.0 and 1.1.
 
 .. list-table:: Mean clock arrival at the registers, routed layout
    :header-rows: 1
 
    * - Clock
-     - Slow corner (ps)
-     - Fast corner (ps)
+     - 1.0 and 1.1, slow corner (ps)
+     - 1.0 and 1.1, fast corner (ps)
+     - 1.2, slow corner (ps)
+     - 1.2, fast corner (ps)
    * - ``clk``
      - 287
      - 176
+     - 284
+     - 161
    * - ``reg_clk``
      - 291
      - 170
+     - 291
+     - 169
    * - ``tck``
      - 294
      - 172
+     - 277
+     - 162
 
 In ``shift`` mode every clock pin must be driven at 8 ns from one tester source, because one scan chain passes
 between the three clock domains through a lockup latch and a falling-edge flop that assume one source.
@@ -227,11 +236,12 @@ be joined to the chip's chains or brought to test pins directly. In ``shift`` mo
 ``scan_en`` are both 1, and in ``capture`` mode ``test_mode`` is 1 and ``scan_en`` 0. ``scan_en`` is also the
 test enable of every clock gate in the block.
 
-The chains are stitched after placement, so the RTL and the synthesized netlist have none. Chain 21 starts
+The chains are stitched after placement, so the RTL and the synthesized netlist have none. One chain starts
 with the ``reg_clk`` and ``tck`` flops and continues with ``clk`` flops, through the block's one lockup
-latch. The 14 flops that are reset asynchronously, in the reset synchronizers and the TAP's controller, are
-not scanned. The chains of the present layout are listed in the document Scan chains, and the chip's test
-patterns must be generated from the final netlist.
+latch: chain 21 in releases 1.0 and 1.1, chain 24 in release 1.2. The 14 flops that are reset asynchronously,
+in the reset synchronizers and the TAP's controller, are not scanned. Each layout lists its chains in a
+document Scan chains of its own, and the chip's test patterns must be generated from the final netlist of
+the release it uses.
 
 
 TAP
@@ -263,9 +273,16 @@ left. The worst point lies at a clock buffer near a macro corner. The VSS drop i
 Hand-off views
 ==============
 
-``make handoff`` writes the views below into ``build/handoff`` from the final layout, and ``make
-handoff-check`` reads the abstract and the timing models back (run record ``handoff_01``). Every timing
-figure rests on the macros' typical-only views and is an estimate.
+``make handoff`` writes the views below into ``build/handoff`` from the final layout of the release that
+``RELEASE`` names, and ``make handoff-check`` reads the abstract and the timing models back (run records
+``handoff_01`` to ``handoff_03``). Every timing figure rests on the macros' typical-only views and is an
+estimate.
+
+Release 1.2 is a new layout of release 1.1's function in the same outline, with the same pins and pin order.
+Its LEF is the same file as 1.1's, byte for byte, so the abstract that the chip holds stays valid. Its Liberty
+models, netlists, SPEF and mode SDCs are new and replace 1.1's, and its power at the peak workload is lower
+(section Status). The scan chains of 1.2 differ from 1.1's and are listed in the document Scan chains of
+release 1.2 (``doc/scan_chains_1_2.rst``).
 
 .. list-table:: Hand-off views
    :header-rows: 1
