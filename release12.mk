@@ -99,3 +99,10 @@ release12-port-check:
 	done
 	$(PYTHON) scripts/port_check.py $(R12_LAYOUT_DIR)/port_check_slow.txt $(R12_LAYOUT_DIR)/port_check_fast.txt \
 		--settings $(R12_SETTINGS)
+
+# the layout picture of release 1.2, doc/layout_1_2.png
+.PHONY: release12-picture
+release12-picture:
+	@$(call require,$(R12_LAYOUT_DIR)/6_final.def)
+	LAYOUT_DIR=$(R12_LAYOUT_DIR) LAYOUT_PICTURE=doc/layout_1_2.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit \
+		-no_splash -log $(R12_LAYOUT_DIR)/picture.log flow/report.tcl
