@@ -7,7 +7,7 @@ EQUIV_FAULT = tests/cases/equiv_fault.sed
 EQUIV_BUDGET ?= 600
 EQUIV_SCAN_PORTS = scan_out
 EQUIV_LOCKUP_CELLS = DLL*
-EQUIV_SCAN_PATH_CELLS = BUF* HB*
+EQUIV_SCAN_PATH_CELLS = BUF* HB* INV*
 EQUIV_SCAN_HOLD = scan_en: 0, test_mode: 0
 
 # The checker refuses a path through a symbolic link, which build/ often is,

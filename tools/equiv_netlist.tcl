@@ -18,9 +18,10 @@ if {$removed == 0} {
 }
 
 # Lockup latches have no register in the RTL. With the scan enable held at 0
-# they reach nothing but scan inputs, through buffers once the layout has
-# repaired the chains, so the copy drops them with their buffers and takes
-# each such scan input from its own flop, as before the chains were stitched.
+# they reach nothing but scan inputs, through buffers, delay cells or pairs of
+# inverters once the layout has repaired the chains, so the copy drops them
+# with those cells and takes each such scan input from its own flop, as
+# before the chains were stitched.
 proc drop_scan_path {inst} {
     foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [set net [$output getNet]] eq "NULL"} {
