@@ -10,5 +10,7 @@ SIMULATE = poppy sim --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) --seed $(
 # equivalence
 PROVE = eqcheck
 
-# a session of the router that a stage starts for a check of its own
-export LAYOUT_SESSION = laypnr -exit -no_splash -threads $(THREADS)
+# A session of the router that a stage starts for a check of its own. Its
+# timing does not depend on the thread count, and at 8 threads one such
+# session held 14.6 GB beside the stage's own, against 4.5 GB at 2.
+export LAYOUT_SESSION = laypnr -exit -no_splash -threads 2
