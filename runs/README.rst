@@ -42,6 +42,10 @@ Run                        Stage reached  WNS   TNS     Hold  Overflow  DRC  Are
 `eco_01`_, release 1.1     GDS            +8    0       +7    -         0    42,383      94,922
 `signoff_05`_              SIGNOFF PASS   +11   0       +5    0         0    42,383      94,922
 `release_1_1`_, release    SIGNOFF PASS   +11   0       +5    0         0    42,383      94,922
+`power_02`_, trial A       GDS            +2    0       +4    -         0    42,502      93,164
+`power_02`_, trial H       GDS            +13   0       +8    -         0    -           -
+`power_02`_, release 1.2   GDS            +17   0       +9    -         0    -           97,409
+`signoff_06`_              SIGNOFF PASS   +18   0       +9    0         0    42,337      97,409
 =========================  =============  ====  ======  ====  ========  ===  ==========  =======
 
 Area is the cells' and the macros' area by Liberty. The worst slack of synthesis is
@@ -95,3 +99,8 @@ mode, and the rebuilt base is the layout of ``signoff_02`` built again.
 .. _ci_02: ci_02.rst
 .. _handoff_02: handoff_02.rst
 .. _release_1_1: release_1_1.rst
+.. _power_01: power_01.rst
+.. _power_02: power_02.rst
+.. _signoff_06: signoff_06.rst
+.. _records_03: records_03.rst
+.. _handoff_03: handoff_03.rst

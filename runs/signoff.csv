@@ -18,6 +18,25 @@ myeik_fme,setup_slack_ns,0.010815
 myeik_fme,synth_cells,83618
 myeik_fme,timed_endpoints,223809
 myeik_fme,wire_length_um,1.03553e+06
+myeik_fme_1_2,bench_cycles,10777
+myeik_fme_1_2,bench_entries_per_slice_cycle,1
+myeik_fme_1_2,bench_events_per_cycle,1
+myeik_fme_1_2,bench_mbist_cycles,12806
+myeik_fme_1_2,bench_peak_end_ns,5004.16
+myeik_fme_1_2,bench_peak_start_ns,4127.36
+myeik_fme_1_2,cell_area_um2,16587.8
+myeik_fme_1_2,core_area_um2,65960.4
+myeik_fme_1_2,die_area_um2,68259.6
+myeik_fme_1_2,excepted_endpoints,7150
+myeik_fme_1_2,exceptions,27
+myeik_fme_1_2,hold_slack_ns,0.008622
+myeik_fme_1_2,max_delays_ns,24.64
+myeik_fme_1_2,period_ns,0.64
+myeik_fme_1_2,power_mw,87.004
+myeik_fme_1_2,setup_slack_ns,0.018429
+myeik_fme_1_2,synth_cells,82958
+myeik_fme_1_2,timed_endpoints,223806
+myeik_fme_1_2,wire_length_um,1.00795e+06
 myeik_fme_eco1,bench_cycles,10777
 myeik_fme_eco1,bench_entries_per_slice_cycle,1
 myeik_fme_eco1,bench_events_per_cycle,1
