@@ -46,6 +46,7 @@ Run                        Stage reached  WNS   TNS     Hold  Overflow  DRC  Are
 `power_02`_, trial H       GDS            +13   0       +8    -         0    -           -
 `power_02`_, release 1.2   GDS            +17   0       +9    -         0    -           97,409
 `signoff_06`_              SIGNOFF PASS   +18   0       +9    0         0    42,337      97,409
+`release_1_2`_, release    SIGNOFF PASS   +18   0       +9    0         0    42,337      97,409
 =========================  =============  ====  ======  ====  ========  ===  ==========  =======
 
 Area is the cells' and the macros' area by Liberty. The worst slack of synthesis is
@@ -104,3 +105,5 @@ mode, and the rebuilt base is the layout of ``signoff_02`` built again.
 .. _signoff_06: signoff_06.rst
 .. _records_03: records_03.rst
 .. _handoff_03: handoff_03.rst
+.. _ci_03: ci_03.rst
+.. _release_1_2: release_1_2.rst
