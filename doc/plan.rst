@@ -656,6 +656,7 @@ Scan
 
 Every flop is scanned except the 14 that are reset asynchronously, because the kit has no scan twin for
 them: the six flops of the three reset synchronizers and the eight state and instruction flops of the TAP.
+From release 1.3 the spare registers (section Spare cells) also stay out of the chains.
 Scan flops are swapped in after the floorplan and stitched by location after placement into 32 chains of 799
 or 800 flops, 25,577 in all. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and both ends of every
 chain lie at the south edge.
@@ -818,7 +819,7 @@ Clocking
      - ``fme_tap`` and its data registers
 
 The three clocks are asynchronous to one another. One ``clk`` tree is rooted at the south pin, and its skew is
-bounded to 25 ps. The macros' clock pins join the register tree behind their gates, so the macros are not
+bounded to 25 ps in releases 1.0 and 1.1 (from release 1.2, see Clock trees from release 1.2). The macros' clock pins join the register tree behind their gates, so the macros are not
 clocked early against their flops. Each macro's clock is gated by its chip enable in its wrapper, and register
 groups with an enable get a gate of their own.
 
@@ -1018,6 +1019,200 @@ the workload, so the margin of at least 4 mW is expected to hold, and the test r
 again against 1.2's own workload figure. Static drop is taken at the workload's power, so the lower power
 lowers it. Registers drawn together by their clock raise the local current density, which sign-off's drop
 check reads on the final layout.
+
+Spare cells
+===========
+
+From release 1.3 the block carries spare cells in its base layers, so that a fix found after tape-out can be
+made by changing metal and via masks alone. The spares are inserted into release 1.2's routed layout, in sites
+that its fillers held, and no cell of 1.2 moves. They serve no function until a fix connects them, which is
+the one exception to every cell serving the function. The plan's numbers are kept in
+``flow/release13/spares.txt``.
+
+Kinds and numbers
+-----------------
+
+Every cluster holds the same 20 spares. Release 1.1's fix needed three inverters, two AND2, one AND3, one OR2,
+one NOR2 and three AO22 in the phase controller, and one cluster holds all of them. A missed state bit needs a
+register, a select to hold it and a gate for its reset, a missed condition needs gates of two and three
+inputs, a long reconnection needs a buffer, and a register that joins the clock tree needs hold delay. ASAP7
+has no 2:1 multiplexer, so a select is an AO22 with an inverter on the select.
+
+.. list-table:: Spares of one cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Number
+     - Use
+   * - ``sdfh``
+     - ``SDFHx1``
+     - 2
+     - missed state bits
+   * - ``ao22``
+     - ``AO22x1``
+     - 3
+     - 2:1 selects
+   * - ``inv``
+     - ``INVx1``
+     - 3
+     - polarity, select inversion
+   * - ``and2``, ``and3``, ``or2``, ``nor2``, ``nand2``
+     - ``AND2x2`` (2), ``AND3x1``, ``OR2x2``, ``NOR2x1``, ``NAND2x1``
+     - 6
+     - conditions and synchronous resets
+   * - ``aoi21``, ``oai21``
+     - ``AOI21xp5``, ``OAI21xp5``
+     - 2
+     - conditions in one stage
+   * - ``xor2``
+     - ``XOR2xp5``
+     - 1
+     - parity and CRC terms
+   * - ``buf``
+     - ``BUFx4``
+     - 1
+     - long reconnections
+   * - ``delay``
+     - ``HB1xp67``
+     - 2
+     - hold delay for a register that joins the tree
+
+The kinds were chosen from the logic of the units. Registers are 22 to 32% of the logic cells in every unit
+but the intake, so each cluster holds two. The egress holds 3,450 XOR and XNOR gates of its 17,672 cells,
+which a fix there is likely to need, and the slices and the reorder buffer are mostly AND-OR and OR-AND gates
+of three to eight inputs, which the selects and the complex gates stand in for. The clusters are alike, so the
+mix of a region follows from its number of clusters. Every spare is LVT, because a metal-only fix cannot
+change a cell's threshold voltage and most of the timing-critical cells are LVT. The spares leak under 1 uW at
+the typical corner.
+
+No spare clock gate is planned. Synthesis gates 21,030 of the 21,214 enabled register bits, so a new register
+in a gated group takes the leaf behind that group's gate, and a new enable can be a select that holds the
+register's own output. A spare gate would need a branch of its own, which metal alone cannot balance against
+the 50 ps skew bound of the tree.
+
+Placement
+---------
+
+Clusters are spread in proportion to the logic of each unit. A unit's logic cells are the cells of release
+1.2's final layout whose instance names lie in the unit, so clock, port and repair buffers at the top count
+for no unit. Each unit gets one cluster for each 2,000 logic cells or part of them, and at least two, placed
+at the k-means centres of its cells. The units are slice 0, slice 1, the reorder buffer, the egress, the phase
+controller with the register port, the TAP with the BIST controller, and the intake. A centre without room for
+a cluster within 6 um moves to the nearest point that has it. Clusters are then added at the farthest
+register until the distance rule holds with a tenth to spare.
+
+Spares take only filler sites outside the event register fence and the placement blockages at the channel
+mouths. A cluster takes about 3 um2, against more than 80 um2 of free sites within 10 um of every cluster
+centre on release 1.2, so the room for hold buffers in the channels stays as the floorplan left it.
+
+.. list-table:: Clusters of release 1.3
+   :header-rows: 1
+
+   * - Unit
+     - Logic cells
+     - Clusters by share
+     - Added for distance
+   * - Slice 0
+     - 27,479
+     - 14
+     - 3
+   * - Slice 1
+     - 27,500
+     - 14
+     - 2
+   * - Egress
+     - 17,672
+     - 9
+     - 1
+   * - Reorder buffer
+     - 4,415
+     - 3
+     - 0
+   * - Phase controller and register port
+     - 1,476
+     - 2
+     - 0
+   * - TAP and BIST controller
+     - 738
+     - 2
+     - 0
+   * - Intake
+     - 405
+     - 2
+     - 0
+
+The 52 clusters hold 1,040 spares and 260 tie cells, 1,300 cells in all.
+
+The centre of a cluster is the centroid of its cells' centres. Every distance is Manhattan, between cell
+centres. Distance rule: every flip-flop of the final netlist that is not a spare lies within 40 um of the
+centre of a cluster, and every cell of a cluster lies within 6 um of its centre. The rule keeps a
+reconnection as short as the nets of the logic around it. The distance to the second-nearest cluster is
+reported beside it, because a fix can use up a cluster.
+
+Ties
+----
+
+Each cluster ties its inputs through tie cells of its own, at most 12 inputs a tie cell, so that a fix lifts
+one input off a short net. Each input is held at the state of least mean leakage in the Liberty figures of
+the typical corner, and every output, which is left open, stays still.
+
+.. list-table:: Tie states
+   :header-rows: 1
+
+   * - Cell
+     - Inputs at 1
+     - Inputs at 0
+   * - ``SDFHx1``
+     - ``CLK``, ``SE``
+     - ``D``, ``SI``
+   * - ``AO22x1``, ``INVx1``, ``OR2x2``, ``NOR2x1``, ``AOI21xp5``, ``XOR2xp5``
+     - all
+     - none
+   * - ``AND2x2``, ``AND3x1``, ``NAND2x1``, ``OAI21xp5``, ``BUFx4``, ``HB1xp67``
+     - none
+     - all
+
+A register tied so sees no clock edge, and the timer finds no path to or from it.
+
+Spare registers
+---------------
+
+The spare registers are scan flops with their clock, data, scan input and scan enable tied. They stay out of
+the scan chains, so the 32 chains of release 1.2 and their lockup latches are unchanged. Stuck-at faults on
+spare pins cannot be tested, because every input is tied and every output is open, and the fault coverage
+counts them as untestable. A spare register that a fix brings into use joins no chain, so its value is
+unknown to the tester and the logic that it drives loses coverage until a new layout stitches it.
+
+A fix that uses a spare register moves its scan enable from the tie-high net to a tie-low net, or feeds its
+data to the scan input, since with the enable at 1 the register loads the scan input. Its clock joins a leaf
+net of the ``clk`` tree within the distance rule, chosen as follows: a leaf that no port register and no
+macro gate hangs on, whose slew at the typical corner stays under the 60 ps limit with the added pin, and
+whose fast-corner arrival is not later than that of the registers that launch into the new one. The hold
+delay cells of the cluster then cover the rest of the skew. The spare
+list that the hand-off carries gives each cluster's leaves with their arrivals at both corners.
+
+Event bus paths
+---------------
+
+No fix adds logic between an event pin and its first register, because the event inputs keep only about 8 ps
+beyond their aims and a reconnection to a cluster outside the fence would cost more. A fix behind the first
+register uses the intake's clusters like any other.
+
+Reconnections
+-------------
+
+A reconnection longer than 40 um takes the cluster's buffer at its far end. ASAP7's technology LEF states no
+antenna rules, so sign-off's antenna check passes any length. A long reconnection is still taken up a layer
+next to the gate that it reaches.
+
+Names and protection
+--------------------
+
+Every spare is named ``spare_cNN_KIND_N``, with the cluster number NN from 01, the kind as the table above
+names it and N from 1. Tie cells are ``spare_cNN_tiehi_N`` and ``spare_cNN_tielo_N`` and drive nets named
+after them with ``_net`` added. All are dont_touch, so no repair sizes, buffers or removes them. A spare that a
+fix uses keeps its name, and the fix's spare list marks it as used.
 
 Sizes and margins
 =================
