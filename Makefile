@@ -71,6 +71,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) $(DESIGN_JSON) tools/synth.tcl
 include flow/flow.mk
 include eco.mk
 include release12.mk
+include release13.mk
 include ci.mk
 include signoff.mk
 include records.mk
