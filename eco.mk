@@ -13,8 +13,9 @@ ECO_BASE = $(LAYOUT_DIR)/6_final.odb
 # Sign-off, the own checks, the records and the hand-off serve the current
 # release, the newest whose release run passed: RELEASE=1.0 points them at the
 # base layout and its configuration, RELEASE=1.2 at the new layout of
-# release12.mk.
+# release12.mk, RELEASE=1.3 at 1.2's layout with spare cells (release13.mk).
 RELEASE ?= 1.2
+SCAN_SPARES =
 ifeq ($(RELEASE),1.0)
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 FINAL_DIR := $(LAYOUT_DIR)
@@ -34,8 +35,17 @@ CURRENT_DESIGN_JSON = $(ECO_DESIGN_JSON)
 # sign-off's frozen table starts from release 1.1's final layout
 RELEASE_TARGET = eco release12
 SCAN_LISTING = doc/scan_chains_1_2.rst
+else ifeq ($(RELEASE),1.3)
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_1_3.toml
+FINAL_DIR := build/release13/layout
+CURRENT_DESIGN_JSON = $(ECO_DESIGN_JSON)
+# release 1.2's layout is the base of the spares and the start of the frozen
+# table, and release13 builds it
+RELEASE_TARGET = release13
+SCAN_LISTING = doc/scan_chains_1_2.rst
+SCAN_SPARES = --spares spare_
 else
-$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
 endif
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 

@@ -74,7 +74,7 @@ x-after-reset-case:
 # chains of the final layout
 chains:
 	@$(call require,$(FINAL_DEF))
-	$(PYTHON) scripts/scan_chains.py check $(FINAL_DEF) --lef $(CELL_LEFS) --listing $(SCAN_LISTING)
+	$(PYTHON) scripts/scan_chains.py check $(FINAL_DEF) --lef $(CELL_LEFS) --listing $(SCAN_LISTING) $(SCAN_SPARES)
 
 chains-case:
 	mkdir -p $(OWN_DIR)
@@ -84,6 +84,10 @@ chains-case:
 	for item in balance lockups synchronizers once excluded document; do \
 		grep -q "^FAIL $$item:" $(OWN_DIR)/chains_case.log || { echo "the case passed $$item"; exit 1; }; \
 	done
+	$(PYTHON) scripts/scan_chains.py check tests/cases/chains_bad.def --lef $(CELL_LEFS) --chains 3 \
+		--listing tests/cases/chains_bad.rst --spares u_intake. > $(OWN_DIR)/chains_spares_case.log; test $$? -eq 1
+	grep "^FAIL once:" $(OWN_DIR)/chains_spares_case.log
+	grep -q "^FAIL once: .* spares in a chain" $(OWN_DIR)/chains_spares_case.log
 
 # threshold voltages
 vt-mix:

@@ -308,15 +308,21 @@ def check(design, chains, scan_flops, seen, problems, args):
                   f"{sum(1 for name in scan_flops if FIRST_STAGE.search(name))} synchronizer first stages are scan flops, "
                   f"and none may end a chain" + (f"; {'; '.join(ends)}" if ends else ""))
 
-    # every scan flop once
-    missing = sorted(scan_flops - set(seen))
+    # every scan flop once, spares of the plan aside
+    spares = {name for name in scan_flops if args.spares and name.startswith(args.spares)}
+    chained_spares = sorted(spares & set(seen))
+    missing = sorted(scan_flops - spares - set(seen))
     twice = sorted(name for name, where in seen.items() if len(where) > 1)
     text = f"{len(scan_flops)} scan flops, {len(seen)} in chains"
+    if args.spares:
+        text += f", {len(spares)} spares out of them"
+    if chained_spares:
+        text += f"; {len(chained_spares)} spares in a chain, such as {', '.join(chained_spares[:3])}"
     if missing:
         text += f"; {len(missing)} in none, such as {', '.join(missing[:3])}"
     if twice:
         text += f"; {len(twice)} in more than one, such as {', '.join(twice[:3])}"
-    report.result(not missing and not twice, "once", text)
+    report.result(not missing and not twice and not chained_spares, "once", text)
 
     # flops left out
     chained = {instance for entry in chains.values() for instance, _ in entry["elements"]}
@@ -360,6 +366,7 @@ def main():
     parser.add_argument("--chains", type=int, default=32)
     parser.add_argument("--balance", type=float, default=0.02)
     parser.add_argument("--table")
+    parser.add_argument("--spares", help="name prefix of spare scan flops, which stay out of the chains")
     args = parser.parse_args()
 
     start = time.time()
