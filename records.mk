@@ -5,7 +5,7 @@ RECORD_OWN = $(RECORDS_DIR)/own
 .PHONY: records chains-record bist-record bist-bench-runs bist-netlist bist-netlist-case bist-power bist-power-case \
 	record-source
 
-records: chains-record bist-record bist-power
+records: chains-record bist-record bist-power zeroing-power
 
 chains-record bist-record bist-bench-runs bist-netlist bist-netlist-case bist-power: OWN_DIR = $(RECORD_OWN)
 
@@ -142,3 +142,61 @@ bist-power-case:
 	grep -q '^PASS session 1: ' $(POWER_DIR)/case.log
 
 .SECONDARY: $(foreach n,$(SESSIONS),$(POWER_DIR)/session$(n).saif) $(POWER_DIR)/workload.saif
+
+# Power of the zeroing after a core reset, from the release of rst_n to the
+# rise of evt_ready, against the same workload figure as the BIST sessions.
+# The bench resets the core twice and the second reset is measured, because
+# every node is known by then.
+.PHONY: zeroing-power zeroing-power-case
+
+ZEROING_DIR = $(RECORDS_DIR)/zeroing
+ZEROING_FILES = tests/zeroing/fme_zeroing_probe.sv tests/zeroing/fme_zeroing_tb.sv
+ZEROING_RESET = 2
+
+zeroing-power: OWN_DIR = $(RECORD_OWN)
+
+$(ZEROING_DIR)/windows.log: BENCH_TOP = fme_zeroing_tb
+$(ZEROING_DIR)/windows.log: own-models
+	@$(call require,$(FINAL_NETLIST))
+	mkdir -p $(ZEROING_DIR)
+	$(SIMULATE_NETLIST) $(GATE_MODELS) $(FINAL_NETLIST) $(ZEROING_FILES) > $@ 2>&1; \
+		grep -q '^ZEROING PASS' $@ || (grep -E '^(ERROR|ZEROING [a-zA-Z])' $@; exit 1)
+
+# An old activity file is removed first, so that a window that cannot be read
+# stops the target rather than leaving the last run's file in place.
+$(ZEROING_DIR)/zeroing.saif: BENCH_TOP = fme_zeroing_tb
+$(ZEROING_DIR)/zeroing.saif: $(ZEROING_DIR)/windows.log $(TRACED_CELLS)
+	rm -f $@
+	window=$$($(PYTHON) scripts/bist_power.py zeroing --log $< --reset $(ZEROING_RESET)) || exit 1; \
+	$(call SIMULATE_ACTIVITY,$@,$${window% *},$${window#* }) -nospecify $(ACTIVITY_MODELS) $(FINAL_NETLIST) $(ZEROING_FILES) \
+		$(TRACED_MODELS) > $(ZEROING_DIR)/zeroing_activity.log 2>&1; \
+	test -s $@ || (tail -20 $(ZEROING_DIR)/zeroing_activity.log; exit 1)
+
+$(ZEROING_DIR)/zeroing.power: $(ZEROING_DIR)/zeroing.saif scripts/bist_power.tcl
+	POWER_LIBS="$(TYPICAL_LIB_FILES)" POWER_DB=$(FINAL_DIR)/6_final.odb POWER_SDC=constraints/func.sdc \
+	POWER_SPEF=$(FINAL_DIR)/6_final.spef POWER_SCOPE=fme_zeroing_tb/dut \
+	POWER_SAIF=$< POWER_OUT=$@ $(LAYOUT) -log $(ZEROING_DIR)/zeroing_power.log scripts/bist_power.tcl > /dev/null \
+		|| (tail -20 $(ZEROING_DIR)/zeroing_power.log; exit 1)
+
+zeroing-power: record-source $(ZEROING_DIR)/zeroing.power $(POWER_DIR)/workload.power
+	@grep -E '^FIGURE peak_' $(POWER_DIR)/workload.log
+	$(PYTHON) scripts/bist_power.py zeroing --log $(ZEROING_DIR)/windows.log
+	$(PYTHON) scripts/bist_power.py zeroing-check --zeroing $(ZEROING_DIR)/zeroing.power --workload $(POWER_DIR)/workload.power \
+		--activity $(ZEROING_DIR)/zeroing.saif $(POWER_DIR)/workload.saif
+
+# a reset whose ready never rises, a log without the bench's window lines, and
+# a made-up zeroing report that draws more than the workload
+zeroing-power-case:
+	mkdir -p $(ZEROING_DIR)
+	$(PYTHON) scripts/bist_power.py zeroing --log tests/cases/zeroing_open.log --reset 2 > $(ZEROING_DIR)/case_open.log 2>&1; \
+		test $$? -eq 1
+	cat $(ZEROING_DIR)/case_open.log
+	grep -q '^FAIL zeroing: reset 2 ' $(ZEROING_DIR)/case_open.log
+	$(PYTHON) scripts/bist_power.py zeroing --log tests/cases/zeroing_unmarked.log > $(ZEROING_DIR)/case_unmarked.log 2>&1; \
+		test $$? -eq 1
+	cat $(ZEROING_DIR)/case_unmarked.log
+	grep -q '^FAIL zeroing: .* no zeroing window' $(ZEROING_DIR)/case_unmarked.log
+	$(PYTHON) scripts/bist_power.py zeroing-check --zeroing tests/cases/bist_power_session2.txt \
+		--workload tests/cases/bist_power_workload.txt > $(ZEROING_DIR)/case_power.log; test $$? -eq 1
+	cat $(ZEROING_DIR)/case_power.log
+	grep -q '^FAIL zeroing: ' $(ZEROING_DIR)/case_power.log

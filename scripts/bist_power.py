@@ -23,6 +23,15 @@ SESSION_MACROS = {number: len(ids) for number, ids in SESSION_IDS.items()}
 ACCESS = re.compile(r"^BIST ACCESS (?:\w+\.)*?dut\.(\S+) from (\d+) to (\d+) ps, (\d+) accesses$", re.M)
 LEAST_ANNOTATED = 0.95
 
+# zeroing windows by the bench's reset number, and the groups in the order
+# they are written, one word a cycle
+ZEROING = re.compile(r"^ZEROING reset (\d+): from (\d+) (?:to (\d+) ps, (\d+) cycles|ps, evt_ready still low after (\d+) cycles)$",
+                     re.M)
+ZEROING_ACCESS = re.compile(r"^ZEROING ACCESS (?:\w+\.)*?dut\.(\S+) from (\d+) to (\d+) ps, (\d+) accesses$", re.M)
+ZEROING_GROUPS = (("bitmap", "0"), ("bitmap", "1"), ("cache", "0"), ("cache", "1"))
+ZEROING_WORDS = 256
+READY_LIMIT = 1100
+
 # the chip enables lead the accesses by a cycle, so the next session shows
 # one cycle of its own at the end of a window
 BUSY_RATE = 0.01
@@ -149,6 +158,87 @@ def windows(args):
     return 1 if failed else 0
 
 
+# role and slice of a macro
+def zeroing_group(name):
+    role = role_of(name)
+    return (role[0], role[3][0]) if role else None
+
+
+# each reset's window in a log of the zeroing bench, with the faults of its
+# accesses; a window without an end has no accesses
+def zeroing_resets(log):
+    text = Path(log).read_text()
+    accesses = [(name, int(start), int(end), int(count)) for name, start, end, count in ZEROING_ACCESS.findall(text)]
+    resets = []
+    for number, start, end, cycles, waited in ZEROING.findall(text):
+        reset = {"number": int(number), "from": int(start), "to": int(end) if end else None,
+                 "cycles": int(cycles) if cycles else None, "groups": [], "faults": []}
+        resets.append(reset)
+        if reset["to"] is None:
+            reset["faults"].append(f"no end, evt_ready still low after {waited} cycles")
+            continue
+        if reset["cycles"] > READY_LIMIT:
+            reset["faults"].append(f"ready after {reset['cycles']} cycles, {READY_LIMIT} allowed")
+        inside = [access for access in accesses if access[2] > reset["from"] and access[1] < reset["to"]]
+        for name, first, last, count in inside:
+            if zeroing_group(name) not in ZEROING_GROUPS:
+                reset["faults"].append(f"{name} accessed {count} times")
+            elif first < reset["from"] or last > reset["to"]:
+                reset["faults"].append(f"accesses of {name} from {first} to {last} ps cross the window")
+
+        # the groups in their order, each macro written once from end to end
+        start = None
+        for role, slice_ in ZEROING_GROUPS:
+            runs = [access for access in inside if zeroing_group(access[0]) == (role, slice_)]
+            ids = sorted(macro_id(name) for name, _, _, _ in runs)
+            spans = {(first, last) for _, first, last, _ in runs}
+            counts = {count for _, _, _, count in runs}
+            label = f"{role} slice {slice_}"
+            if len(runs) != 4 or len(set(ids)) != 4 or len(spans) != 1 or counts != {ZEROING_WORDS}:
+                reset["faults"].append(f"{label}: {len(runs)} runs on macros {ids}, {sorted(counts)} accesses")
+                continue
+            first, last = spans.pop()
+            if start is not None and first != start:
+                reset["faults"].append(f"{label} starts at {first} ps, the group before ends at {start} ps")
+            start = last
+            reset["groups"].append({"label": label, "ids": ids, "from": first, "to": last})
+    return resets
+
+
+def zeroing(args):
+    resets = zeroing_resets(args.log)
+    if not resets:
+        print(f"FAIL zeroing: {args.log} shows no zeroing window", file=sys.stderr)
+        return 1
+    if args.reset:
+        found = [reset for reset in resets if reset["number"] == args.reset]
+        if not found:
+            print(f"FAIL zeroing: reset {args.reset} is not in {args.log}", file=sys.stderr)
+            return 1
+        if found[0]["faults"]:
+            print(f"FAIL zeroing: reset {args.reset} of {args.log}: {'; '.join(found[0]['faults'])}", file=sys.stderr)
+            return 1
+        print(found[0]["from"], found[0]["to"])
+        return 0
+
+    failed = 0
+    for reset in resets:
+        failed += bool(reset["faults"])
+        if reset["to"] is None:
+            print(f"FAIL zeroing reset {reset['number']}: from {reset['from'] / 1000:.1f} ns, {reset['faults'][0]}")
+            continue
+        macros = sum(len(group["ids"]) for group in reset["groups"])
+        print(f"{'FAIL' if reset['faults'] else 'PASS'} zeroing reset {reset['number']}: {macros} macros in "
+              f"{len(reset['groups'])} groups, {reset['from'] / 1000:.1f} to {reset['to'] / 1000:.1f} ns, "
+              f"{reset['cycles']} cycles ({READY_LIMIT} allowed)")
+        for fault in reset["faults"]:
+            print(f"    fault: {fault}")
+        for group in reset["groups"]:
+            print(f"    {group['label']:16s} ids {','.join(map(str, group['ids'])):12s} {group['from'] / 1000:7.1f} to "
+                  f"{group['to'] / 1000:7.1f} ns, {(group['to'] - group['from']) // args.period_ps} cycles")
+    return 1 if failed else 0
+
+
 # figures of one window from the router's power report, in mW
 def read_power(path):
     text = Path(path).read_text()
@@ -170,6 +260,62 @@ def read_power(path):
     }
 
 
+# One window's figures, with the macros charged as in sign-off. A report that
+# cannot be read gives no figures, and each fault is printed and counted.
+def measure(name, path, activity, added, macro_count):
+    failed = 0
+    try:
+        figure = read_power(path)
+    except (OSError, KeyError, IndexError, ValueError) as error:
+        print(f"FAIL {name}: {path} cannot be read ({error!r})")
+        return None, 1
+    pins = figure["annotated"] + figure["unannotated"]
+    share = figure["annotated"] / pins if pins else 0.0
+    if share < LEAST_ANNOTATED:
+        print(f"FAIL {name}: activity of {share:.1%} of {pins} pins from the simulation, "
+              f"{LEAST_ANNOTATED:.0%} needed")
+        failed += 1
+
+    # the macros by name: the fixed addition of the limits, and the
+    # specification's figure at the access rate of the window
+    figure["macro_fixed"] = 0.0
+    figure["macro_specified"] = None
+    figure["rates"] = {}
+    if activity:
+        duties, duration = duty_cycles(activity)
+        if len(duties) != sum(SESSION_MACROS.values()):
+            print(f"FAIL {name}: {len(duties)} macros in {activity}, {sum(SESSION_MACROS.values())} expected")
+            failed += 1
+        specified = 0.0
+        for macro, pins_high in duties.items():
+            cell = role_of(macro)[1]
+            figure["macro_fixed"] += float(added.get(cell, 0.0))
+            rate = sum(pins_high.values())
+            figure["rates"][macro] = rate
+            specified += SPECIFIED_MW[cell] * rate
+        figure["macro_specified"] = specified
+        figure["duration_ns"] = duration / 1000
+    else:
+        figure["macro_fixed"] = sum(float(value) * count for value, count in
+                                    ((added.get(cell, 0.0), macro_count.get(cell, 0)) for cell in SPECIFIED_MW))
+    figure["macros"] = figure["macro_view"] + figure["macro_fixed"]
+    figure["total"] = figure["total_view"] + figure["macro_fixed"]
+    return figure, failed
+
+
+def print_table(figures, added):
+    print(f"mW at the typical corner; macros as the view gives them at the simulated activity plus the limits' "
+          f"{', '.join(f'{value} mW on each {cell}' for cell, value in added.items())}")
+    print(f"{'window':10s} {'ns':>7s} {'cells':>7s} {'collars':>8s} {'clock':>7s} {'macros':>7s} {'view':>6s} "
+          f"{'fixed':>6s} {'spec':>6s} {'total':>7s}")
+    for name, figure in figures.items():
+        specified = figure["macro_specified"]
+        duration = figure.get("duration_ns")
+        print(f"{name:10s} {'-' if duration is None else f'{duration:.1f}':>7s} {figure['cells']:7.2f} {figure['collars']:8.2f} "
+              f"{figure['clock']:7.2f} {figure['macros']:7.2f} {figure['macro_view']:6.2f} {figure['macro_fixed']:6.2f} "
+              f"{'-' if specified is None else f'{specified:.2f}':>6s} {figure['total']:7.2f}")
+
+
 def check(args):
     with open(args.limits, "rb") as handle:
         added = tomllib.load(handle).get("power", {}).get("macro_mw", {})
@@ -186,44 +332,10 @@ def check(args):
     failed = 0
     figures = {}
     for (name, path), activity in zip(windows, activities):
-        try:
-            figure = read_power(path)
-        except (OSError, KeyError, IndexError, ValueError) as error:
-            print(f"FAIL {name}: {path} cannot be read ({error!r})")
-            failed += 1
-            continue
-        pins = figure["annotated"] + figure["unannotated"]
-        share = figure["annotated"] / pins if pins else 0.0
-        if share < LEAST_ANNOTATED:
-            print(f"FAIL {name}: activity of {share:.1%} of {pins} pins from the simulation, "
-                  f"{LEAST_ANNOTATED:.0%} needed")
-            failed += 1
-
-        # the macros by name: the fixed addition of the limits, and the
-        # specification's figure at the access rate of the window
-        figure["macro_fixed"] = 0.0
-        figure["macro_specified"] = None
-        figure["rates"] = {}
-        if activity:
-            duties, duration = duty_cycles(activity)
-            if len(duties) != sum(SESSION_MACROS.values()):
-                print(f"FAIL {name}: {len(duties)} macros in {activity}, {sum(SESSION_MACROS.values())} expected")
-                failed += 1
-            specified = 0.0
-            for macro, pins_high in duties.items():
-                cell = role_of(macro)[1]
-                figure["macro_fixed"] += float(added.get(cell, 0.0))
-                rate = sum(pins_high.values())
-                figure["rates"][macro] = rate
-                specified += SPECIFIED_MW[cell] * rate
-            figure["macro_specified"] = specified
-            figure["duration_ns"] = duration / 1000
-        else:
-            figure["macro_fixed"] = sum(float(value) * count for value, count in
-                                        ((added.get(cell, 0.0), args.macro_count.get(cell, 0)) for cell in SPECIFIED_MW))
-        figure["macros"] = figure["macro_view"] + figure["macro_fixed"]
-        figure["total"] = figure["total_view"] + figure["macro_fixed"]
-        figures[name] = figure
+        figure, faults = measure(name, path, activity, added, args.macro_count)
+        failed += faults
+        if figure:
+            figures[name] = figure
 
     # each session's macros must be the ones its window accesses
     for number in range(1, len(args.session) + 1):
@@ -236,16 +348,7 @@ def check(args):
             print(f"FAIL {name}: the window accesses {len(busy)} macros, its session tests {len(expected)}")
             failed += 1
 
-    print(f"mW at the typical corner; macros as the view gives them at the simulated activity plus the limits' "
-          f"{', '.join(f'{value} mW on each {cell}' for cell, value in added.items())}")
-    print(f"{'window':10s} {'ns':>7s} {'cells':>7s} {'collars':>8s} {'clock':>7s} {'macros':>7s} {'view':>6s} "
-          f"{'fixed':>6s} {'spec':>6s} {'total':>7s}")
-    for name, figure in figures.items():
-        specified = figure["macro_specified"]
-        duration = figure.get("duration_ns")
-        print(f"{name:10s} {'-' if duration is None else f'{duration:.1f}':>7s} {figure['cells']:7.2f} {figure['collars']:8.2f} "
-              f"{figure['clock']:7.2f} {figure['macros']:7.2f} {figure['macro_view']:6.2f} {figure['macro_fixed']:6.2f} "
-              f"{'-' if specified is None else f'{specified:.2f}':>6s} {figure['total']:7.2f}")
+    print_table(figures, added)
 
     workload = figures.get("workload")
     if workload is None:
@@ -263,6 +366,53 @@ def check(args):
               f"{figure['macros']:.2f} against {workload['macros']:.2f} mW ({figure['macros'] - workload['macros']:+.2f})")
     print(f"{'FAIL' if failed else 'PASS'} bist-power: {len(args.session)} sessions, {failed} at fault; each session "
           f"must draw less than the peak workload, measured the same way")
+    return 1 if failed else 0
+
+
+# The zeroing window against the workload, both from their own activity.
+# Only the zeroed macros may be busy, each for one write per word.
+def zeroing_check(args):
+    with open(args.limits, "rb") as handle:
+        added = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+    windows = [("zeroing", args.zeroing), ("workload", args.workload)]
+    activities = args.activity or [None] * len(windows)
+    if len(activities) != len(windows):
+        print(f"FAIL zeroing-power: {len(windows)} windows but {len(activities)} activity files")
+        return 1
+
+    failed = 0
+    figures = {}
+    for (name, path), activity in zip(windows, activities):
+        figure, faults = measure(name, path, activity, added, args.macro_count)
+        failed += faults
+        if figure:
+            figures[name] = figure
+
+    zero = figures.get("zeroing")
+    if zero and zero["rates"]:
+        zeroed = sorted(macro for macro in zero["rates"] if zeroing_group(macro) in ZEROING_GROUPS)
+        busy = sorted(macro for macro, rate in zero["rates"].items() if rate > BUSY_RATE)
+        writes = [round(zero["rates"][macro] * zero["duration_ns"] * 1000 / args.period_ps) for macro in zeroed]
+        if busy != zeroed or set(writes) != {ZEROING_WORDS}:
+            print(f"FAIL zeroing: the window accesses {len(busy)} macros, {len(zeroed)} are zeroed, "
+                  f"{min(writes, default=0)} to {max(writes, default=0)} accesses each, {ZEROING_WORDS} expected")
+            failed += 1
+        else:
+            print(f"PASS zeroing: the window accesses the {len(zeroed)} zeroed macros alone, {ZEROING_WORDS} times each")
+
+    print_table(figures, added)
+
+    workload = figures.get("workload")
+    if workload is None or zero is None:
+        print("FAIL zeroing-power: no zeroing or workload figures to compare")
+        return 1
+    over = zero["total"] > workload["total"]
+    failed += over
+    print(f"{'FAIL' if over else 'PASS'} zeroing: {zero['total']:.2f} mW against the workload's "
+          f"{workload['total']:.2f} mW ({zero['total'] - workload['total']:+.2f}); macros "
+          f"{zero['macros']:.2f} against {workload['macros']:.2f} mW ({zero['macros'] - workload['macros']:+.2f})")
+    print(f"{'FAIL' if failed else 'PASS'} zeroing-power: {failed} at fault; the zeroing must draw less than the peak "
+          f"workload, measured the same way")
     return 1 if failed else 0
 
 
@@ -287,8 +437,23 @@ def main():
                               help="instances of each macro, where no activity file names them")
     check_parser.add_argument("--limits", default="signoff/myeik_fme.limits.toml")
 
+    zeroing_parser = sub.add_parser("zeroing")
+    zeroing_parser.add_argument("--log", required=True)
+    zeroing_parser.add_argument("--reset", type=int, help="print this reset's window in picoseconds")
+    zeroing_parser.add_argument("--period-ps", type=int, default=640)
+
+    zeroing_check_parser = sub.add_parser("zeroing-check")
+    zeroing_check_parser.add_argument("--zeroing", required=True, help="power report of the zeroing")
+    zeroing_check_parser.add_argument("--workload", required=True, help="power report of the peak workload")
+    zeroing_check_parser.add_argument("--activity", nargs="+", help="SAIF of the zeroing and of the workload")
+    zeroing_check_parser.add_argument("--macro-count", type=json.loads, default={"fakeram_256x128": 16},
+                                      help="instances of each macro, where no activity file names them")
+    zeroing_check_parser.add_argument("--period-ps", type=int, default=640)
+    zeroing_check_parser.add_argument("--limits", default="signoff/myeik_fme.limits.toml")
+
     args = parser.parse_args()
-    return {"cells": cells, "windows": windows, "check": check}[args.mode](args)
+    return {"cells": cells, "windows": windows, "check": check, "zeroing": zeroing,
+            "zeroing-check": zeroing_check}[args.mode](args)
 
 
 if __name__ == "__main__":
