@@ -9,7 +9,9 @@ cases, R2-1 to R2-6, and every one of them held for the plan. The Murphi models 
 models found two more, M-1 and M-2, and E-1 was found after release 1.0 and fixed by its first ECO. The power
 plan of release 1.2 (Myeik-FME specification, sections Clocking and Power grid and IR drop) changes the clock
 structure, so it had a review of its own, against the statement of work and the plan alone, which gave
-R3-1 to R3-5. The fixes are part of Myeik-FME specification and Myeik-FME interface.
+R3-1 to R3-5. The spare cells of release 1.3 (Myeik-FME specification, section Spare cells) had a review
+of the same kind, which gave R4-1 to R4-14 on the first text of that section. The fixes are part of
+Myeik-FME specification and Myeik-FME interface.
 
 The last column names the runs that cover each finding:
 
@@ -263,6 +265,104 @@ A run marked planned has not been run.
      - Not a fault: sign-off limits clock-pin slew at the typical corner, and the finishing stage holds the
        worst slew over all corners to 60 ps as well.
      - the finishing stage's report of the 1.2 layout and the clocks check of ``signoff_06``
+
+   * - R4-1
+     - A missed state bit whose register joins the nearest ``clk`` leaf can be clocked up to 50 ps after the
+       register that feeds it. Hold at FF then needs about five more stages, and a cluster held one buffer and
+       no delay cell. The plan named no rule for the leaf, its slew room or its arrival.
+     - high
+     - Two ``HB1xp67`` delay cells a cluster, and a rule for the leaf: no port register or macro gate on it,
+       slew under the limit with the added pin, arrival not later than the launching registers'. The spare
+       list gives each cluster's leaves.
+     - the spare check of ``spares_01`` and the cluster figures there; the leaf rule is applied only when a
+       fix uses it
+   * - R4-2
+     - The phase controller and register port had one cluster. Release 1.1's fix uses all of its gates of
+       those kinds, so a second fix there finds no AO22, inverter or AND2 near, and the plan bounded no second
+       cluster.
+     - medium
+     - At least two clusters a unit, and the distance to the second-nearest cluster reported beside the rule.
+     - ``spares_01`` (two clusters in each small unit, second-nearest distance)
+   * - R4-3
+     - The intake's one cluster sat between its fenced event registers and the broadcast repeaters, near
+       neither, and the plan did not say whether a fix may add logic on an event input, which keeps about 8 ps.
+     - medium
+     - The intake gets two clusters, one beside the fence. No fix adds logic between an event pin and its
+       first register.
+     - ``spares_01`` (cluster places); event bus setup and hold in ``signoff_07``
+   * - R4-4
+     - Spares could take sites in the channel mouths' keep-out, in the event register fence or in the room
+       kept for hold buffers.
+     - medium
+     - Spares take filler sites outside the fence and the blockages only. A cluster takes about 3 um2
+       against more than 80 um2 free within 10 um of every centre.
+     - ``spares_01`` (free room by cluster); placement and routing checks of ``signoff_07``
+   * - R4-5
+     - A reconnection of 46 to 92 um from an xp5 output has no stated bound for slew or antennas, and a
+       metal-only fix cannot add a diode.
+     - medium
+     - A reconnection over 40 um takes the cluster's buffer. ASAP7's technology LEF states no antenna rules,
+       and a long reconnection is taken up a layer next to its gate.
+     - none until a fix is made; a metal-only fix is signed off on its own layout
+   * - R4-6
+     - The scan section still said that all but 14 flops are scanned, and a spare register that a fix uses
+       is never loaded or read by the tester.
+     - medium
+     - The scan section names the spare registers as out of the chains, and the spare section says what
+       that leaves untested.
+     - the chain check on release 1.3 (``records_04``)
+   * - R4-7
+     - The cluster centre, the distance measure, the count basis and the registers that the rule covers were
+       undefined, so a check could not decide the rule, and the totals were nowhere.
+     - medium
+     - The centre is the centroid of the cluster's cells, distances are Manhattan between cell centres, the
+       count reads release 1.2's final layout, the rule covers every flip-flop that is not a spare, and the
+       totals are given by unit.
+     - ``make spare-check`` (``spares_01``), which fails on release 1.2's layout
+   * - R4-8
+     - With its scan enable tied at 1, a spare register whose clock alone is reconnected loads the scan
+       input, and a new state bit also needs a reset.
+     - low
+     - The spare section says to move the enable to a tie-low net or to use the scan input, and counts gates
+       for the reset.
+     - none until a fix is made
+   * - R4-9
+     - The Clocking section gave a 25 ps bound and the 1.2 subsection 50 ps.
+     - low
+     - The 25 ps bound is marked as that of releases 1.0 and 1.1.
+     - none needed
+   * - R4-10
+     - "The mix follows the units" contradicted identical clusters, and the egress gets about ten XOR2.
+     - low
+     - The text says the kinds were chosen from the units' logic and the mix of a region follows from its
+       number of clusters.
+     - none needed
+   * - R4-11
+     - The plan did not say how the timer treats registers with a tied clock.
+     - low
+     - A tied register sees no edge and the timer finds no path to or from it.
+     - the timing and structure checks of ``signoff_07``
+   * - R4-12
+     - The statement of work asks that every cell serves the function, and spares do not.
+     - low
+     - The spare section names spares as the one exception, kept for a metal-only fix.
+     - none needed
+   * - R4-13
+     - The column widths add to 324.69 um against a core of 324.864 um, so the east band is 40.31 um wide.
+     - low
+     - None in release 1.3, whose outline is release 1.2's. The figure stays open in the floorplan section.
+     - none
+   * - R4-14
+     - The naming rule left KIND and the first N undefined, and a used spare could not be told from an
+       unused one.
+     - low
+     - KIND is the kind column of the spare table, NN and N count from 1, and a fix's spare list marks used
+       spares.
+     - ``make spare-check`` reads every spare name
+
+The review of the spare plan found these cases sound: release 1.1's fix from one cluster, a missed state bit
+in a harvester from its slice's clusters, the tie arithmetic and fanout, outputs that stay still, a clock pin
+tied at 1, no spare clock gate, dont_touch, the unchanged chains, and power and drop.
 
 The review of the power plan found these cases sound: event bus setup and hold while the port-register window
 holds, the crossings in ``func``, the lockup latch and the falling-edge hand-off in ``shift``, the BIST sessions
