@@ -100,3 +100,20 @@ release13-picture:
 	@$(call require,$(R13_LAYOUT_DIR)/6_final.def)
 	LAYOUT_DIR=$(R13_LAYOUT_DIR) LAYOUT_PICTURE=doc/layout_1_3.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit \
 		-no_splash -log $(R13_LAYOUT_DIR)/picture.log flow/report.tcl
+
+# The spare list that the hand-off carries for a later metal-only fix: every
+# spare with its place and tie nets, and the free-running clock leaves near
+# each cluster with their arrivals, a corner a session.
+SPARE_LIST = $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.txt
+.PHONY: handoff-spares
+handoff-spares:
+	@$(call require,$(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.spef $(FINAL_DIR)/6_final.def)
+	mkdir -p $(HANDOFF_DIR)/logs
+	for corner in SS FF; do \
+		SPARE_LIBS="$(call corner_libs,$${corner}) $(MACRO_LIB_FILES)" SPARE_DB=$(FINAL_DIR)/6_final.odb \
+		SPARE_SPEF=$(FINAL_DIR)/6_final.spef SPARE_CORNER=$$corner SPARE_OUT=$(HANDOFF_DIR)/spare_leaves_$$corner.txt \
+		$(LAYOUT) -log $(HANDOFF_DIR)/logs/spare_leaves_$$corner.log scripts/spare_leaves.tcl > /dev/null \
+			|| { tail -20 $(HANDOFF_DIR)/logs/spare_leaves_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/spare_list.py $(FINAL_DIR)/6_final.def --slow $(HANDOFF_DIR)/spare_leaves_SS.txt \
+		--fast $(HANDOFF_DIR)/spare_leaves_FF.txt --out $(SPARE_LIST)
