@@ -47,6 +47,8 @@ Run                        Stage reached  WNS   TNS     Hold  Overflow  DRC  Are
 `power_02`_, release 1.2   GDS            +17   0       +9    -         0    -           97,409
 `signoff_06`_              SIGNOFF PASS   +18   0       +9    0         0    42,337      97,409
 `release_1_2`_, release    SIGNOFF PASS   +18   0       +9    0         0    42,337      97,409
+`spares_01`_, release 1.3  GDS            +12   0       +12   -         0    42,466      98,709
+`signoff_07`_              SIGNOFF PASS   +19   0       +10   0         0    42,466      98,709
 =========================  =============  ====  ======  ====  ========  ===  ==========  =======
 
 Area is the cells' and the macros' area by Liberty. The worst slack of synthesis is
@@ -69,7 +71,11 @@ Other records: `equiv_01`_ proves the flow's netlists equal to the RTL,
 the bench's new runs and mutant survivors, `handoff_01`_ the hand-off views
 and their read-back, `records_01`_ the scan chain, BIST and BIST power records
 on the final netlist, and `ci_01`_ the wall time of ``make ci``. The closure trials' worst slack is the flow's, over every
-mode, and the rebuilt base is the layout of ``signoff_02`` built again.
+mode, and the rebuilt base is the layout of ``signoff_02`` built again. For release 1.3, `bench_02`_ names the
+mutant survivors of the current draw, `hold_01`_ traces release 1.2's hold buffers to their causes,
+`records_04`_ holds the test records and the zeroing power, and `handoff_04`_ the hand-off views and the
+spare list. The slack of ``spares_01`` is the flow's final report, both corners in one session; 1.3's cells
+include its 1,300 spare and tie cells.
 
 .. _signoff_01: signoff_01.rst
 .. _signoff_02: signoff_02.rst
@@ -107,3 +113,9 @@ mode, and the rebuilt base is the layout of ``signoff_02`` built again.
 .. _handoff_03: handoff_03.rst
 .. _ci_03: ci_03.rst
 .. _release_1_2: release_1_2.rst
+.. _spares_01: spares_01.rst
+.. _signoff_07: signoff_07.rst
+.. _bench_02: bench_02.rst
+.. _hold_01: hold_01.rst
+.. _records_04: records_04.rst
+.. _handoff_04: handoff_04.rst
