@@ -106,3 +106,31 @@ release12-picture:
 	@$(call require,$(R12_LAYOUT_DIR)/6_final.def)
 	LAYOUT_DIR=$(R12_LAYOUT_DIR) LAYOUT_PICTURE=doc/layout_1_2.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit \
 		-no_splash -log $(R12_LAYOUT_DIR)/picture.log flow/report.tcl
+
+# The worst hold path through each hold buffer of a routed database at the
+# fast corner, the repair modes in one session: class, stage, clocks and their
+# arrivals. The stage comes from the hold buffers that the clock tree and
+# global route databases of the same layout already held.
+HOLD_ARRIVALS_LAYOUT ?= $(R12_LAYOUT_DIR)
+HOLD_ARRIVALS_STAGE ?= 6_final
+HOLD_ARRIVALS_EARLY_DIR ?= $(HOLD_ARRIVALS_LAYOUT)
+HOLD_ARRIVALS_EARLY = 4_2_cts 5_1_grt
+HOLD_ARRIVALS_DIR ?= $(R12_DIR)/hold
+HOLD_ARRIVALS_NAME ?= $(HOLD_ARRIVALS_STAGE)
+HOLD_ARRIVALS_MODES ?= func shift
+HOLD_ARRIVALS_BASE = $(HOLD_ARRIVALS_DIR)/$(HOLD_ARRIVALS_NAME)
+.PHONY: hold-arrivals
+hold-arrivals:
+	mkdir -p $(HOLD_ARRIVALS_DIR)
+	for stage in $(HOLD_ARRIVALS_EARLY); do \
+		ARRIVALS_DB=$(HOLD_ARRIVALS_EARLY_DIR)/$$stage.odb ARRIVALS_NAMES_OUT=$(HOLD_ARRIVALS_BASE)_$$stage.names \
+		$(LAYOUT) -log $(HOLD_ARRIVALS_BASE)_$$stage.log scripts/hold_arrivals.tcl > /dev/null \
+			|| { tail -5 $(HOLD_ARRIVALS_BASE)_$$stage.log; exit 1; }; \
+	done
+	ARRIVALS_LIBS="$(call corner_libs,FF) $(MACRO_LIB_FILES)" ARRIVALS_MODES="$(HOLD_ARRIVALS_MODES)" \
+	ARRIVALS_DB=$(HOLD_ARRIVALS_LAYOUT)/$(HOLD_ARRIVALS_STAGE).odb ARRIVALS_SPEF=$(HOLD_ARRIVALS_LAYOUT)/$(HOLD_ARRIVALS_STAGE).spef \
+	ARRIVALS_STAGES="$(foreach stage,$(HOLD_ARRIVALS_EARLY),$(stage) $(HOLD_ARRIVALS_BASE)_$(stage).names)" \
+	ARRIVALS_OUT=$(HOLD_ARRIVALS_BASE).txt \
+		$(LAYOUT) -log $(HOLD_ARRIVALS_BASE).log scripts/hold_arrivals.tcl > /dev/null \
+		|| { tail -5 $(HOLD_ARRIVALS_BASE).log; exit 1; }
+	cat $(HOLD_ARRIVALS_BASE).txt
