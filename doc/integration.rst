@@ -275,7 +275,7 @@ Hand-off views
 
 ``make handoff`` writes the views below into ``build/handoff`` from the final layout of the release that
 ``RELEASE`` names, and ``make handoff-check`` reads the abstract and the timing models back (run records
-``handoff_01`` to ``handoff_03``). Every timing figure rests on the macros' typical-only views and is an
+``handoff_01`` to ``handoff_04``). Every timing figure rests on the macros' typical-only views and is an
 estimate.
 
 Release 1.2 is a new layout of release 1.1's function in the same outline, with the same pins and pin order.
@@ -283,6 +283,10 @@ Its LEF is the same file as 1.1's, byte for byte, so the abstract that the chip 
 models, netlists, SPEF and mode SDCs are new and replace 1.1's, and its power at the peak workload is lower
 (section Status). The scan chains of 1.2 differ from 1.1's and are listed in the document Scan chains of
 release 1.2 (``doc/scan_chains_1_2.rst``).
+
+Release 1.3 is release 1.2's layout with spare cells in its free sites, and no cell of 1.2 moved. Its LEF is
+again the same file, byte for byte, and its chains are those of 1.2. Its netlists carry the spares, and
+``make handoff-spares`` adds the spare list.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -311,10 +315,44 @@ release 1.2 (``doc/scan_chains_1_2.rst``).
    * - ``myeik_fme_func.sdc``, ``_shift.sdc``, ``_capture.sdc``, ``_mbist.sdc``
      - both
      - each mode's constraints on the final netlist, port delays at the mean clock arrival
+   * - ``myeik_fme_spares.txt`` (from release 1.3)
+     - SS, FF
+     - every spare with its master, origin and tie nets, and the three nearest free-running ``clk`` leaves
+       of each cluster with their arrival and slew
 
 The timing models carry no derate on their clock-to-output arcs, which the chip must apply, and keep the
 ``scan_out`` arcs that the block's constraints cut, which the chip must cut too. The mode SDCs name the SS
 library in ``set_driving_cell``, which must be changed for another corner.
+
+
+Spare cells and metal-only fixes
+================================
+
+From release 1.3 the block holds 52 clusters of spare cells, each of two scan flops, three AO22, three
+inverters, two AND2, one each of AND3, OR2, NOR2, NAND2, AOI21, OAI21, XOR2 and BUFx4, and two hold delay
+cells, with three tie-high and two tie-low cells of its own (Myeik-FME specification, section Spare cells).
+Every flip-flop of the block lies within 40 um of a cluster. The clusters sit in all seven columns of the
+floorplan, 12 of them in the centre column, and two beside each of the small units (phase controller and
+register port, TAP and BIST controller, intake). The spare list gives their places.
+
+A fix after tape-out is made on the routed database of the release, changing metal and vias alone:
+
+1. The fix is written as the patched RTL, synthesized, and its difference from the released netlist found,
+   as for release 1.1 (run record ``eco_01``).
+2. The difference is mapped onto free spares of the nearest clusters. Each input used is lifted off its tie
+   net, and each output connected. A spare register takes a free-running or gated ``clk`` leaf by the rule of
+   the specification, with the cluster's hold delay cells as needed, and its scan enable moves to a tie-low
+   net.
+3. Only the nets whose pins changed lose their wires. They are routed again incrementally, and the rest of
+   the layout stays. Fillers and every cell keep their places.
+4. The result is signed off with a configuration whose frozen table starts from the released final DEF and
+   keeps ``base_layers`` besides the ports, pins, pin order and outline, so that any change below the first
+   metal fails. Routing may change M2 to M7 and the vias V1 to V6. M1 holds the cells' pins and rails, and
+   M8 and M9 the power grid, so they stay as released.
+
+Such a fix changes the netlists, the SPEF and the timing models, and leaves the LEF as it is. A spare that a
+fix uses keeps its name and is marked used in the fix's spare list. The spares are out of the scan chains,
+so the logic of a fix loses test coverage until a new layout stitches its registers.
 
 
 Errata
@@ -364,7 +402,8 @@ ECO, and the outcome is specified in Myeik-FME interface, section Phases and com
 Status
 ======
 
-Release 1.1 is signed off with two slices (run record ``signoff_05``, SIGNOFF PASS in every mode), on the
-macros' typical-only views. It is release 1.0 with the ECO that corrects the erratum above, and its hand-off
+Release 1.3 is signed off (run record ``signoff_07``, SIGNOFF PASS in every mode) and its release run is
+still to be made, so release 1.2 stays the release that the README names. Release 1.1 is signed off with two
+slices (run record ``signoff_05``, SIGNOFF PASS in every mode), on the macros' typical-only views. It is release 1.0 with the ECO that corrects the erratum above, and its hand-off
 views are built from the ECO's database. The state of the present layout and its sign-off is given in the
 README.
