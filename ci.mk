@@ -1,41 +1,72 @@
 # checks that CI runs on every landing, from a clean checkout
 CI_DIR = build/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
-CI_FLOW_STAGE ?= gds
 
 # the proof covers the last netlist of the flow
 EQUIV_LAYOUT_STAGES = 3_place 6_final
 
-.PHONY: ci ci-release ci-function ci-flow ci-floorplan ci-equiv ci-early flow-check flow-check-case
+.PHONY: ci ci-release ci-function ci-flow ci-floorplan ci-equiv ci-early flow-check flow-check-case \
+	ci-source ci-first ci-after-flow ci-flow-checks
 
-# CI serves the release under work, 1.2, whose flow runs at full size to GDS.
-# The flows of 1.0 and of the ECO (release 1.1) are left to make gds and make
-# eco, so that CI stays near half an hour.
-CI_RELEASE = 1.2
+# CI serves the release under work, 1.3: release 1.2's flow at full size to
+# GDS, then the spare cells in its routed layout. The flows of 1.0 and of the
+# ECO (release 1.1) are left to make gds and make eco.
+CI_RELEASE = 1.3
 
 ci:
 	$(MAKE) ci-release RELEASE=$(CI_RELEASE)
 	@echo "ci: every check passed"
 
-ci-release: ci-function ci-flow ci-early ci-floorplan check-floorplan-case flow-check-case ci-equiv equiv-case \
-	bench-case ci-bench-cases scan-shift x-after-reset chains vt-mix own-checks-cases pin-table-case
+# Three steps. The patched source comes first, since every later step reads
+# it. The function checks and the cases that read no layout then run beside
+# the layout flow, and the checks of the layout after it. Each target of a
+# step runs its own make on one job, so that the flow's stages keep their
+# order and thread counts; only the targets of a step run side by side, and
+# the output of each is printed whole when it ends.
+CI_JOBS ?= 4
+ci-release:
+	$(MAKE) ci-source
+	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-first
+	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-after-flow
 
-# the function checks of the current release, the ECO's patched copy for 1.1
-ci-function: $(CURRENT_DESIGN_JSON)
+ci-source: $(CURRENT_DESIGN_JSON)
+
+ci-first: ci-function ci-flow equiv-case bench-case ci-bench-cases check-floorplan-case flow-check-case \
+	pin-table-case x-after-reset-case chains-case vt-mix-case layout-figures-case macro-power-case
+
+ci-after-flow: ci-early ci-floorplan ci-equiv ci-flow-checks spare-check-case scan-shift scan-shift-case \
+	x-after-reset chains vt-mix
+
+# the function checks of the current release on its patched copy
+ci-function:
 	mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
 
-# release 1.2's layout on the thread counts of make release12, and its checks
-# at placement and on the final layout, against its own list of open items
+# Release 1.3's layout on the thread counts of make release13: 1.2's layout
+# with its port check, then the spares with their count and distance check
+# and the ports again.
 ci-flow:
-	$(MAKE) release12
-	$(R12_LAYOUT) flow-check STAGE=place FLOW_PENDING=flow/release12/pending CI_DIR=$(CI_DIR)/release12
-	$(R12_LAYOUT) flow-check STAGE=final FLOW_PENDING=flow/release12/pending CI_DIR=$(CI_DIR)/release12
+	$(MAKE) -j1 release13
+
+# the flow's checks at 1.2's placement and on 1.3's final layout, each
+# against its list of open items
+ci-flow-checks:
+	$(R12_LAYOUT) -j1 flow-check STAGE=place FLOW_PENDING=flow/release12/pending CI_DIR=$(CI_DIR)/release12
+	$(MAKE) -j1 flow-check LAYOUT_DIR=$(R13_LAYOUT_DIR) STAGE=final FLOW_PENDING=flow/release12/pending \
+		CI_DIR=$(CI_DIR)/release13
 
 ci-floorplan:
-	$(R12_LAYOUT) check-floorplan
+	$(R12_LAYOUT) -j1 check-floorplan
 
-ci-equiv: release12-equiv
+# Proofs against the patched RTL: the synthesized and placed netlists, which
+# 1.3 shares with 1.2, and 1.3's final netlist with its spares. The layout
+# is built by then, so the proofs name no layout target.
+ci-equiv:
+	rm -rf $(R12_DIR)/equiv/3_place $(R13_DIR)/equiv/6_final
+	$(MAKE) -j1 equiv DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(R12_DIR)/equiv \
+		EQUIV_LAYOUT_DIR=$(R12_LAYOUT_DIR) EQUIV_LAYOUT_PREREQ= EQUIV_LAYOUT_STAGES=3_place
+	$(MAKE) -j1 equiv DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(R13_DIR)/equiv \
+		EQUIV_LAYOUT_DIR=$(R13_LAYOUT_DIR) EQUIV_LAYOUT_PREREQ= EQUIV_LAYOUT_STAGES=6_final
 
 # on the final layout, whose chains are stitched, so that the cuts on the
 # scan pins match their paths

@@ -54,8 +54,8 @@ SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 # patched copy of the source, made again only when a source or patch changes
 $(ECO_DIR)/source.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum design.json scripts/eco_source.py $(ECO_PATCHES) $$(find rtl tb model -type f | sort) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum design.json scripts/eco_source.py $(ECO_PATCHES) $$(find rtl tb model -type f | sort) > $@.$$$$; \
+		if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(ECO_DESIGN_JSON): $(ECO_DIR)/source.sum
 	$(PYTHON) scripts/eco_source.py $(ECO_SOURCE) $(ECO_PATCHES)
@@ -80,8 +80,8 @@ ECO_SCRIPTS = $(LAYOUT_LATE) flow/eco1.tcl flow/eco1_edits.tcl $(wildcard tools/
 
 $(ECO_LAYOUT_DIR)/eco1.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_SCRIPTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO_SCRIPTS) > $@.$$$$; \
+		if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(ECO_LAYOUT_DIR)/5_3_eco.odb: override THREADS = $(ROUTE_THREADS)
 $(ECO_LAYOUT_DIR)/5_3_eco.odb: $(ECO_LAYOUT_DIR)/eco1.sum $(ECO_BASE)

@@ -18,8 +18,8 @@ spare_check = $(PYTHON) scripts/check_spares.py $(1) --table $(R13_TABLE) --lef 
 # its script or the base's content changes
 $(R13_LAYOUT_DIR)/plan.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(R13_TABLE) scripts/spare_plan.py $(R13_BASE).def > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(R13_TABLE) scripts/spare_plan.py $(R13_BASE).def > $@.$$$$; \
+		if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(R13_EDITS): $(R13_LAYOUT_DIR)/plan.sum
 	$(PYTHON) scripts/spare_plan.py $(R13_BASE).def --table $(R13_TABLE) --lef $(SC_LEFS) \
@@ -28,8 +28,8 @@ $(R13_EDITS): $(R13_LAYOUT_DIR)/plan.sum
 $(R13_LAYOUT_DIR)/spares.sum: $(R13_EDITS) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(LAYOUT_LATE) $(R12_SETTINGS) flow/release13/spares.tcl $(wildcard $(R12_HOOKS)/layout_spares.tcl) \
-		$(R13_EDITS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+		$(R13_EDITS) > $@.$$$$; \
+		if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(R13_LAYOUT_DIR)/5_3_eco.odb: override THREADS = $(ROUTE_THREADS)
 $(R13_LAYOUT_DIR)/5_3_eco.odb: $(R13_LAYOUT_DIR)/spares.sum $(R13_BASE).odb
@@ -38,8 +38,8 @@ $(R13_LAYOUT_DIR)/5_3_eco.odb: $(R13_LAYOUT_DIR)/spares.sum $(R13_BASE).odb
 
 $(R13_LAYOUT_DIR)/finish.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(LAYOUT_LATE) $(R12_SETTINGS) flow/finish.tcl $(wildcard $(R12_HOOKS)/layout_finish.tcl) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(LAYOUT_LATE) $(R12_SETTINGS) flow/finish.tcl $(wildcard $(R12_HOOKS)/layout_finish.tcl) > $@.$$$$; \
+		if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(R13_LAYOUT_DIR)/6_final.odb: override THREADS = $(ROUTE_THREADS)
 $(R13_LAYOUT_DIR)/6_final.odb: $(R13_LAYOUT_DIR)/finish.sum $(R13_LAYOUT_DIR)/5_3_eco.odb

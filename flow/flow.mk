@@ -4,12 +4,13 @@ FLOORPLAN_CASE = tests/cases/floorplan_bad.def
 
 # A stage reruns when the content of its scripts, settings or netlist
 # changes. The sum file is rewritten only then, because a fresh checkout
-# gives every file a new date.
+# gives every file a new date. The new sum goes to a file named after the
+# shell's process, so that makes that run side by side never share it.
 define content_sum
 $(LAYOUT_DIR)/$(1).sum: $(3) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) $(3) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $(2) $(3) > $$@.$$$$$$$$; \
+		if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
 # A later release's layout runs these stages with settings, hooks, data and
