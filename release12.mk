@@ -87,16 +87,17 @@ pin-table-case:
 	grep -q 'FAIL pin table: .* has no PINS section' $(R12_DIR)/pin_table_case.log
 	cat $(R12_DIR)/pin_table_case.log
 
-# the ports of the tightest budgets a corner a session on the final layout
+# the ports of the tightest budgets on the final layout, a corner a session,
+# the two sessions side by side
 .PHONY: release12-port-check
 release12-port-check:
 	@$(call require,$(R12_LAYOUT_DIR)/6_final.odb $(R12_LAYOUT_DIR)/6_final.spef)
-	for corner in slow fast; do \
+	pids=; for corner in slow fast; do \
 		FLOW_SETTINGS=$(R12_SETTINGS) PORT_CHECK_CORNER=$$corner PORT_CHECK_DB=$(R12_LAYOUT_DIR)/6_final.odb \
 		PORT_CHECK_SPEF=$(R12_LAYOUT_DIR)/6_final.spef PORT_CHECK_OUT=$(R12_LAYOUT_DIR)/port_check_$$corner.txt \
-		$(LAYOUT) -log $(R12_LAYOUT_DIR)/port_check_$$corner.log flow/release12/port_check.tcl > /dev/null \
-			|| { tail -20 $(R12_LAYOUT_DIR)/port_check_$$corner.log; exit 1; }; \
-	done
+		$(LAYOUT) -log $(R12_LAYOUT_DIR)/port_check_$$corner.log flow/release12/port_check.tcl > /dev/null & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	test $$status -eq 0 || { tail -20 $(R12_LAYOUT_DIR)/port_check_slow.log $(R12_LAYOUT_DIR)/port_check_fast.log; exit 1; }
 	$(PYTHON) scripts/port_check.py $(R12_LAYOUT_DIR)/port_check_slow.txt $(R12_LAYOUT_DIR)/port_check_fast.txt \
 		--settings $(R12_SETTINGS)
 

@@ -78,12 +78,13 @@ spare-check-case:
 
 release13-port-check:
 	@$(call require,$(R13_LAYOUT_DIR)/6_final.odb $(R13_LAYOUT_DIR)/6_final.spef)
-	for corner in slow fast; do \
+	pids=; for corner in slow fast; do \
 		FLOW_SETTINGS=$(R12_SETTINGS) PORT_CHECK_CORNER=$$corner PORT_CHECK_DB=$(R13_LAYOUT_DIR)/6_final.odb \
 		PORT_CHECK_SPEF=$(R13_LAYOUT_DIR)/6_final.spef PORT_CHECK_OUT=$(R13_LAYOUT_DIR)/port_check_$$corner.txt \
 		LAYOUT_DIR=$(R13_LAYOUT_DIR) $(LAYOUT) -log $(R13_LAYOUT_DIR)/port_check_$$corner.log \
-		flow/release12/port_check.tcl > /dev/null || { tail -20 $(R13_LAYOUT_DIR)/port_check_$$corner.log; exit 1; }; \
-	done
+		flow/release12/port_check.tcl > /dev/null & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	test $$status -eq 0 || { tail -20 $(R13_LAYOUT_DIR)/port_check_slow.log $(R13_LAYOUT_DIR)/port_check_fast.log; exit 1; }
 	$(PYTHON) scripts/port_check.py $(R13_LAYOUT_DIR)/port_check_slow.txt $(R13_LAYOUT_DIR)/port_check_fast.txt \
 		--settings $(R12_SETTINGS)
 

@@ -32,14 +32,29 @@ report_stage $layout_dir/5_3_eco_before.rpt
 # and the uncertainty at those ports' registers is set here so that this
 # session reads the same before it repairs them.
 source $flow_dir/release12/port_balance.tcl
+# The two corners' sessions run side by side: each reads the saved database
+# and the extraction and writes only its own files, and a session that fails
+# stops the stage.
 proc check_ports {base spef} {
     write_db $base.odb
+    set sessions {}
     foreach corner {slow fast} {
         set ::env(PORT_CHECK_CORNER) $corner
         set ::env(PORT_CHECK_DB) $base.odb
         set ::env(PORT_CHECK_SPEF) $spef
         set ::env(PORT_CHECK_OUT) ${base}_$corner.txt
-        exec {*}$::env(LAYOUT_SESSION) -log ${base}_$corner.log $::flow_dir/release12/port_check.tcl >@ stdout 2>@ stderr
+        lappend sessions $corner [open "|$::env(LAYOUT_SESSION) -log ${base}_$corner.log \
+            $::flow_dir/release12/port_check.tcl 2>@1" r]
+    }
+    set failed {}
+    foreach {corner session} $sessions {
+        puts -nonewline [read $session]
+        if {[catch {close $session} message]} {
+            lappend failed "$corner: $message"
+        }
+    }
+    if {[llength $failed]} {
+        error "ports: a corner's session failed: [join $failed {; }]"
     }
     file delete $base.odb
     puts "ports: [join [split [exec cat ${base}_slow.txt ${base}_fast.txt] \n] {, }]"
