@@ -6,7 +6,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 EQUIV_LAYOUT_STAGES = 3_place 6_final
 
 .PHONY: ci ci-release ci-function ci-flow ci-floorplan ci-equiv ci-early flow-check flow-check-case \
-	ci-source ci-first ci-after-flow ci-flow-checks
+	ci-source ci-first ci-after-flow ci-flow-checks ci-flow-check-place ci-flow-check-final
 
 # CI serves the release under work, 1.3: release 1.2's flow at full size to
 # GDS, then the spare cells in its routed layout. The flows of 1.0 and of the
@@ -24,18 +24,19 @@ ci:
 # order and thread counts; only the targets of a step run side by side, and
 # the output of each is printed whole when it ends.
 CI_JOBS ?= 4
+CI_AFTER_JOBS ?= 6
 ci-release:
 	$(MAKE) ci-source
 	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-first
-	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-after-flow
+	$(MAKE) -j$(CI_AFTER_JOBS) --output-sync=target ci-after-flow
 
 ci-source: $(CURRENT_DESIGN_JSON)
 
 ci-first: ci-function ci-flow equiv-case bench-case ci-bench-cases check-floorplan-case flow-check-case \
 	pin-table-case x-after-reset-case chains-case vt-mix-case layout-figures-case macro-power-case
 
-ci-after-flow: ci-early ci-floorplan ci-equiv ci-flow-checks spare-check-case scan-shift scan-shift-case \
-	x-after-reset chains vt-mix
+ci-after-flow: ci-flow-check-place ci-flow-check-final ci-early ci-equiv ci-floorplan spare-check-case \
+	scan-shift scan-shift-case x-after-reset chains vt-mix
 
 # the function checks of the current release on its patched copy
 ci-function:
@@ -43,15 +44,19 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
 
 # Release 1.3's layout on the thread counts of make release13: 1.2's layout
-# with its port check, then the spares with their count and distance check
-# and the ports again.
+# to GDS, then 1.2's port check beside the spares with their count and
+# distance check, then 1.3's ports. These are the steps of make release13.
 ci-flow:
-	$(MAKE) -j1 release13
+	$(MAKE) -j1 release12-stage R12_STAGE=gds
+	$(MAKE) -j2 --output-sync=target release12-port-check release13-spares
+	$(MAKE) -j1 release13-port-check
 
 # the flow's checks at 1.2's placement and on 1.3's final layout, each
 # against its list of open items
-ci-flow-checks:
+ci-flow-checks: ci-flow-check-place ci-flow-check-final
+ci-flow-check-place:
 	$(R12_LAYOUT) -j1 flow-check STAGE=place FLOW_PENDING=flow/release12/pending CI_DIR=$(CI_DIR)/release12
+ci-flow-check-final:
 	$(MAKE) -j1 flow-check LAYOUT_DIR=$(R13_LAYOUT_DIR) STAGE=final FLOW_PENDING=flow/release12/pending \
 		CI_DIR=$(CI_DIR)/release13
 
