@@ -14,7 +14,7 @@ ECO_BASE = $(LAYOUT_DIR)/6_final.odb
 # release, the newest whose release run passed: RELEASE=1.0 points them at the
 # base layout and its configuration, RELEASE=1.2 at the new layout of
 # release12.mk, RELEASE=1.3 at 1.2's layout with spare cells (release13.mk).
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 SCAN_SPARES =
 ifeq ($(RELEASE),1.0)
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml

@@ -49,6 +49,7 @@ Run                        Stage reached  WNS   TNS     Hold  Overflow  DRC  Are
 `release_1_2`_, release    SIGNOFF PASS   +18   0       +9    0         0    42,337      97,409
 `spares_01`_, release 1.3  GDS            +12   0       +12   -         0    42,466      98,709
 `signoff_07`_              SIGNOFF PASS   +19   0       +10   0         0    42,466      98,709
+`release_1_3`_, release    SIGNOFF PASS   +19   0       +10   0         0    42,466      98,709
 =========================  =============  ====  ======  ====  ========  ===  ==========  =======
 
 Area is the cells' and the macros' area by Liberty. The worst slack of synthesis is
@@ -119,3 +120,4 @@ include its 1,300 spare and tie cells.
 .. _hold_01: hold_01.rst
 .. _records_04: records_04.rst
 .. _handoff_04: handoff_04.rst
+.. _release_1_3: release_1_3.rst
