@@ -35,21 +35,22 @@ ci-source: $(CURRENT_DESIGN_JSON)
 ci-first: ci-function ci-flow equiv-case bench-case ci-bench-cases check-floorplan-case flow-check-case \
 	pin-table-case x-after-reset-case chains-case vt-mix-case layout-figures-case macro-power-case
 
-ci-after-flow: ci-flow-check-place ci-flow-check-final ci-early ci-equiv ci-floorplan spare-check-case \
-	scan-shift scan-shift-case x-after-reset chains vt-mix
+ci-after-flow: ci-early release13-spares release13-port-check ci-flow-check-place ci-flow-check-final ci-equiv \
+	ci-floorplan spare-check-case scan-shift scan-shift-case x-after-reset chains vt-mix
 
 # the function checks of the current release on its patched copy
 ci-function:
 	mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
 
-# Release 1.3's layout on the thread counts of make release13: 1.2's layout
-# to GDS, then 1.2's port check beside the spares with their count and
-# distance check, then 1.3's ports. These are the steps of make release13.
+# Release 1.3's layout on the thread counts of make release13, in the steps
+# of make release13 less those that no later stage reads: 1.2's layout to its
+# final database, then 1.2's GDS and port check beside the spare stage and
+# 1.3's finishing stage. 1.3's GDS, spare check and port check run after
+# this, beside the checks of the layout.
 ci-flow:
-	$(MAKE) -j1 release12-stage R12_STAGE=gds
-	$(MAKE) -j2 --output-sync=target release12-port-check release13-spares
-	$(MAKE) -j1 release13-port-check
+	$(MAKE) -j1 release12-stage R12_STAGE=finish
+	$(MAKE) -j3 --output-sync=target release12-stage R12_STAGE=gds release12-port-check $(R13_LAYOUT_DIR)/6_final.odb
 
 # the flow's checks at 1.2's placement and on 1.3's final layout, each
 # against its list of open items
