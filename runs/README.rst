@@ -74,8 +74,8 @@ and their read-back, `records_01`_ the scan chain, BIST and BIST power records
 on the final netlist, and `ci_01`_ the wall time of ``make ci``. The closure trials' worst slack is the flow's, over every
 mode, and the rebuilt base is the layout of ``signoff_02`` built again. For release 1.3, `bench_02`_ names the
 mutant survivors of the current draw, `hold_01`_ traces release 1.2's hold buffers to their causes,
-`records_04`_ holds the test records and the zeroing power, and `handoff_04`_ the hand-off views and the
-spare list. The slack of ``spares_01`` is the flow's final report, both corners in one session; 1.3's cells
+`records_04`_ holds the test records and the zeroing power, `handoff_04`_ the hand-off views and the
+spare list, and `ci_04`_ the wall time of ``make ci`` on release 1.3. The slack of ``spares_01`` is the flow's final report, both corners in one session; 1.3's cells
 include its 1,300 spare and tie cells.
 
 .. _signoff_01: signoff_01.rst
@@ -121,3 +121,4 @@ include its 1,300 spare and tie cells.
 .. _records_04: records_04.rst
 .. _handoff_04: handoff_04.rst
 .. _release_1_3: release_1_3.rst
+.. _ci_04: ci_04.rst
