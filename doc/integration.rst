@@ -402,8 +402,9 @@ ECO, and the outcome is specified in Myeik-FME interface, section Phases and com
 Status
 ======
 
-Release 1.3 is signed off (run record ``signoff_07``, SIGNOFF PASS in every mode) and its release run is
-still to be made, so release 1.2 stays the release that the README names. Release 1.1 is signed off with two
+Release 1.3 is the release that the README names: its whole sign-off run (run record ``signoff_07``) and its
+release run (run record ``release_1_3``) gave SIGNOFF PASS in every mode. Its hand-off views come from its
+database, with the LEF of release 1.2 byte for byte (run record ``handoff_04``). Release 1.1 is signed off with two
 slices (run record ``signoff_05``, SIGNOFF PASS in every mode), on the macros' typical-only views. It is release 1.0 with the ECO that corrects the erratum above, and its hand-off
 views are built from the ECO's database. The state of the present layout and its sign-off is given in the
 README.

@@ -39,10 +39,21 @@ record                                   21 of 21 figures as         -
 
 Timing and power rest on the macros' typical-only views, so they are estimates.
 
+Releases 1.0, 1.1 and 1.2 from the release commit
+-------------------------------------------------
+
+The release run's clone of 94986b7 built release 1.2's layout from its empty build folder and gave its
+``6_final.def`` bit for bit (sha256 ``8c45dbff99c4dcea``, 26 minutes with 1.3's spares). After the run the
+same clone ran ``make gds``, which built release 1.0 from synthesis to GDS in 9.1 minutes, and then ``make
+eco``, which built the ECO on it in 3.1 minutes, taking the patched source and its synthesis that the
+release run had made. Both gave the ``6_final.def`` of their release bit for bit: ``6ee2fb1c24123602`` for
+1.0 (``release_1_0``) and ``261e49c621a05eb4`` for 1.1 (``eco_01``). Nothing else ran on the machine during
+these two builds.
+
 What was not run
 ----------------
 
 Everything that the command runs ran. DRC ran on the 139 of 693 windows that the command samples at this
 size. The rtl check rests 245 of its 80,298 compare points on 20,000 random cycles, as in ``signoff_07``. The
-mutant check passed with the survivors 1, 27, 97 and 105 that ``runs/bench_02.rst`` names. Releases 1.0 and
-1.1 were not built in this clone by the release run, which needs neither.
+mutant check passed with the survivors 1, 27, 97 and 105 that ``runs/bench_02.rst`` names. The release run
+needs neither 1.0 nor 1.1; they were built after it, as above.
