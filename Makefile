@@ -80,6 +80,10 @@ include flow/handoff.mk
 # equivalence of the synthesized and placed netlists with the RTL
 include tools/equiv.mk
 
+# proofs behind the verdicts on mutant survivors
+include mutants.mk
+include tools/mutant_equiv.mk
+
 .PHONY: equiv equiv-case
 
 equiv: $(EQUIV_VERDICTS)

@@ -33,7 +33,8 @@ ci-release:
 ci-source: $(CURRENT_DESIGN_JSON)
 
 ci-first: ci-function ci-flow equiv-case bench-case ci-bench-cases check-floorplan-case flow-check-case \
-	pin-table-case x-after-reset-case chains-case vt-mix-case layout-figures-case macro-power-case
+	pin-table-case x-after-reset-case chains-case vt-mix-case layout-figures-case macro-power-case \
+	mutant-proofs mutant-proofs-case
 
 ci-after-flow: ci-early release13-spares release13-port-check ci-flow-check-place ci-flow-check-final ci-equiv \
 	ci-floorplan spare-check-case scan-shift scan-shift-case x-after-reset chains vt-mix

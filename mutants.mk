@@ -1,0 +1,59 @@
+# Proofs behind the verdicts on the mutant survivors that bench_02 names as
+# equivalent. Each mutant is a patch on a copy of the current source, after a
+# patch that takes the module's own assertions out, as the mutant check reads
+# the source without them; a patch that no longer applies fails the target.
+#
+# Draw 97 (fme_harvester_ship): a miter of the stage with and without the
+# mutant, proved by PDR. The equivalence checker gave no answer on this
+# comparison after 260 s, since it must mask miss_index by miss_valid, so the
+# open model checker stands in for it. The case compares miss_index in every
+# cycle and must fail.
+# Draw 105 (fme_phase_ctrl): the equivalence checker on the controller of the
+# patched source (tools/mutant_equiv.mk). The case is release 1.0's
+# controller, where the mutant must differ.
+MUTANT_DIR = build/mutants
+MUTANT_CHECKER = sby
+
+.PHONY: mutant-proofs mutant-proofs-case mutant-97 mutant-97-case
+
+mutant-proofs: mutant-97 mutant-105
+	@echo "mutant proofs: draws 97 and 105 proved equivalent"
+
+mutant-proofs-case: mutant-97-case mutant-105-case
+	@echo "mutant proofs: every case failed as it should"
+
+# $(1) folder, $(2) source file, $(3) module, $(4) draw: the copy without its
+# assertions as good.sv and the mutant as mutant.sv
+define mutant_copy
+	rm -rf $(1) && mkdir -p $(1)/src
+	cp $(2) $(1)/src/$(notdir $(2))
+	patch -d $(1)/src -p1 --no-backup-if-mismatch < tests/mutants/draw$(4)_base.patch
+	cp $(1)/src/$(notdir $(2)) $(1)/good.sv
+	patch -d $(1)/src -p1 --no-backup-if-mismatch < tests/mutants/draw$(4).patch
+	mv $(1)/src/$(notdir $(2)) $(1)/mutant.sv
+	! cmp -s $(1)/good.sv $(1)/mutant.sv
+endef
+
+# $(1) folder, $(2) sed script for the miter or empty
+define mutant_97
+	$(call mutant_copy,$(1),rtl/fme_harvester_ship.sv,fme_harvester_ship,97)
+	cp rtl/fme_pkg.sv tests/mutants/ship_miter.sby $(1)/
+	cp $(1)/good.sv $(1)/ship.sv
+	sed -E 's/^module fme_harvester_ship$$/module fme_harvester_ship_mutant/' $(1)/mutant.sv > $(1)/ship_mutant.sv
+	test "$$(grep -c '^module fme_harvester_ship_mutant$$' $(1)/ship_mutant.sv)" -eq 1
+	$(if $(2),sed -f $(2) tests/mutants/ship_miter.sv > $(1)/ship_miter.sv && \
+		! cmp -s tests/mutants/ship_miter.sv $(1)/ship_miter.sv,cp tests/mutants/ship_miter.sv $(1)/)
+	cd $(1) && { $(MUTANT_CHECKER) -f ship_miter.sby > checker.log 2>&1; echo $$? > status; }
+	tail -3 $(1)/checker.log
+endef
+
+mutant-97:
+	$(call mutant_97,$(MUTANT_DIR)/97/proof,)
+	test "$$(cat $(MUTANT_DIR)/97/proof/status)" -eq 0
+	test "$$(cut -d' ' -f1 $(MUTANT_DIR)/97/proof/ship_miter/status)" = PASS
+
+mutant-97-case:
+	$(call mutant_97,$(MUTANT_DIR)/97/case,tests/mutants/ship_miter_unmasked.sed)
+	test "$$(cat $(MUTANT_DIR)/97/case/status)" -ne 0
+	test "$$(cut -d' ' -f1 $(MUTANT_DIR)/97/case/ship_miter/status)" = FAIL
+	grep -q 'failed assertion' $(MUTANT_DIR)/97/case/checker.log
