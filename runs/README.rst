@@ -75,7 +75,8 @@ on the final netlist, and `ci_01`_ the wall time of ``make ci``. The closure tri
 mode, and the rebuilt base is the layout of ``signoff_02`` built again. For release 1.3, `bench_02`_ names the
 mutant survivors of the current draw, `hold_01`_ traces release 1.2's hold buffers to their causes,
 `records_04`_ holds the test records and the zeroing power, `handoff_04`_ the hand-off views and the
-spare list, and `ci_04`_ the wall time of ``make ci`` on release 1.3. The slack of ``spares_01`` is the flow's final report, both corners in one session; 1.3's cells
+spare list, `ci_04`_ the wall time of ``make ci`` on release 1.3, and `bench_03`_ the proofs of mutant draws
+97 and 105 as they now run from the repository. The slack of ``spares_01`` is the flow's final report, both corners in one session; 1.3's cells
 include its 1,300 spare and tie cells.
 
 .. _signoff_01: signoff_01.rst
@@ -122,3 +123,4 @@ include its 1,300 spare and tie cells.
 .. _handoff_04: handoff_04.rst
 .. _release_1_3: release_1_3.rst
 .. _ci_04: ci_04.rst
+.. _bench_03: bench_03.rst

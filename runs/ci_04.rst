@@ -10,7 +10,7 @@ check and the floorplan check, proves the synthesized and placed netlists (which
 cases. No check of ``ci_03`` was dropped. The check of 1.2's final layout by the flow check gave way to the
 same check on 1.3's final layout, which holds 1.2's cells and wires and adds the spares.
 
-Two clean runs were made, each by ``.ci/run`` in a fresh clone with an empty ``HOME`` and an empty build
+Three clean runs were made, each by ``.ci/run`` in a fresh clone with an empty ``HOME`` and an empty build
 folder, while the machine (15 cores, 47 GB) ran nothing else:
 
 ==========  ========================================================================  ===========  =======
@@ -22,7 +22,14 @@ Commit      Order of the checks                                                 
 c0cf2bf     as 164846c, and 1.2's GDS beside the spare stage, and 1.3's GDS, spare    1,664 s      passed
             check and port check beside the checks of the layout, so that the early   (27.7 min)
             constraint check starts once 1.3's final layout is written
+8dccdd5     as c0cf2bf, with the proofs of mutant draws 97 and 105 and their failing  1,456 s      passed
+            cases beside the flow                                                     (24.3 min)
 ==========  ========================================================================  ===========  =======
+
+The same stages took up to a fifth less time in the third run than in the second (the routed repair 6.6
+minutes against 7.5, the early constraint check 6.4 against 6.8), with the same thread counts and nothing
+else on the machine, so the wall time varies by a few minutes from run to run. All three runs gave 1.2's and
+1.3's ``6_final.def`` bit for bit.
 
 CI's own run at the landing of 94986b7, still on release 1.2 and in the old order, took 2,253 s (37.5
 minutes), 7.5 minutes over the 30 minutes aimed at; what else its machine ran then is not known. The shortening keeps every check
@@ -35,12 +42,12 @@ and runs no check on fewer data. It comes from three changes:
 * The routed repair of 1.2 runs the slow and fast sessions of each of its three port rounds side by side,
   and both port checks run their two corners side by side. The repair took 7.5 minutes in both clean runs,
   against 9.8 minutes in the release run of 1.3 at 94986b7, whose sessions ran one after the other. Each session
-  reads the saved database and writes its own files, so the layouts do not change: both clean runs gave
+  reads the saved database and writes its own files, so the layouts do not change: every clean run gave
   1.2's ``6_final.def`` bit for bit (sha256 ``8c45dbff99c4dcea``) and 1.3's (``b060c7ecd8155dbc``).
 * Work that no later stage reads leaves the critical path: 1.2's GDS and port check run beside the spare
   stage, and 1.3's GDS and port check beside the checks after the flow.
 
-The times of the parts of the run at c0cf2bf come from the dates of their results:
+The times of the parts of the second run, at c0cf2bf, come from the dates of their results:
 
 ================================================================  ===========  ===========
 Part                                                              Start        Minutes
