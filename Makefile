@@ -72,6 +72,7 @@ include flow/flow.mk
 include eco.mk
 include release12.mk
 include release13.mk
+include release14.mk
 include ci.mk
 include signoff.mk
 include records.mk
