@@ -10,8 +10,10 @@ models found two more, M-1 and M-2, and E-1 was found after release 1.0 and fixe
 plan of release 1.2 (Myeik-FME specification, sections Clocking and Power grid and IR drop) changes the clock
 structure, so it had a review of its own, against the statement of work and the plan alone, which gave
 R3-1 to R3-5. The spare cells of release 1.3 (Myeik-FME specification, section Spare cells) had a review
-of the same kind, which gave R4-1 to R4-14 on the first text of that section. The fixes are part of
-Myeik-FME specification and Myeik-FME interface.
+of the same kind, which gave R4-1 to R4-14 on the first text of that section. The RTL of release 1.3 was then
+read against Myeik-FME interface, collision by collision and cycle by cycle, which gave R-1.4-1 to R-1.4-4,
+fixed in release 1.4 by a metal-only ECO. The fixes are part of Myeik-FME specification and Myeik-FME
+interface.
 
 The last column names the runs that cover each finding:
 
@@ -19,7 +21,9 @@ The last column names the runs that cover each finding:
   collisions, misses, replay, starvation, resets, registers, bist, bist_fault),
 * the Murphi models tracking and bitmap_bank, and the variants that must fail, as the document Protocol
   models, section Results, lists them,
-* the run records of synthesis, the floorplan, the early IR analysis and placement.
+* the run records of synthesis, the floorplan, the early IR analysis and placement,
+* the bench runs of release 1.4, which run on 1.4's RTL and must fail on 1.3's, and the Murphi model
+  phase_ctrl.
 
 A run marked planned has not been run.
 
@@ -360,6 +364,48 @@ A run marked planned has not been run.
        spares.
      - ``make spare-check`` reads every spare name
 
+   * - R-1.4-1
+     - With ``CONTROL`` at 1, ``start_pass`` is given and then a ``stop`` whose core access falls in the cycle
+       in which the pass ends. The pass case sets stop pending, but the end then takes the phase from the stop
+       rule, whose pass-end term needs the old phase to be stop pending. The phase goes to tracking,
+       ``PASS_COUNT`` increments, and no stop marker or replay follows, while the access gets an ordinary
+       ``reg_ack``. Both phases that the stop may meet take it.
+     - high
+     - The stop rule also takes a stop that arrives in the end cycle of a pass (one OR2). It takes effect at
+       the end as a pending stop does, and a stop already pending still gives one stop.
+     - bench run of release 1.4 with a stop in the end cycle of a pass (planned), Murphi model phase_ctrl
+       (planned)
+   * - R-1.4-2
+     - A stop is pending in a pass, and ``CONTROL`` is written 0 and then 1 before the pass ends. The phase
+       stays at stop pending, and the stop takes effect at the end, where the interface drops a pending stop
+       once ``track_enable`` is cleared.
+     - medium
+     - A ``CONTROL`` write of 0 in stop pending returns the phase to pass (a few gates). ``PHASE`` reads 2
+       after it, a later write of 1 does not revive the stop, and the pass ends without marker or replay.
+     - bench run of release 1.4 with ``CONTROL`` cleared and set while a stop is pending (planned), Murphi
+       model phase_ctrl (planned)
+   * - R-1.4-3
+     - A read of ``PASS_COUNT`` (``0x30``) is answered by the core, its acknowledge is synchronized into the
+       ``reg_clk`` domain, and ``rst_n`` falls 1 ns later. The reset clears the core's read data register
+       within one core cycle while the port's synchronized ready is still 1, so the port answers 0 without
+       ``STATUS.refused``, or samples bits that change at its edge.
+     - high
+     - The read data register has no reset and loads only on an access, so the port returns the value that
+       the access read. If the port sees the core leave ready first, the read is refused.
+     - bench run of release 1.4 with a core reset just after a read's acknowledge (planned)
+   * - R-1.4-4
+     - In the idle phase with an event every cycle, a TAP BIST start is accepted in core cycle T and a
+       ``CONTROL`` write of 1 reaches the core in cycle T or T+1. The idle flag that gates the start is
+       registered, so the start is accepted, and ``evt_ready`` falls only at T+2. The events transferred at
+       T+1 and T+2 are recorded with ``track_enable`` 1 and counted, and the run then clears their bits, so no
+       pass or replay ships them.
+     - high
+     - An event is recorded only while events are enabled, with the core ready and no run active (an AND2
+       becomes an AND3). The events arrive before the write's ``reg_ack``, where the interface allows the old
+       setting, so dropping them meets it.
+     - bench run of release 1.4 with a ``CONTROL`` write of 1 at an accepted BIST start while events arrive
+       every cycle (planned)
+
 The review of the spare plan found these cases sound: release 1.1's fix from one cluster, a missed state bit
 in a harvester from its slice's clusters, the tie arithmetic and fanout, outputs that stay still, a clock pin
 tied at 1, no spare clock gate, dont_touch, the unchanged chains, and power and drop.
@@ -377,4 +423,4 @@ periods, uncertainties, port budgets, modes, layers and goals.
 
 Every bench run named above is one of the runs that the sign-off bench check makes on the RTL, and all of
 them pass there, on the synthesized netlist and on the final netlist (the sign-off record signoff_01). The
-goals, power and IR checks of the same run passed.
+goals, power and IR checks of the same run passed. The bench runs of release 1.4 are not part of that record.

@@ -398,6 +398,72 @@ tracking for 1. The stop pending case shows as a replay that ``REPLAY_COUNT`` co
 reaches stop drain, and the stop must then be given again. Release 1.1 corrects the phase controller by an
 ECO, and the outcome is specified in Myeik-FME interface, section Phases and commands.
 
+Releases 1.0 to 1.3: four collisions of commands, resets and BIST starts
+------------------------------------------------------------------------
+
+Blocks of releases 1.0 to 1.3 depart from Myeik-FME interface in the four cases below. The first, third and
+fourth need two requests to meet within one or two core cycles or a few ``reg_clk`` cycles, and the second
+needs ``CONTROL`` written 0 and then 1 while a stop is pending. The register access in each case is answered
+with an ordinary ``reg_ack``, and no status bit flags the fault.
+
+.. list-table:: Releases 1.0 to 1.3, departures from the interface
+   :header-rows: 1
+   :widths: 16 30 28 26
+
+   * - Case
+     - Reached when
+     - The host reads
+     - Effect
+   * - Stop at the end of a pass
+     - a ``stop`` reaches the core in the cycle in which a pass ends, with ``track_enable`` 1 and no stop
+       pending
+     - ``PHASE`` 1 (tracking), ``PASS_COUNT`` incremented, ``REPLAY_COUNT`` unchanged
+     - the stop is lost, with no stop drain and no replay
+   * - ``track_enable`` cleared and set with a stop pending
+     - ``CONTROL`` is written 0 while ``PHASE`` reads 3, then 1 before the pass ends
+     - ``PHASE`` 3 after the write of 0, then 4 and 5 at the end of the pass, ``REPLAY_COUNT`` incremented
+     - the stop takes effect, where the write of 0 should have dropped it
+   * - Read across a core reset
+     - ``rst_n`` falls between the core's answer to a core register read and the port's sampling of it,
+       while ``STATUS.core_ready`` still reads 1
+     - ``reg_rdata`` 0, or a mix of the register's bits and 0, with ``STATUS.refused`` clear
+     - the read returns a value that the register never held
+   * - Events at a BIST start
+     - a BIST start is accepted in the idle phase while events arrive, and a ``CONTROL`` write of 1 reaches
+       the core in the same core cycle or the next
+     - ``EVENT_COUNT`` one or two higher after the run than before the request, ``CONTROL`` 1
+     - the events are counted, the run clears their dirty bits, and no pass or replay ships them
+
+Without the write of 1 the second case ends as specified, with the stop dropped and the phase idle at the end
+of the pass, but ``PHASE`` reads 3 until then.
+
+Host software for these releases avoids the first case by giving a stop only while ``PHASE`` reads 1 and no
+``start_pass`` is outstanding, which means waiting for a running pass to end. Where the stop must be given
+during a pass, the host reads ``REPLAY_COUNT`` before the stop and ``PHASE`` after its ``reg_ack``. ``PHASE``
+3, 4 or 5, or a higher ``REPLAY_COUNT``, shows the stop taken. ``PHASE`` 1 with ``REPLAY_COUNT`` unchanged
+shows it lost, and the stop is given again, which in tracking takes effect at once.
+
+To drop a pending stop, the host writes 0 to ``CONTROL`` and keeps it at 0 until ``PHASE`` reads 0, which the
+pass reaches at its end, and only then writes 1. A write of 1 while ``PHASE`` still reads 3 revives the stop.
+
+For the third case, the host clears ``STATUS.core_reset_seen`` once ``STATUS.core_ready`` reads 1 after each
+core reset, and reads ``STATUS`` after every core register read whose value it uses. If ``core_ready`` then
+reads 0 or ``core_reset_seen`` reads 1, the value is discarded, and the register is read again once the core
+is ready, when it holds its reset value or a later one. A ``STATUS`` read made at once after the answer
+already sees ``core_ready`` at 0 when the fault has occurred, because the port's synchronizer has by then
+taken the fall.
+
+The fourth case is avoided by keeping ``CONTROL`` writes away from the start of a run. The host requests a
+run only while ``CONTROL`` reads 0 and no ``CONTROL`` write is waiting for its ``reg_ack``, and writes
+``CONTROL`` to 1 only once ``PHASE[4]`` has read 1 after the request, which shows the run accepted, or
+``MBIST_STATUS`` has shown the request refused. The block counts no event in the idle phase or during a run,
+so for a run requested with ``CONTROL`` at 0, an ``EVENT_COUNT`` that is higher once done reads 1 than before
+the request shows that the case was met. The entries of those events will not ship, and the migration must
+be started again.
+
+Release 1.4 corrects all four cases by a metal-only ECO on the routed layout of release 1.3. The outcomes are
+specified in Myeik-FME interface, sections Phases and commands, Protocol and Collisions.
+
 
 Status
 ======

@@ -318,7 +318,8 @@ rarely cause but events aimed at one bitmap bank do, at about one event every tw
 
 While ``CONTROL.track_enable`` is 0, every transferred event is dropped. While it is 1, every transferred
 event sets the entry's dirty bit, writes the entry's cache slot with the event word and, outside stop drain and
-replay, appends a log record, and ``EVENT_COUNT`` increments. An event with opcode 0 is handled like the
+replay, appends a log record, and ``EVENT_COUNT`` increments. The events that meet the start of a memory BIST
+run are the one exception, given in section Collisions. An event with opcode 0 is handled like the
 others, so its slot then holds an empty word and the entry later ships from flow-table memory.
 
 The source must send an event only after the matching flow-table write is visible to flow-table reads, because
@@ -448,8 +449,16 @@ answered by the port itself, in a few cycles. The core registers, from ``CONTROL
 into the core domain and take longer.
 
 While the core is not ready (``rst_n`` low, or the zeroing after it not done), an access to a core register is
-answered at once with ``reg_rdata`` 0, its write is dropped, and ``STATUS.refused`` is set. An access already
-waiting for the core when the core enters reset is answered the same way.
+answered at once with ``reg_rdata`` 0, its write is dropped, and ``STATUS.refused`` is set. An access that the
+core has not yet taken when it enters reset is answered the same way.
+
+An access that the core took before it entered reset is answered in one of two ways. If the port receives the
+core's acknowledge while ``STATUS.core_ready`` still reads 1, the answer is an ordinary ``reg_ack``, and a read
+returns the value that its access read, which is the register's value before the reset. If ``core_ready``
+reads 0 by the ``reg_clk`` cycle in which the acknowledge arrives, the access is refused as above, with
+``reg_rdata`` 0 and ``STATUS.refused`` set. A read never returns any other value without ``STATUS.refused``. A
+write answered either way may have acted in the core, and the reset then returns the register to its reset
+value.
 
 Register map
 ------------
@@ -596,9 +605,10 @@ Phases and commands
 -------------------
 
 Writing 1 to ``track_enable`` in the idle phase moves to tracking, and writing 0 in tracking moves back to
-idle. A pass or replay that is running when ``track_enable`` is cleared completes. A stop pending in that pass
-is dropped, because tracking is over. When a pass or replay ends, the phase goes to tracking if
-``track_enable`` is 1 and to idle otherwise.
+idle. A pass or replay that is running when ``track_enable`` is cleared completes. A write of 0 in stop pending
+drops the stop, because tracking is over, and returns the phase to pass, so ``PHASE`` then reads 2. A write of
+1 later in the same pass does not restore the stop, and the pass ends without stop drain or replay. When a
+pass or replay ends, the phase goes to tracking if ``track_enable`` is 1 and to idle otherwise.
 
 A ``CONTROL`` write that reaches the core in the cycle in which a pass or replay ends acts before the end. The
 phase that follows the end is chosen from the value written, and a stop pending in that pass takes effect
@@ -673,10 +683,16 @@ A write of the value that ``track_enable`` already holds changes nothing, and th
      - ignored
 
 A pass or a replay ends after the egress has sent its last beat with ``eg_tlast``, and ``PASS_COUNT`` or
-``REPLAY_COUNT`` then increments. A pending stop takes effect when its pass ends. Stop drain lasts until
-every slice has logged every event taken before the stop, and replay then starts. A command is judged by the
-phase in the core cycle in which it arrives, so a command that arrives as a pass or replay ends may meet
-either phase. The host learns which from ``PHASE``.
+``REPLAY_COUNT`` then increments. A pending stop takes effect when its pass ends if ``track_enable`` is then 1,
+and is dropped otherwise. Stop drain lasts until every slice has logged every event taken before the stop,
+and replay then starts. A command is judged by the phase in the core cycle in which it arrives, so a command
+that arrives as a pass or replay ends may meet either phase. The host learns which from ``PHASE``.
+
+Both the pass and the tracking phase take a stop, so a stop that arrives in the cycle in which a pass ends
+takes effect at the end, as a pending stop does. With ``track_enable`` at 1, ``PASS_COUNT`` increments once for
+the pass, ``PHASE`` reads 4 (stop drain) and then 5 (replay), and when the replay ends ``REPLAY_COUNT``
+increments and the phase goes to tracking or idle by ``track_enable``. If a stop was already pending, the two
+give one stop and one replay.
 
 For the events around a register write, the write acts between its ``reg_req`` and its ``reg_ack``. Events
 transferred before the ``reg_req`` of a ``CONTROL`` write or of a stop in tracking are handled under the old
@@ -866,20 +882,28 @@ Response with an unexpected tag or a wrong index
   own answer.
 
 Register access while the core is in reset
-  As in section Protocol. ``ID``, ``STATUS`` and the unmapped addresses are answered as usual.
+  As in section Protocol. ``ID``, ``STATUS`` and the unmapped addresses are answered as usual. A read that
+  the core took just before the reset is answered with the value it read or refused, as section Protocol
+  gives.
 
 BIST start during traffic
   A start requested in any phase but idle, or while a pass, replay, zeroing or run is in progress, is refused.
   ``MBIST_STATUS.refused`` is set, and tracking, passes and the egress go on undisturbed. A start in the idle
-  phase while events arrive is accepted. ``evt_ready`` then falls, so no event is transferred and none is
-  lost. ``CONTROL`` and ``COMMAND`` writes during a run act as usual, but no event is taken and no harvest
-  starts until the run ends, so a pass started during a run finds every bit clear. The synchronizer of the
-  start level is not reset by ``rst_n``, so a level held high across a core reset makes no new request, and a
-  rising edge that arrives while ``rst_n`` is low is lost without a refusal.
+  phase while events arrive is accepted, and ``evt_ready`` falls one cycle later. Up to two events are transferred
+  in that time, at the edge that accepts the run and at the next one. They are dropped, neither recorded nor
+  counted in ``EVENT_COUNT``, also when a ``CONTROL`` write of 1 reaches the core in the cycle of the acceptance
+  or the next, after which ``CONTROL`` reads 1 and ``PHASE`` reads 1 with ``bist_busy`` set. Such a write has not
+  yet been acknowledged, and section Phases and commands lets events transferred before the acknowledge be handled
+  under the old setting. Every event that ``EVENT_COUNT`` counts is shipped. ``CONTROL`` and ``COMMAND`` writes
+  during a run act as usual, but no event is taken and no harvest starts until the run ends, so a pass started
+  during a run finds every bit clear. The synchronizer of the start level is not reset by ``rst_n``, so a level
+  held high across a core reset makes no new request, and a rising edge that arrives while ``rst_n`` is low is
+  lost without a refusal.
 
 Stop command during a pass
   The stop waits for the pass to end (phase stop pending), then takes effect. The pass ships everything it
-  would have shipped without the stop.
+  would have shipped without the stop. A stop that arrives in the cycle in which the pass ends, and a
+  ``CONTROL`` write of 0 with the stop pending, act as section Phases and commands gives.
 
 ``CONTROL`` write in the cycle in which a pass or replay ends
   The write acts first, and the end chooses the phase from the value written, as in section Phases and
