@@ -291,3 +291,128 @@ Urgent harvest op refused by admission
   op on one of them is in flight, so neither entry can be written back, and word 0 needs a new entry. The urgent
   op is refused, the events keep issuing, and the wait passes 16 + 6 cycles. Test: keep events alternating on
   two words of one bank every cycle while the harvester needs a third word, and check the same bound.
+
+Phase controller model
+----------------------
+
+``phase_ctrl.m`` advances the phase controller of the core by one clock per rule. It holds the command,
+``CONTROL`` and end rules of sections Phases and commands and Collisions of the Myeik-FME interface, as the RTL
+of release 1.4 implements them. With ``RELEASE_1_4`` false it takes the rules of releases 1.1 to 1.3, and with
+``CONTROL_AT_END`` also false those of release 1.0, in which the phase after an end follows ``track_enable`` as
+it was before a ``CONTROL`` write in the same cycle.
+
+.. list-table:: Contents
+   :header-rows: 1
+
+   * - Part
+     - Model
+   * - Phase
+     - idle, tracking, pass, stop pending, stop drain, replay
+   * - ``track_enable``
+     - written by ``CONTROL``
+   * - Stop marker
+     - ``stop_mark``, set in the cycle after a stop is taken
+   * - Pass or replay
+     - its work and flush steps are not modelled, so it can end in any cycle
+   * - Stop drain
+     - can finish in any cycle, and replay then starts
+   * - Register access
+     - at most one in a cycle, a ``CONTROL`` write of 0 or 1, ``COMMAND.start_pass`` or ``COMMAND.stop``
+
+In each cycle the model chooses the access, or none, and whether the running pass or replay ends or the drain
+finishes. Every combination is allowed. The design part computes ``track_next``, ``take_start`` and
+``take_stop`` as the RTL does and updates the phase, ``track_enable`` and ``stop_mark`` from them.
+
+A reference beside the design follows the interface. It judges each command by the phase of its cycle, with
+pass and stop pending taken as one running pass. A stop in tracking is due in its own cycle. A stop during a
+pass, its end cycle included, becomes pending, and a ``CONTROL`` write of 0 during the pass drops it. When the
+pass ends, the pending stop is due if ``track_enable`` is 1 after the write of that cycle. A stop in idle,
+stop drain or replay is ignored, and so is one in the end cycle of a replay.
+
+The interface does not say whether a write of 0 while ``track_enable`` is already 0 drops a pending stop. Such
+a stop was given during a pass after tracking was turned off. The reference drops it, as 1.4's RTL does. With
+the reference changed to keep it, 1.4's rules fail "stop lost" in six cycles: start a pass, write 0, stop,
+write 0, then write 1 in the end cycle. That copy is not kept in the script.
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - Stop at the end of a pass
+     - a stop that arrives in the end cycle of a pass and is due is taken in that cycle
+   * - Stop lost
+     - every other stop that is due is taken in the cycle in which it is due
+   * - Dropped stop
+     - a stop dropped by a write of 0 is not taken, even after a write of 1 later in the same pass
+   * - Marker without a stop
+     - no stop is taken that is not due
+   * - One marker for each replay
+     - the phase is stop drain or replay exactly when one stop has been taken since the last replay ended
+   * - ``PHASE`` and ``track_enable``
+     - in idle and tracking, the phase is tracking exactly when ``track_enable`` is 1, which covers the phase
+       after every end
+
+Together, the first two and the fifth mean that a stop which is due gives one marker and moves to stop drain,
+from which only replay follows. The deadlock check of the script is on but cannot fire, because a cycle with
+no access is always enabled. The three properties that no variant breaks were each seen to fail once on a
+hand-edited copy of the model (a stop in tracking not taken, a stop in replay taken, and stop drain not
+entered after a stop). Those copies are not kept in the script.
+
+Results
+~~~~~~~
+
+These results come from one run of ``make model`` with two threads, on the commit that added this model. Each
+run took less than a second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rules
+     - States
+     - Result
+   * - ``phase_ctrl``
+     - 1.4
+     - 22
+     - no error
+   * - ``phase_ctrl_1_3``
+     - 1.1 to 1.3
+     - 6
+     - stop at the end of a pass fails
+   * - ``phase_ctrl_1_3_clear``
+     - 1.1 to 1.3, no stop in the end cycle of a pass
+     - 14
+     - dropped stop fails
+   * - ``phase_ctrl_1_0``
+     - 1.0, no stop in the end cycle of a pass
+     - 5
+     - ``PHASE`` and ``track_enable`` fails
+
+The traces are short enough to give in full.
+
+Stop in the end cycle of a pass (1.1 to 1.3)
+  Write 1, start a pass, and give the stop in the cycle in which the pass ends. The stop sets stop pending, but
+  the end moves the phase to tracking in the same cycle. ``take_stop`` looks only at the old phase, which is
+  pass, so no marker is sent and the stop is lost.
+
+Stop revived by ``CONTROL`` (1.1 to 1.3)
+  Write 1, start a pass, stop, then write 0, which leaves the phase in stop pending. A write of 1 in the end
+  cycle takes the stop, so a replay runs for a stop that the interface says was dropped.
+
+Phase after a write at the end (1.0)
+  Write 1, start a pass, and write 0 in the cycle in which it ends. The phase goes to tracking while
+  ``track_enable`` is 0.
+
+Left out
+~~~~~~~~
+
+The model has no events, slices, egress or bitmap, so it shows the order of phases and markers and nothing of
+what a replay ships. The register crossing is folded into the core cycle in which the access takes effect,
+and its timing and handshake are left out. The settle count after a start, the slices' held and busy levels and
+the flush are replaced by the free choice of the end and of the drain's finish, so the model does not show that
+a drain or a replay ends. Event handling, ``EPOCH``, the counters, ``phase_idle``, the BIST and core reset are
+left out, and so is the read data of 1.4's register port.

@@ -69,6 +69,12 @@ check bitmap_bank_early_write_back bitmap_bank "skipped read found no word" HOLD
 check bitmap_bank_unbounded_wait bitmap_bank "harvest wait bounded" BOUNDED_WAIT=false
 check bitmap_bank_urgent_refused bitmap_bank "harvest wait bounded" WORDS=3 CHECK_DRAIN=false URGENT_HOLDS_EVENTS=false
 
+# phase controller
+check phase_ctrl phase_ctrl pass
+check phase_ctrl_1_3 phase_ctrl "stop at the end of a pass is lost" RELEASE_1_4=false
+check phase_ctrl_1_3_clear phase_ctrl "dropped stop revived by CONTROL" RELEASE_1_4=false STOP_AT_END=false
+check phase_ctrl_1_0 phase_ctrl "PHASE and track_enable disagree" RELEASE_1_4=false CONTROL_AT_END=false STOP_AT_END=false
+
 if [ "$failures" -ne 0 ]; then
   echo "$failures model run(s) failed" >&2
   exit 1
