@@ -16,7 +16,7 @@
              phase <= PHASE_STOP_PENDING;
            end
 +          // clearing track_enable drops a pending stop
-+          if (write_control && !cross_wdata[0] && phase == PHASE_STOP_PENDING) begin
++          if (write_control && !cross_wdata[0] && track_enable && phase == PHASE_STOP_PENDING) begin
 +            phase <= PHASE_PASS;
 +          end
            if (work_done) begin
