@@ -325,14 +325,16 @@ finishes. Every combination is allowed. The design part computes ``track_next``,
 
 A reference beside the design follows the interface. It judges each command by the phase of its cycle, with
 pass and stop pending taken as one running pass. A stop in tracking is due in its own cycle. A stop during a
-pass, its end cycle included, becomes pending, and a ``CONTROL`` write of 0 during the pass drops it. When the
+pass, its end cycle included, becomes pending, and a ``CONTROL`` write that clears ``track_enable`` during the
+pass drops it. A write of the value that ``track_enable`` already holds changes nothing. When the
 pass ends, the pending stop is due if ``track_enable`` is 1 after the write of that cycle. A stop in idle,
 stop drain or replay is ignored, and so is one in the end cycle of a replay.
 
-The interface does not say whether a write of 0 while ``track_enable`` is already 0 drops a pending stop. Such
-a stop was given during a pass after tracking was turned off. The reference drops it, as 1.4's RTL does. With
-the reference changed to keep it, 1.4's rules fail "stop lost" in six cycles: start a pass, write 0, stop,
-write 0, then write 1 in the end cycle. That copy is not kept in the script.
+A stop given during a pass after tracking was turned off stays pending through a further write of 0, as the
+interface's rule for a write of the value held gives, and is taken if a write of 1 reaches the core by the
+end cycle. 1.4's RTL keeps it so. A first version of 1.4's RTL dropped it on any write of 0, and on that
+version this model failed "stop lost" in six cycles: start a pass, write 0, stop, write 0, then write 1 in the
+end cycle.
 
 Properties
 ~~~~~~~~~~
@@ -347,7 +349,8 @@ Properties
    * - Stop lost
      - every other stop that is due is taken in the cycle in which it is due
    * - Dropped stop
-     - a stop dropped by a write of 0 is not taken, even after a write of 1 later in the same pass
+     - a stop dropped by a write that clears ``track_enable`` is not taken, even after a write of 1 later in the
+       same pass
    * - Marker without a stop
      - no stop is taken that is not due
    * - One marker for each replay
@@ -366,7 +369,8 @@ Results
 ~~~~~~~
 
 These results come from one run of ``make model`` with two threads, on the commit that added this model. Each
-run took less than a second.
+run took less than a second. The four runs were repeated by the same commands with one thread after the rule for a write
+of the value held was added to both the design and the reference, and gave the same states and results.
 
 .. list-table::
    :header-rows: 1

@@ -106,7 +106,7 @@ ruleset access: access_t; ending: boolean; drained: boolean do
         if command_stop & phase = pass then
           next_phase := stop_pending;
         end;
-        if RELEASE_1_4 & write_control & !written & phase = stop_pending then
+        if RELEASE_1_4 & write_control & !written & track_enable & phase = stop_pending then
           next_phase := pass;
         end;
         if pass_over then
@@ -137,7 +137,7 @@ ruleset access: access_t; ending: boolean; drained: boolean do
     -- interface, commands judged by the phase of this cycle
     mark_due := command_stop & phase = tracking & track_enable;
     stop_at_end := command_stop & pass_over;
-    if in_pass() & write_control & !written & pending then
+    if in_pass() & write_control & !written & track_enable & pending then
       pending := false;
       dropped := true;
     end;
