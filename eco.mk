@@ -13,9 +13,11 @@ ECO_BASE = $(LAYOUT_DIR)/6_final.odb
 # Sign-off, the own checks, the records and the hand-off serve the current
 # release, the newest whose release run passed: RELEASE=1.0 points them at the
 # base layout and its configuration, RELEASE=1.2 at the new layout of
-# release12.mk, RELEASE=1.3 at 1.2's layout with spare cells (release13.mk).
+# release12.mk, RELEASE=1.3 at 1.2's layout with spare cells (release13.mk),
+# RELEASE=1.4 at the metal-only ECO on 1.3's layout (release14.mk).
 RELEASE ?= 1.3
 SCAN_SPARES =
+SPARES_USED =
 ifeq ($(RELEASE),1.0)
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 FINAL_DIR := $(LAYOUT_DIR)
@@ -44,8 +46,18 @@ CURRENT_DESIGN_JSON = $(ECO_DESIGN_JSON)
 RELEASE_TARGET = release13
 SCAN_LISTING = doc/scan_chains_1_2.rst
 SCAN_SPARES = --spares spare_
+else ifeq ($(RELEASE),1.4)
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_1_4.toml
+FINAL_DIR := build/release14/layout
+CURRENT_DESIGN_JSON = build/release14/source/design.json
+# release 1.3's layout is the base of the ECO and the start of the frozen
+# table, and release14 builds it
+RELEASE_TARGET = release14
+SCAN_LISTING = doc/scan_chains_1_2.rst
+SCAN_SPARES = --spares spare_
+SPARES_USED = build/release14/layout/spares_used.txt
 else
-$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4, not $(RELEASE))
 endif
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 

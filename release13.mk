@@ -103,8 +103,9 @@ release13-picture:
 		-no_splash -log $(R13_LAYOUT_DIR)/picture.log flow/report.tcl
 
 # The spare list that the hand-off carries for a later metal-only fix: every
-# spare with its place and tie nets, and the free-running clock leaves near
-# each cluster with their arrivals, a corner a session.
+# spare with its place, state and nets, and the free-running clock leaves
+# near each cluster with their arrivals, a corner a session. SPARES_USED
+# names the spares that a fix of the release took.
 SPARE_LIST = $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.txt
 .PHONY: handoff-spares
 handoff-spares:
@@ -117,4 +118,4 @@ handoff-spares:
 			|| { tail -20 $(HANDOFF_DIR)/logs/spare_leaves_$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/spare_list.py $(FINAL_DIR)/6_final.def --slow $(HANDOFF_DIR)/spare_leaves_SS.txt \
-		--fast $(HANDOFF_DIR)/spare_leaves_FF.txt --out $(SPARE_LIST)
+		--fast $(HANDOFF_DIR)/spare_leaves_FF.txt --out $(SPARE_LIST) $(if $(SPARES_USED),--used $(SPARES_USED))

@@ -88,10 +88,73 @@ $(R14_LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/gds.sum $(R14_LAYOUT_DIR)/6_final.d
 		--lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --cells $(CELL_GDS) --allow-empty '^fake' \
 		> $(R14_LAYOUT_DIR)/6_final_gds.log || (cat $(R14_LAYOUT_DIR)/6_final_gds.log; exit 1)
 
-.PHONY: release14 release14-layout
+.PHONY: release14 release14-layout release14-spares release14-port-check release14-equiv spare-list-case
 release14-layout: $(R14_LAYOUT_DIR)/6_final.gds
 
-# the whole of 1.4: 1.3's layout, the ECO on it and the ports a corner a
-# session
+# The spare list of 1.4 marks the spares that the ECO took, and the spare
+# check holds the layout to it.
+R14_SPARES_DIR = $(R14_DIR)/spares
+R14_SPARE_LIST = $(R14_SPARES_DIR)/$(DESIGN_NAME)_spares.txt
+release14-spares:
+	@$(call require,$(R14_LAYOUT_DIR)/6_final.def $(R14_LAYOUT_DIR)/spares_used.txt)
+	$(MAKE) handoff-spares RELEASE=1.4 HANDOFF_DIR=$(R14_SPARES_DIR)
+	$(call spare_check,$(R14_LAYOUT_DIR)/6_final.def) --list $(R14_SPARE_LIST) > $(R14_SPARES_DIR)/spare_check.rpt; \
+		status=$$?; cat $(R14_SPARES_DIR)/spare_check.rpt; exit $$status
+
+# The check must fail on a list with a used spare marked free and a free one
+# marked used.
+spare-list-case:
+	@$(call require,$(R14_LAYOUT_DIR)/6_final.def $(R14_SPARE_LIST))
+	sed -f tests/cases/spare_list_bad.sed $(R14_SPARE_LIST) > $(R14_SPARES_DIR)/case_list.txt
+	test "$$(diff $(R14_SPARE_LIST) $(R14_SPARES_DIR)/case_list.txt | grep -c '^>')" -eq 2
+	! $(call spare_check,$(R14_LAYOUT_DIR)/6_final.def) --list $(R14_SPARES_DIR)/case_list.txt \
+		> $(R14_SPARES_DIR)/case.log 2>&1
+	grep '^FAIL' $(R14_SPARES_DIR)/case.log
+	grep -q '^FAIL spares: spare_c32_or2_1 is used but not marked used' $(R14_SPARES_DIR)/case.log
+	grep -q '^FAIL spares: spare_c05_inv_1 is marked used .* but all its inputs are tied' $(R14_SPARES_DIR)/case.log
+
+release14-port-check:
+	@$(call require,$(R14_LAYOUT_DIR)/6_final.odb $(R14_LAYOUT_DIR)/6_final.spef)
+	pids=; for corner in slow fast; do \
+		FLOW_SETTINGS=$(R12_SETTINGS) PORT_CHECK_CORNER=$$corner PORT_CHECK_DB=$(R14_LAYOUT_DIR)/6_final.odb \
+		PORT_CHECK_SPEF=$(R14_LAYOUT_DIR)/6_final.spef PORT_CHECK_OUT=$(R14_LAYOUT_DIR)/port_check_$$corner.txt \
+		LAYOUT_DIR=$(R14_LAYOUT_DIR) $(LAYOUT) -log $(R14_LAYOUT_DIR)/port_check_$$corner.log \
+		flow/release12/port_check.tcl > /dev/null & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	test $$status -eq 0 || { tail -20 $(R14_LAYOUT_DIR)/port_check_slow.log $(R14_LAYOUT_DIR)/port_check_fast.log; exit 1; }
+	$(PYTHON) scripts/port_check.py $(R14_LAYOUT_DIR)/port_check_slow.txt $(R14_LAYOUT_DIR)/port_check_fast.txt \
+		--settings $(R12_SETTINGS)
+
+# the whole of 1.4: 1.3's layout, the ECO on it, the spares against the
+# spare list and the ports a corner a session
 release14: release13 release14-synth
 	$(MAKE) release14-layout
+	$(MAKE) release14-spares
+	$(MAKE) release14-port-check
+
+# 1.4's final netlist against the patched RTL, with the proof of its
+# synthesis
+release14-equiv:
+	@$(call require,$(R14_LAYOUT_DIR)/6_final.odb)
+	rm -rf $(R14_DIR)/equiv/6_final
+	$(MAKE) equiv DESIGN_JSON=$(R14_DESIGN_JSON) SYNTH_DIR=$(R14_SYNTH_DIR) EQUIV_DIR=$(R14_DIR)/equiv \
+		EQUIV_LAYOUT_DIR=$(R14_LAYOUT_DIR) EQUIV_LAYOUT_PREREQ= EQUIV_LAYOUT_STAGES=6_final
+
+# The layers whose shapes differ from 1.3's GDS, and the via cells whose
+# placements do: routing may change M2 to M7 and V1 to V6 alone, and the
+# placements of cells and fillers none.
+R14_LAYERS = 20/0 30/0 40/0 50/0 60/0 70/0 VIA_VIA12 VIA_VIA23 VIA_VIA34 VIA_VIA45 VIA_VIA56 VIA_VIA67
+layer_diff = $(GDS_PYTHON) scripts/layer_diff.py $(R13_LAYOUT_DIR)/6_final.gds $(R14_LAYOUT_DIR)/6_final.gds \
+	--names $(PLATFORM_DIR)/KLayout/asap7.lyp --only $(1)
+.PHONY: release14-layers layer-diff-case
+release14-layers:
+	@$(call require,$(R13_LAYOUT_DIR)/6_final.gds $(R14_LAYOUT_DIR)/6_final.gds)
+	$(call layer_diff,$(R14_LAYERS)) > $(R14_LAYOUT_DIR)/layers.rpt; status=$$?; cat $(R14_LAYOUT_DIR)/layers.rpt; \
+		exit $$status
+
+# The comparison must fail when M2 and V1 may not change.
+layer-diff-case:
+	@$(call require,$(R13_LAYOUT_DIR)/6_final.gds $(R14_LAYOUT_DIR)/6_final.gds)
+	! $(call layer_diff,$(filter-out 20/0 VIA_VIA12,$(R14_LAYERS))) > $(R14_LAYOUT_DIR)/layers_case.log 2>&1
+	grep '^FAIL' $(R14_LAYOUT_DIR)/layers_case.log
+	grep -q '^FAIL layer diff: layer 20/0 (M2) differs' $(R14_LAYOUT_DIR)/layers_case.log

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Spare cells of a final layout against the spare plan: every cluster holds
-every kind, its inputs are tied by its own tie cells, and every register lies
-within the distance rule of a cluster."""
+every kind, the inputs of its free spares are tied by its own tie cells, and
+every register lies within the distance rule of a cluster. With a spare list,
+the spares that it marks used are those of the layout that a fix has taken,
+and the free ones are counted by kind and cluster."""
 
 import argparse
 import re
@@ -44,6 +46,20 @@ def read_table(path):
     return rules, kinds, ties
 
 
+def read_marks(path):
+    marks = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0] != 'cell':
+            continue
+        if len(words) < 6 or words[5] not in ('free', 'used'):
+            fail([f'{path}:{number}: cannot read the state of "{line.strip()}"'])
+        marks[words[1].replace('\\', '')] = words[5]
+    if not marks:
+        fail([f'{path} lists no spare'])
+    return marks
+
+
 def read_lef(paths):
     masters = {}
     for path in paths:
@@ -72,6 +88,7 @@ def main():
     parser.add_argument('def_file')
     parser.add_argument('--table', required=True)
     parser.add_argument('--lef', nargs='+', required=True)
+    parser.add_argument('--list', help='spare list whose cells are marked free or used')
     args = parser.parse_args()
     rules, kinds, ties = read_table(args.table)
     masters = read_lef(args.lef)
@@ -118,8 +135,14 @@ def main():
     if not registers:
         fail([f'{args.def_file} has no registers'])
 
+    marks = read_marks(args.list) if args.list else {}
     clusters = defaultdict(dict)
     errors = []
+    if args.list:
+        for name in sorted(set(spares) - set(marks)):
+            errors.append(f'{name} is not in {args.list}')
+        for name in sorted(set(marks) - set(spares)):
+            errors.append(f'{args.list} names {name}, which is no spare of the layout')
     for name, (master, centre) in spares.items():
         match = NAME.match(name)
         if not match:
@@ -130,6 +153,8 @@ def main():
         fail([f'no spare cluster in {args.def_file}'])
 
     centroids = {}
+    free_cells = defaultdict(list)
+    used_cells = []
     by_kind = Counter()
     by_region = Counter()
     for number, cells in sorted(clusters.items()):
@@ -161,19 +186,34 @@ def main():
                 for pin, direction in masters[master][2].items():
                     for net in pins_on_nets.get((name, pin), []):
                         tie_nets[net] = name
+        # A spare is taken when an input leaves its tie net or its output
+        # drives a net, and the list must say so.
         loads = Counter()
         for name, (kind, master, _) in cells.items():
             if kind in ties:
                 continue
+            taken = []
             for pin, direction in masters[master][2].items():
                 nets = pins_on_nets.get((name, pin), [])
                 if direction == 'INPUT':
                     if len(nets) != 1 or nets[0] not in tie_nets:
-                        errors.append(f'{name}/{pin} is not tied by a tie cell of cluster {number}')
+                        taken.append(f'{name}/{pin} is not tied by a tie cell of cluster {number}')
                     else:
                         loads[nets[0]] += 1
                 elif nets:
-                    errors.append(f'{name}/{pin} drives {nets[0]}, a spare output must be open')
+                    taken.append(f'{name}/{pin} drives {nets[0]}, a spare output must be open')
+            mark = marks.get(name, 'free')
+            if mark == 'free':
+                free_cells[kind].append(number)
+                if taken and args.list:
+                    errors.append(f'{name} is used but not marked used in {args.list} ({taken[0]})')
+                else:
+                    errors.extend(taken)
+            elif not taken:
+                errors.append(f'{name} is marked used in {args.list} but all its inputs are tied and its '
+                              f'output is open')
+            else:
+                used_cells.append(name)
         for net, count in loads.items():
             if count > rules['tie_fanout']:
                 errors.append(f'{tie_nets[net]} ties {count} inputs, over {rules["tie_fanout"]:.0f}')
@@ -195,8 +235,28 @@ def main():
     print(f'registers: {len(registers)}, nearest cluster at most {distances[-1]:.1f} um '
           f'(median {distances[len(distances) // 2]:.1f}), rule {rules["distance_um"]:.0f} um; '
           f'second nearest at most {second[-1]:.1f} um (median {second[len(second) // 2]:.1f})')
+    if args.list:
+        print(f'spares used: {len(used_cells)}' + (f' ({", ".join(sorted(used_cells))})' if used_cells else ''))
+        print('free spares by kind: nearest cluster with one free, at most and median over the registers')
+        for kind in kinds:
+            holding = set(free_cells[kind])
+            reach = sorted(min(abs(c[0] - centroids[n][0]) + abs(c[1] - centroids[n][1]) for n in holding)
+                           for _, c in registers) if holding else []
+            figures = f'{reach[-1]:.1f} um, {reach[len(reach) // 2]:.1f} um' if reach else 'none free'
+            over_rule = ' (over the rule)' if reach and reach[-1] > rules['distance_um'] else ''
+            print(f'  {kind:<6} {len(free_cells[kind]):>4} free in {len(holding):>2} clusters, {figures}{over_rule}')
+        print('free spares by cluster (kinds with fewer free than the plan):')
+        for number in sorted(clusters):
+            short = [f'{kind} {sum(1 for n in free_cells[kind] if n == number)} of {kinds[kind][1]}'
+                     for kind in kinds if sum(1 for n in free_cells[kind] if n == number) < kinds[kind][1]]
+            free_count = sum(1 for kind in kinds for n in free_cells[kind] if n == number)
+            print(f'  cluster {number}: {free_count} free' + (f', {", ".join(short)}' if short else ''))
     if errors:
         fail(errors)
+    if args.list:
+        print('PASS spares: every cluster holds every kind, the free ones tied by its own tie cells, the used ones '
+              'as the list marks them, and every register lies within the distance rule')
+        return
     print('PASS spares: every cluster holds every kind, tied by its own tie cells, '
           'and every register lies within the distance rule')
 

@@ -36,6 +36,7 @@ def main():
     parser.add_argument('--fast', required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('--nearest', type=int, default=3)
+    parser.add_argument('--used', help='file of the spares that a fix takes, a name a line')
     args = parser.parse_args()
     slow = read_leaves(args.slow)
     fast = read_leaves(args.fast)
@@ -66,6 +67,12 @@ def main():
                 nets[cell].append((pin, net))
     if not cells:
         fail(f'no spare in {args.def_file}')
+    used = set()
+    if args.used:
+        used = {line.strip() for line in open(args.used) if line.strip()}
+        unknown = sorted(used - set(cells))
+        if unknown:
+            fail(f'{args.used} names {", ".join(unknown)}, which are no spares of {args.def_file}')
 
     clusters = defaultdict(list)
     for name, (master, x, y) in sorted(cells.items()):
@@ -85,13 +92,15 @@ def main():
             out.write(f'\ncluster {number} centre {cx:.2f} {cy:.2f}\n')
             for name, master, x, y in members:
                 pins = ' '.join(f'{pin}:{net}' for pin, net in sorted(nets.get(name, [])))
-                out.write(f'cell {name} {master} {x:.3f} {y:.3f} free {pins}\n')
+                state = 'used' if name in used else 'free'
+                out.write(f'cell {name} {master} {x:.3f} {y:.3f} {state} {pins}\n')
             near = sorted(free, key=lambda n: abs(free[n][2] - cx) + abs(free[n][3] - cy))[:args.nearest]
             for leaf in near:
                 driver, _, x, y, sinks, arrival, slew = slow[leaf]
                 out.write(f'leaf {leaf} {driver} {abs(x - cx) + abs(y - cy):.1f} {sinks} {arrival:.1f} '
                           f'{fast[leaf][5]:.1f} {slew:.1f} {fast[leaf][6]:.1f}\n')
-    print(f'spare list: {len(cells)} cells in {len(clusters)} clusters, {len(free)} free-running leaves, '
+    print(f'spare list: {len(cells)} cells in {len(clusters)} clusters, {len(used)} of them used, '
+          f'{len(free)} free-running leaves, '
           f'written to {args.out}')
 
 

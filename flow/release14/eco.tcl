@@ -105,4 +105,9 @@ if {[llength $added] || [array size before] || [llength $resized] || [llength $m
     error "eco14: cells of the base were added, removed, resized or moved (5_3_eco14_changes.rpt)"
 }
 
+# the spares that the fix takes, for the spare list of the release
+set used [open $layout_dir/spares_used.txt w]
+puts $used [join [lsort $eco_spares] \n]
+close $used
+
 write_db $layout_dir/5_3_eco.odb
