@@ -158,3 +158,19 @@ layer-diff-case:
 	! $(call layer_diff,$(filter-out 20/0 VIA_VIA12,$(R14_LAYERS))) > $(R14_LAYOUT_DIR)/layers_case.log 2>&1
 	grep '^FAIL' $(R14_LAYOUT_DIR)/layers_case.log
 	grep -q '^FAIL layer diff: layer 20/0 (M2) differs' $(R14_LAYOUT_DIR)/layers_case.log
+
+# the layout picture of release 1.4, and crops of the ECO with the spares
+# that it took and the base cells whose pins moved marked
+.PHONY: release14-picture
+R14_PICTURE_PHASE = spare_c32_(or2|and3|aoi21)_1|u_phase_ctrl\._(1658|2203|1717)_
+R14_PICTURE_INTAKE = spare_c(15_nand2|15_buf|01_or2)_1|u_intake\._403_
+release14-picture:
+	@$(call require,$(R14_LAYOUT_DIR)/6_final.def $(R14_LAYOUT_DIR)/6_final.gds)
+	LAYOUT_DIR=$(R14_LAYOUT_DIR) LAYOUT_PICTURE=doc/layout_1_4.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit \
+		-no_splash -log $(R14_LAYOUT_DIR)/picture.log flow/report.tcl
+	$(GDS_PYTHON) scripts/eco_picture.py $(R14_LAYOUT_DIR)/6_final.gds doc/eco2_phase.png \
+		--def $(R14_LAYOUT_DIR)/6_final.def --lef $(SC_LEFS) --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
+		--match '$(R14_PICTURE_PHASE)' --width 700 --show 7/0 --before $(R13_LAYOUT_DIR)/6_final.gds
+	$(GDS_PYTHON) scripts/eco_picture.py $(R14_LAYOUT_DIR)/6_final.gds doc/eco2_intake.png \
+		--def $(R14_LAYOUT_DIR)/6_final.def --lef $(SC_LEFS) --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
+		--match '$(R14_PICTURE_INTAKE)' --width 1200 --show 7/0 --before $(R13_LAYOUT_DIR)/6_final.gds

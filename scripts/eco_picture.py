@@ -39,6 +39,9 @@ def main():
     parser.add_argument("--match", required=True, help="regular expression for the names of the cells to mark")
     parser.add_argument("--show", nargs="+", default=["7/0", "19/0", "20/0", "30/0"],
                         help="layers drawn, as layer/datatype")
+    parser.add_argument("--before", help="GDS before the ECO: the routing shapes that differ are drawn over the picture")
+    parser.add_argument("--routing", nargs="+", default=["20/0", "30/0", "40/0", "50/0", "60/0", "70/0"],
+                        help="routing layers compared with --before, as layer/datatype")
     parser.add_argument("--margin", type=float, default=6.0)
     parser.add_argument("--width", type=int, default=900)
     args = parser.parse_args()
@@ -72,10 +75,38 @@ def main():
         marker = lay.Marker(view)
         markers.append(marker)
         marker.set(box)
-        marker.color = 0xD00000
-        marker.frame_color = 0xD00000
+        marker.color = 0x00A000 if args.before else 0xD00000
+        marker.frame_color = 0x00A000 if args.before else 0xD00000
         marker.line_width = 3
         marker.dither_pattern = 1
+    # wires of the ECO in red and those that it removed in blue, top cell alone
+    if args.before:
+        changed = 0
+        after_layout = view.cellview(0).layout()
+        before_layout = db.Layout()
+        before_layout.read(args.before)
+        crop = area.to_itype(after_layout.dbu)
+        for spec in args.routing:
+            layer, datatype = (int(part) for part in spec.split("/"))
+            regions = []
+            for layout in (before_layout, after_layout):
+                region = db.Region()
+                index = layout.find_layer(layer, datatype)
+                top = layout.top_cells()[0]
+                if index is not None:
+                    region.insert(top.shapes(index))
+                regions.append(region & db.Region(crop))
+            for region, colour in ((regions[1] - regions[0], 0xD00000), (regions[0] - regions[1], 0x0050D0)):
+                for polygon in region.each():
+                    marker = lay.Marker(view)
+                    markers.append(marker)
+                    marker.set(polygon.to_dtype(after_layout.dbu))
+                    marker.color = colour
+                    marker.frame_color = colour
+                    marker.line_width = 2
+                    marker.dither_pattern = 0
+                    changed += 1
+        print(f"{args.png}: {changed} routing shapes that differ from {args.before}")
     height = int(args.width * area.height() / area.width())
     view.save_image(args.png, args.width, height)
     print(f"{args.png}: {len(boxes)} cells marked in {area}")
