@@ -1,4 +1,4 @@
-# Mutant draw 105 against the phase controller of the patched source, two
+# Mutant draw 105 against the phase controller of the current release, two
 # slices, with registers free (not paired one to one) from a reset of one
 # cycle (mutants.mk). The reference is the controller without its assertions;
 # the netlist is synthesis of the mutant. The case runs release 1.0's
@@ -23,8 +23,8 @@ define mutant_105
 		test $$status -eq $(3) || { echo "$(1): exit status $$status, $(3) expected"; exit 1; }
 endef
 
-mutant-105: $(ECO_DESIGN_JSON)
-	$(call mutant_105,$(MUTANT_DIR)/105/proof,$(ECO_SOURCE)/rtl/fme_phase_ctrl.sv,0)
+mutant-105: $(CURRENT_DESIGN_JSON)
+	$(call mutant_105,$(MUTANT_DIR)/105/proof,$(dir $(CURRENT_DESIGN_JSON))rtl/fme_phase_ctrl.sv,0)
 
 mutant-105-case:
 	$(call mutant_105,$(MUTANT_DIR)/105/case,rtl/fme_phase_ctrl.sv,1)
