@@ -22,8 +22,8 @@ The last column names the runs that cover each finding:
 * the Murphi models tracking and bitmap_bank, and the variants that must fail, as the document Protocol
   models, section Results, lists them,
 * the run records of synthesis, the floorplan, the early IR analysis and placement,
-* the bench runs of release 1.4, which run on 1.4's RTL and must fail on 1.3's, and the Murphi model
-  phase_ctrl.
+* the bench runs of release 1.4, phase_end and crossings, which run on 1.4's RTL and must fail on 1.3's
+  (``make release14-bench-cases``), and the Murphi model phase_ctrl with its variants for 1.3's rules.
 
 A run marked planned has not been run.
 
@@ -373,8 +373,8 @@ A run marked planned has not been run.
      - high
      - The stop rule also takes a stop that arrives in the end cycle of a pass (one OR2). It takes effect at
        the end as a pending stop does, and a stop already pending still gives one stop.
-     - bench run of release 1.4 with a stop in the end cycle of a pass (planned), Murphi model phase_ctrl
-       (planned)
+     - bench run phase_end (a stop at each cycle from three before the end of a pass to three after it),
+       Murphi model phase_ctrl and its variant phase_ctrl_1_3 (``bench_04``, ``eco_02``)
    * - R-1.4-2
      - A stop is pending in a pass, and ``CONTROL`` is written 0 and then 1 before the pass ends. The phase
        stays at stop pending, and the stop takes effect at the end, where the interface drops a pending stop
@@ -382,8 +382,8 @@ A run marked planned has not been run.
      - medium
      - A ``CONTROL`` write of 0 in stop pending returns the phase to pass (a few gates). ``PHASE`` reads 2
        after it, a later write of 1 does not revive the stop, and the pass ends without marker or replay.
-     - bench run of release 1.4 with ``CONTROL`` cleared and set while a stop is pending (planned), Murphi
-       model phase_ctrl (planned)
+     - bench run phase_end (``CONTROL`` cleared before or after the stop and set before, at or after the
+       end), Murphi model phase_ctrl and its variant phase_ctrl_1_3_clear (``bench_04``, ``eco_02``)
    * - R-1.4-3
      - A read of ``PASS_COUNT`` (``0x30``) is answered by the core, its acknowledge is synchronized into the
        ``reg_clk`` domain, and ``rst_n`` falls 1 ns later. The reset clears the core's read data register
@@ -392,7 +392,8 @@ A run marked planned has not been run.
      - high
      - The read data register has no reset and loads only on an access, so the port returns the value that
        the access read. If the port sees the core leave ready first, the read is refused.
-     - bench run of release 1.4 with a core reset just after a read's acknowledge (planned)
+     - bench run crossings (a core reset moved one core cycle at a time across reads of ``PASS_COUNT`` and
+       ``EPOCH``) (``bench_04``, ``eco_02``)
    * - R-1.4-4
      - In the idle phase with an event every cycle, a TAP BIST start is accepted in core cycle T and a
        ``CONTROL`` write of 1 reaches the core in cycle T or T+1. The idle flag that gates the start is
@@ -401,10 +402,11 @@ A run marked planned has not been run.
        pass or replay ships them.
      - high
      - An event is recorded only while events are enabled, with the core ready and no run active (an AND2
-       becomes an AND3). The events arrive before the write's ``reg_ack``, where the interface allows the old
-       setting, so dropping them meets it.
-     - bench run of release 1.4 with a ``CONTROL`` write of 1 at an accepted BIST start while events arrive
-       every cycle (planned)
+       becomes an AND3; in the metal fix, an OR2 on the ``~track_enable`` input of the event's NOR). The events
+       arrive before the write's ``reg_ack``, where the interface allows the old setting, so dropping them
+       meets it.
+     - bench run crossings (a BIST start moved one core cycle at a time against a ``CONTROL`` write of 1,
+       under an event every cycle) (``bench_04``, ``eco_02``)
 
 The review of the spare plan found these cases sound: release 1.1's fix from one cluster, a missed state bit
 in a harvester from its slice's clusters, the tie arithmetic and fanout, outputs that stay still, a clock pin

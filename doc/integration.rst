@@ -354,6 +354,12 @@ Such a fix changes the netlists, the SPEF and the timing models, and leaves the 
 fix uses keeps its name and is marked used in the fix's spare list. The spares are out of the scan chains,
 so the logic of a fix loses test coverage until a new layout stitches its registers.
 
+Release 1.4 is such a fix (run record ``eco_02``). It takes six spares, an OR2, an AND3 and an AOI21 of
+cluster 32 beside the phase controller, a NAND2 and a BUFx4 of cluster 15 in the centre column and an OR2 of
+cluster 01 in the west band, and moves one pin of the base without a spare. Its spare list marks them used.
+Every other kind is still within 35.6 um of every register, and a free OR2 within 45.7 um. The fix changed
+M2 to M7 and V1 to V6, and nothing on M1, M8, M9 or below.
+
 
 Errata
 ======
