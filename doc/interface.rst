@@ -605,10 +605,13 @@ Phases and commands
 -------------------
 
 Writing 1 to ``track_enable`` in the idle phase moves to tracking, and writing 0 in tracking moves back to
-idle. A pass or replay that is running when ``track_enable`` is cleared completes. A write of 0 in stop pending
-drops the stop, because tracking is over, and returns the phase to pass, so ``PHASE`` then reads 2. A write of
-1 later in the same pass does not restore the stop, and the pass ends without stop drain or replay. When a
-pass or replay ends, the phase goes to tracking if ``track_enable`` is 1 and to idle otherwise.
+idle. A pass or replay that is running when ``track_enable`` is cleared completes. A write that clears
+``track_enable`` in stop pending drops the stop, because tracking is over, and returns the phase to pass, so
+``PHASE`` then reads 2. A write of 1 later in the same pass does not restore the stop, and the pass ends
+without stop drain or replay. A stop given in a pass after ``track_enable`` was cleared stays pending through
+further writes of 0, which change nothing, and takes effect at the end if a write of 1 has set
+``track_enable`` by then. When a pass or replay ends, the phase goes to tracking if ``track_enable`` is 1 and
+to idle otherwise.
 
 A ``CONTROL`` write that reaches the core in the cycle in which a pass or replay ends acts before the end. The
 phase that follows the end is chosen from the value written, and a stop pending in that pass takes effect
@@ -903,7 +906,8 @@ BIST start during traffic
 Stop command during a pass
   The stop waits for the pass to end (phase stop pending), then takes effect. The pass ships everything it
   would have shipped without the stop. A stop that arrives in the cycle in which the pass ends, and a
-  ``CONTROL`` write of 0 with the stop pending, act as section Phases and commands gives.
+  ``CONTROL`` write that clears ``track_enable`` with the stop pending, act as section Phases and commands
+  gives.
 
 ``CONTROL`` write in the cycle in which a pass or replay ends
   The write acts first, and the end chooses the phase from the value written, as in section Phases and
