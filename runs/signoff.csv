@@ -56,6 +56,25 @@ myeik_fme_1_3,setup_slack_ns,0.018668
 myeik_fme_1_3,synth_cells,82958
 myeik_fme_1_3,timed_endpoints,223806
 myeik_fme_1_3,wire_length_um,1.00928e+06
+myeik_fme_1_4,bench_cycles,10777
+myeik_fme_1_4,bench_entries_per_slice_cycle,1
+myeik_fme_1_4,bench_events_per_cycle,1
+myeik_fme_1_4,bench_mbist_cycles,12806
+myeik_fme_1_4,bench_peak_end_ns,5004.16
+myeik_fme_1_4,bench_peak_start_ns,4127.36
+myeik_fme_1_4,cell_area_um2,16717.4
+myeik_fme_1_4,core_area_um2,65960.4
+myeik_fme_1_4,die_area_um2,68259.6
+myeik_fme_1_4,excepted_endpoints,7150
+myeik_fme_1_4,exceptions,27
+myeik_fme_1_4,hold_slack_ns,0.008612
+myeik_fme_1_4,max_delays_ns,24.64
+myeik_fme_1_4,period_ns,0.64
+myeik_fme_1_4,power_mw,87.0087
+myeik_fme_1_4,setup_slack_ns,0.017678
+myeik_fme_1_4,synth_cells,82321
+myeik_fme_1_4,timed_endpoints,223806
+myeik_fme_1_4,wire_length_um,1.00959e+06
 myeik_fme_eco1,bench_cycles,10777
 myeik_fme_eco1,bench_entries_per_slice_cycle,1
 myeik_fme_eco1,bench_events_per_cycle,1
