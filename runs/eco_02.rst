@@ -202,7 +202,29 @@ Endpoint             1.3                   1.4
 (+16.5 to +16.9 ps) and the flow-table channel (+75.8 to +82.8 ps), and hold fell by 1.5 ps at every port
 group (event bus +11.6 to +10.1 ps); this even shift of every group was not traced to its cause.
 
-SIGNOFF_FIGURES
+Sign-off
+--------
+
+The whole sign-off run ``signoff_08`` of commit 096fbc2 from a clean checkout gave SIGNOFF PASS with the
+release's goals met (``runs/signoff_08.rst``). Its timing is the sign-off's own, a corner a scene:
+
+=======================  ==========================  ==========================
+Figure                   1.3 (``signoff_07``)        1.4 (``signoff_08``)
+=======================  ==========================  ==========================
+setup at SS, ``func``,   +18.7 ps                    +17.7 ps
+``capture``, ``mbist``
+setup at SS, ``shift``   -                           +347.6 ps
+hold at FF, every mode   +9.7 ps                     +8.6 ps
+power at the workload    87.01 mW                    87.01 mW
+nets rerouted            339                         24
+router violations        0                           0
+cells added, removed,    1,300, 0, 0, 0              0, 0, 0, 0
+resized, moved
+=======================  ==========================  ==========================
+
+The worst endpoints of every mode are event bus inputs, which the ECO does not touch, and their setup and
+hold came back to release 1.2's figures (+18.4 and +8.6 ps in ``signoff_06``). Power at the workload moved
+by less than 0.001 mW. The frozen table kept ports, pins, pin order, outline and base layers.
 
 .. image:: ../doc/eco2_phase.png
    :width: 300
