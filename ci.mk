@@ -129,10 +129,13 @@ flow-check-case:
 
 # The bench must fail on each deliberate fault: the patch goes onto a copy
 # of the current RTL file, and the run named beside it must end in a fail.
-# The cases run on the source of the current release. For 1.1 one case takes
-# the phase controller back to 1.0, where the run control_end must fail.
+# The cases run on the source of the current release. From 1.1 on one case
+# takes the phase controller back to 1.0's ends, where the run control_end
+# must fail; 1.4's controller takes a patch of its own.
 BENCH_CASES = bench_tap_status_early:bist bench_harvest_urgent_late:starvation
-ifneq ($(RELEASE),1.0)
+ifeq ($(RELEASE),1.4)
+BENCH_CASES += bench_control_at_end_1_0_on_1_4:control_end
+else ifneq ($(RELEASE),1.0)
 BENCH_CASES += bench_control_at_end_1_0:control_end
 endif
 
