@@ -50,6 +50,12 @@ Run                        Stage reached  WNS   TNS     Hold  Overflow  DRC  Are
 `spares_01`_, release 1.3  GDS            +12   0       +12   -         0    42,466      98,709
 `signoff_07`_              SIGNOFF PASS   +19   0       +10   0         0    42,466      98,709
 `release_1_3`_, release    SIGNOFF PASS   +19   0       +10   0         0    42,466      98,709
+`eco_02`_, version 1       ECO, routed    -12   -12     +12   -         0    42,466      98,709
+`eco_02`_, version 2       GDS            +5    0       +12   -         0    42,466      98,709
+`eco_02`_, version 3       GDS            +9    0       +12   -         0    42,466      98,709
+`eco_02`_, wires M2 to M5  GDS            +12   0       +12   -         0    42,466      98,709
+`eco_02`_, release 1.4     GDS            +12   0       +12   -         0    42,466      98,709
+`signoff_08`_              SIGNOFF PASS   +18   0       +9    0         0    42,466      98,709
 =========================  =============  ====  ======  ====  ========  ===  ==========  =======
 
 Area is the cells' and the macros' area by Liberty. The worst slack of synthesis is
@@ -76,7 +82,10 @@ mode, and the rebuilt base is the layout of ``signoff_02`` built again. For rele
 mutant survivors of the current draw, `hold_01`_ traces release 1.2's hold buffers to their causes,
 `records_04`_ holds the test records and the zeroing power, `handoff_04`_ the hand-off views and the
 spare list, `ci_04`_ the wall time of ``make ci`` on release 1.3, and `bench_03`_ the proofs of mutant draws
-97 and 105 as they now run from the repository. The slack of ``spares_01`` is the flow's final report, both corners in one session; 1.3's cells
+97 and 105 as they now run from the repository. For release 1.4, `bench_04`_ records the bench runs of the
+four faults and the collisions that the runs meet, `bench_05`_ the mutant survivors of the new draw,
+`records_05`_ the test records, `handoff_05`_ the hand-off views and the spare list, and the slack of
+``eco_02`` is the flow's, its hold the func scene's at the fast corner. The slack of ``spares_01`` is the flow's final report, both corners in one session; 1.3's cells
 include its 1,300 spare and tie cells.
 
 .. _signoff_01: signoff_01.rst
@@ -124,3 +133,9 @@ include its 1,300 spare and tie cells.
 .. _release_1_3: release_1_3.rst
 .. _ci_04: ci_04.rst
 .. _bench_03: bench_03.rst
+.. _eco_02: eco_02.rst
+.. _signoff_08: signoff_08.rst
+.. _bench_04: bench_04.rst
+.. _bench_05: bench_05.rst
+.. _records_05: records_05.rst
+.. _handoff_05: handoff_05.rst
