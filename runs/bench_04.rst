@@ -18,12 +18,13 @@ try meets the faulty cycle, and that failure is the evidence that the sweep reac
 Runs
 ----
 
-Every figure below is from the working tree after fd7522e with this patch, one run at a time.
+Every figure below is from the working tree after fd7522e with this patch, one run at a time, except the
+``phase_end`` row, which is from the working tree after 60078d8 with its tries at releases 14 to 16.
 
 ===============  =====================  ===========  =======  ==========
 Run (plusargs)   1.3's RTL              1.4's RTL    Cycles   Wall time
 ===============  =====================  ===========  =======  ==========
-``phase_end``    BENCH FAIL, 16 errors  BENCH PASS   111,133  5.3 s
+``phase_end``    BENCH FAIL, 16 errors  BENCH PASS   131,633  6.0 s
 ``crossings``    BENCH FAIL, 28 errors  BENCH PASS   167,508  6.1 s
 ===============  =====================  ===========  =======  ==========
 
@@ -32,21 +33,36 @@ included. The four runs that these two replace took 646,990 cycles together (``r
 
 phase_end
   The access leaves at one ``reg_clk`` phase against ``clk`` while the last beat of a held pass waits, and
-  ``eg_tready`` rises 12 to 18 core cycles later, so that the end of the pass falls from three cycles after
-  the access's arrival to three before it. The ``registers`` run finds that a ``PASS_COUNT`` read meets the
+  ``eg_tready`` rises 12 to 18 core cycles later, so that the end of the pass moves from three cycles before
+  the access's arrival to three after it. The ``registers`` run finds that a ``PASS_COUNT`` read meets the
   end at release 15 (``control_end``). A stop at every release must be followed by exactly one replay, and
   the next pass must ship only its own three entries. The stop with a stop already pending and start_pass
-  with a stop pending are tried at release 15 alone. A stop is then given with ``CONTROL`` = 0 before or
-  after it, followed by no set, a set before the end, or a set timed by releases 12 to 18. ``PHASE`` must
-  read 2 after the write of 0, no replay may run, and a later pass must ship the events that were logged
-  for it. On 1.3 the stop at release 15 is lost, ``PHASE`` reads 3 after every write of 0, and a set that
-  reaches the core by the end (releases 15 to 18, and the set before the end) revives the stop::
+  with a stop pending are tried at releases 14 to 16, the end cycle and the cycles on either side, with the
+  same checks. At release 14 the command reaches the core in the first cycle of stop drain, and
+  ``make release14-cover`` counts one stop and one start_pass there. Release 18 was not added, because its
+  command arrives three cycles before the end and meets stop pending. A trial of releases 12 to 18 with the
+  monitor printing each command's phase showed stop drain at 12 to 14 and stop pending at 15 to 18.
+
+  A stop is then given with ``CONTROL`` = 0 before or after it, followed by no set, a set before the end, or
+  a set timed by releases 12 to 18. ``PHASE`` must read 2 after the write of 0, no replay may run, and a
+  later pass must ship the events that were logged for it. On 1.3 the stop at release 15 is lost, ``PHASE``
+  reads 3 after every write of 0, and a set that reaches the core by the end (releases 15 to 18, and the set
+  before the end) revives the stop::
 
     ERROR at 12069.300 ns: stop at the end of a pass, release 15: REPLAY_COUNT went from 3 to 3, expected 1 replay
     ERROR at 13465.300 ns: start_pass after stop at the end of a pass: the pass shipped 7 entries, expected 3
-    ERROR at 32861.300 ns: PHASE after CONTROL 0 with a stop pending, stop then CONTROL 0, no CONTROL 1 reads 00000003, expected 00000002
-    ERROR at 40865.300 ns: stop then CONTROL 0, CONTROL 1 before the end: REPLAY_COUNT went from 0 to 1, expected 0 replays
-    ERROR at 61765.300 ns: stop then CONTROL 0, CONTROL 1 at the end, release 15: REPLAY_COUNT went from 0 to 1, expected 0 replays
+    ERROR at 45981.300 ns: PHASE after CONTROL 0 with a stop pending, stop then CONTROL 0, no CONTROL 1 reads 00000003, expected 00000002
+    ERROR at 53985.300 ns: stop then CONTROL 0, CONTROL 1 before the end: REPLAY_COUNT went from 0 to 1, expected 0 replays
+    ERROR at 74885.300 ns: stop then CONTROL 0, CONTROL 1 at the end, release 15: REPLAY_COUNT went from 0 to 1, expected 0 replays
+
+  The tries with a stop pending pass on 1.3 as well, since 1.3 takes a pending stop in every cycle around
+  the end. They were seen to fail on two edits of 1.4's phase controller in a scratch copy that was not
+  kept, one that starts a pass on start_pass in stop drain and one that leaves stop drain for tracking on a
+  stop. Each failed at release 14 (3 and 2 errors) and passed the bench with the tries at release 15 alone::
+
+    ERROR at 25045.300 ns: stop at the end of a pass with a stop pending, release 14: REPLAY_COUNT went from 7 to 7, expected 1 replay
+
+  The four tries at releases 14 and 16 add 20,500 core cycles to the run (111,133 before).
 
 crossings
   ``rst_n`` falls a given number of core cycles after the request of a read of ``PASS_COUNT`` (1, after one
@@ -122,7 +138,7 @@ The design check reports 12 runs (at most 12) and 0 places where the bench reach
 Every plusargs entry passed on 1.4's RTL through ``make release14-bench``, and the ten entries that were in
 the bench before passed on 1.3's through ``make release14-bench-old``. ``make release14-bench-cases`` runs
 the two new runs on both releases and fails unless they pass on 1.4 and end in ``BENCH FAIL`` on 1.3.
-It passed in 25 s::
+It passed in 25 s, and in 22 s with the tries of ``phase_end`` at releases 14 to 16::
 
     phase_end: BENCH PASS on 1.4, BENCH FAIL 16 errors on 1.3
     crossings: BENCH PASS on 1.4, BENCH FAIL 28 errors on 1.3
@@ -157,20 +173,25 @@ Register access while the core is in reset     ``registers`` (access in reset, a
 BIST start during traffic                      ``bist`` (refused in tracking, accepted under events),
                                                ``bist_fault`` (level held across a core reset), ``crossings``
                                                (acceptance against a ``CONTROL`` write, and an edge in core reset)
-Stop command during a pass                     ``phase_end`` 17, ``registers`` 14, ``replay`` and ``starvation``
+Stop command during a pass                     ``phase_end`` 21, ``registers`` 14, ``replay`` and ``starvation``
                                                1 each
 ``CONTROL`` write in the cycle in which a       ``registers`` (``control_end``, release 15 for a pass and a replay)
 pass or replay ends                            and ``phase_end`` (releases 12 to 18)
 Stop with events still queued                  ``replay``, ``starvation`` and ``workload``, one stop marker each
 ``start_pass`` and ``stop`` in the other       ``registers`` (idle, tracking, pass and a stop in replay) and
-phases                                         ``phase_end`` (one of each in stop pending, start_pass in replay)
+phases                                         ``phase_end`` (two of each in stop pending, one of each in stop
+                                               drain, start_pass in replay)
 =============================================  =====================================================================
 
 Not checked
 -----------
 
-* No command met the stop drain phase in any run. The old ``stop_end`` met it with a stop pending at the
-  later releases, which ``phase_end`` no longer tries.
+* The sign-off's design, bench and coverage checks were not run again after the tries of ``phase_end`` at
+  releases 14 to 16 were added, so its figures above (10.2 s of simulation) predate them. The bench still has
+  12 plusargs entries, the change adds no reference inside the design, and the run's 131,633 cycles stay
+  below the 222,958 of ``registers``, the longest run.
+* Only release 14 gives a command in stop drain, one cycle after the end. The later cycles of stop drain are
+  not met with a stop pending.
 * The collision counts are printed, not checked, and nothing fails when a run stops meeting a row. They
   were taken with the project's simulator, not with the sign-off's, and differ from the counts that the
   earlier bench printed by a few cycles in some rows.

@@ -53,16 +53,18 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
      wait_last_beat(what);
      beats = egress.beats_total;
      access_at_end(1'b1, REG_CONTROL, {31'd0, on}, release_at, unused);
-@@ -1855,6 +1862,488 @@
+@@ -1855,6 +1862,490 @@
      final_sequence();
    endtask
  
 +  // stops and track_enable at the end of a pass
 +
-+  // Releases 12 to 18 move the end of a held pass from three core cycles after the arrival of an access that
-+  // leaves at the launch phase to three before it. A PASS_COUNT read meets the end at release 15 (control_end),
-+  // and the tries with a stop already pending are made there alone.
-+  localparam int PENDING_RELEASE = 15;
++  // Releases 12 to 18 move the end of a held pass from three core cycles before the arrival of an access that
++  // leaves at the launch phase to three after it. A PASS_COUNT read meets the end at release 15 (control_end).
++  // The tries with a stop already pending take the end cycle and the cycles on either side, and at release 14
++  // their command arrives in stop drain.
++  localparam int PENDING_FIRST = 14;
++  localparam int PENDING_LAST = 16;
 +
 +  // logged after the scan of a held pass, so that only a replay or a later pass ships them
 +  task automatic late_events();
@@ -156,8 +158,8 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
 +      what = variant == 0 ? "stop at the end of a pass" :
 +             variant == 1 ? "stop at the end of a pass with a stop pending" :
 +                            "start_pass at the end of a pass with a stop pending";
-+      first = variant == 0 ? RELEASE_FIRST : PENDING_RELEASE;
-+      last = variant == 0 ? RELEASE_LAST : PENDING_RELEASE;
++      first = variant == 0 ? RELEASE_FIRST : PENDING_FIRST;
++      last = variant == 0 ? RELEASE_LAST : PENDING_LAST;
 +      for (int release_at = first; release_at <= last; release_at++) begin
 +        errors = model.errors;
 +        stop_end_try(variant != 0, variant == 2 ? 32'h1 : 32'h2, release_at);
@@ -542,7 +544,7 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
    // run
  
    function automatic void finish_run();
-@@ -1904,6 +2393,8 @@
+@@ -1904,6 +2395,8 @@
        "harvest_refused": run_harvest_refused();
        "tap_reset": run_tap_reset();
        "control_end": run_control_end();
@@ -551,7 +553,7 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
        default: model.error($sformatf("unknown test %s", test));
      endcase
      finish_run();
-@@ -1916,7 +2407,8 @@
+@@ -1916,7 +2409,8 @@
      void'($value$plusargs("test=%s", name));
      if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
        watchdog_ns = name == "bist" || name == "tap_reset" ? 120000.0 :
