@@ -14,8 +14,9 @@ ECO_BASE = $(LAYOUT_DIR)/6_final.odb
 # release, the newest whose release run passed: RELEASE=1.0 points them at the
 # base layout and its configuration, RELEASE=1.2 at the new layout of
 # release12.mk, RELEASE=1.3 at 1.2's layout with spare cells (release13.mk),
-# RELEASE=1.4 at the metal-only ECO on 1.3's layout (release14.mk).
-RELEASE ?= 1.3
+# RELEASE=1.4, the default, at the metal-only ECO on 1.3's layout
+# (release14.mk).
+RELEASE ?= 1.4
 SCAN_SPARES =
 SPARES_USED =
 ifeq ($(RELEASE),1.0)
