@@ -474,9 +474,10 @@ specified in Myeik-FME interface, sections Phases and commands, Protocol and Col
 Status
 ======
 
-Release 1.3 is the release that the README names: its whole sign-off run (run record ``signoff_07``) and its
-release run (run record ``release_1_3``) gave SIGNOFF PASS in every mode. Its hand-off views come from its
-database, with the LEF of release 1.2 byte for byte (run record ``handoff_04``). Release 1.1 is signed off with two
-slices (run record ``signoff_05``, SIGNOFF PASS in every mode), on the macros' typical-only views. It is release 1.0 with the ECO that corrects the erratum above, and its hand-off
-views are built from the ECO's database. The state of the present layout and its sign-off is given in the
-README.
+Release 1.4 is the release that the README names: its whole sign-off run (run record ``signoff_08``) and its
+release run (run record ``release_1_4``) gave SIGNOFF PASS in every mode. It is release 1.3's layout with
+the metal-only fix of the four faults in the erratum above (run record ``eco_02``), and its hand-off views
+come from its database, with the LEF of release 1.3 byte for byte (run record ``handoff_05``). Release 1.3's
+release run is run record ``release_1_3``, and release 1.1 is signed off with two slices (run record
+``signoff_05``), on the macros' typical-only views. It is release 1.0 with the ECO that corrects the first
+erratum above. The state of the present layout and its sign-off is given in the README.
