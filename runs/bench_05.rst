@@ -21,11 +21,11 @@ The draw
 1.4's RTL adds expressions that the draw reaches: its number 1 is now ``pass_over`` inverted in the new end
 term of ``take_stop``, caught by ``replay``, so the first two survivors of ``bench_02`` moved up by one. The
 four survivors are the mutants that ``bench_02`` judged, in modules that 1.4 left as they were, apart from
-the phase controller, whose start rule the fix does not touch:
+the phase controller, whose start rule the fix does not touch. The column Before gives each one's number in
+``bench_02``:
 
 =====  ===================================================  ======  ==================================================
-Draw   Mutant                                               bench_  Verdict
-                                                            02
+Draw   Mutant                                               Before  Verdict
 =====  ===================================================  ======  ==================================================
 2      ``macro_addr[5]`` of bank 2 of slice 1 inverted at   1       survives, no port behaviour (``bench_02``)
        its flop (``fme_bitmap_bank.sv:174``)

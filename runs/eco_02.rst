@@ -17,19 +17,18 @@ Failing cases
 Each fault has a bench run on 1.3's and 1.4's RTL (``runs/bench_04.rst``), and the first also a cycle model
 (Myeik-FME protocol models, section Phase controller model):
 
-=====================  ==============================  =====================  ===============
-Fault                  Run                             1.3                    1.4
-=====================  ==============================  =====================  ===============
-R-1.4-1 stop at end    bench ``phase_end``             BENCH FAIL             BENCH PASS
+=====================  ==============================  ========================  ===============
+Fault                  Run                             1.3                       1.4
+=====================  ==============================  ========================  ===============
+R-1.4-1 stop at end    bench ``phase_end``             BENCH FAIL                BENCH PASS
 R-1.4-2 clear and set  bench ``phase_end``             (16 errors in all)
-R-1.4-3 reset in read  bench ``crossings``             BENCH FAIL             BENCH PASS
+R-1.4-3 reset in read  bench ``crossings``             BENCH FAIL                BENCH PASS
 R-1.4-4 BIST start     bench ``crossings``             (28 errors in all)
-R-1.4-1                model ``phase_ctrl``            "stop at the end of a  no error,
-                                                       pass is lost", 6       22 states
-                                                       states
-R-1.4-2                model ``phase_ctrl_1_3_clear``  "dropped stop revived  (the same run
-                                                       by CONTROL", 14 states ``phase_ctrl``)
-=====================  ==============================  =====================  ===============
+R-1.4-1                model ``phase_ctrl_1_3``        "stop at the end of a     no error in
+                                                       pass is lost", 6 states   ``phase_ctrl``,
+R-1.4-2                model                           "dropped stop revived     22 states
+                       ``phase_ctrl_1_3_clear``        by CONTROL", 14 states
+=====================  ==============================  ========================  ===============
 
 ``make release14-bench-cases`` runs both bench runs on both RTLs and fails unless they pass on 1.4 and fail
 on 1.3. On 1.3, for example::
@@ -72,21 +71,31 @@ Each fix was then mapped by hand onto 1.3's final netlist, gate by gate. ``make 
 makes the edits alone on 1.3's database, before any routing, and proves the result equal to the patched RTL
 (9 s). It was run after every change of the edits below, so each version was proved before it was routed.
 
-=======  ==========================================================================================  ===========
-Fault    Edit on 1.3's netlist                                                                       Spares
-=======  ==========================================================================================  ===========
-1        the end term of ``take_stop`` (AND3 ``u_phase_ctrl._1658_``) takes ``phase0 | command_stop``   OR2
-         on its pin B, in place of ``phase0``: pass and stop pending differ in ``phase0`` alone
-2        the hold term of ``phase[0]``'s next state (pin B2 of AO32 ``u_phase_ctrl._2203_``) takes        AND3, AOI21
-         ``phase0 & ~(write_control & ~written & ~phase2 & track_enable)``; below stop drain only
-         stop pending keeps ``phase0`` at 1 under a write that clears ``track_enable``
-3        pin A of the read data enable OR2 ``u_phase_ctrl._1717_`` moves from the core reset           none
-         (``net5829``) to ``access``, which its pin B already takes: the enable is ``access`` alone
-4        the ``~track_enable`` input of ``recorded``'s OR3 (``u_intake._403_``) takes                   NAND2, BUFx4,
-         ``~track_enable | ~(core_ready & ~bist_active)``; the NAND2 and a buffer sit next to the       OR2
-         source flops, so that the ``core_ready`` net of the register crossing takes one more pin and
-         no long wire
-=======  ==========================================================================================  ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 8 72 20
+
+   * - Fault
+     - Edit on 1.3's netlist
+     - Spares
+   * - 1
+     - the end term of ``take_stop`` (AND3 ``u_phase_ctrl._1658_``) takes ``phase0 | command_stop`` on its
+       pin B, in place of ``phase0``: pass and stop pending differ in ``phase0`` alone
+     - OR2
+   * - 2
+     - the hold term of ``phase[0]``'s next state (pin B2 of AO32 ``u_phase_ctrl._2203_``) takes
+       ``phase0 & ~(write_control & ~written & ~phase2 & track_enable)``; below stop drain only stop
+       pending keeps ``phase0`` at 1 under a write that clears ``track_enable``
+     - AND3, AOI21
+   * - 3
+     - pin A of the read data enable OR2 ``u_phase_ctrl._1717_`` moves from the core reset (``net5829``) to
+       ``access``, which its pin B already takes: the enable is ``access`` alone
+     - none
+   * - 4
+     - the ``~track_enable`` input of ``recorded``'s OR3 (``u_intake._403_``) takes
+       ``~track_enable | ~(core_ready & ~bist_active)``; the NAND2 and a buffer sit next to the source
+       flops, so that the ``core_ready`` net of the register crossing takes one more pin and no long wire
+     - NAND2, BUFx4, OR2
 
 Three versions were routed before this one:
 
