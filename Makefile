@@ -73,6 +73,7 @@ include eco.mk
 include release12.mk
 include release13.mk
 include release14.mk
+include release15.mk
 include bench14.mk
 include ci.mk
 include signoff.mk

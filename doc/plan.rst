@@ -1214,6 +1214,209 @@ names it and N from 1. Tie cells are ``spare_cNN_tiehi_N`` and ``spare_cNN_tielo
 after them with ``_net`` added. All are dont_touch, so no repair sizes, buffers or removes them. A spare that a
 fix uses keeps its name, and the fix's spare list marks it as used.
 
+Release 1.5
+===========
+
+Release 1.5 is a new base layout of release 1.4's function. The RTL is the locked release 1.0 RTL with 1.1's
+and 1.4's patches, synthesized anew, so the four fixes of 1.4 become ordinary logic that is placed, timed and
+stitched into the scan chains, and no function rides on a spare. The outline, ports, pins and pin order are
+1.4's, and the LEF keeps 1.4's size, pins and layers. Only what lies inside the abstract changes: cells,
+obstructions and wires. The power plan of release 1.2 (sections Clocking and Power plan) stands, and every
+change below is judged against it.
+
+The first layout of release 1.2 taught four things, which the records of its hold buffers, its spare list and
+its metal fix give with their figures:
+
+* Its 5,616 hold buffers are 2,331 more than 1.1's 3,285, and 3,413 of them sit on paths that meet hold
+  without them. The 256x128 macro inputs took 1,565 against 763.
+* The clock tree stage's step that takes each RAM's gate up the tree found no gate in 1.2's tree, because the
+  tree builder put a root buffer (BUFx12f) between each gate and its macro. The 256x128 macros were clocked
+  2.3 ps after the median register, where 1.1 clocked them 10.4 ps before it.
+* The hold ends share less of their clock path: the median common path credit fell from 22.1 ps on 1.1's tree
+  to 16.4 ps on 1.2's, and the median check difference rose from 2.8 ps to 4.6 ps.
+* 16 of the 52 spare clusters have no free-running ``clk`` leaf within 40 um, and 1.4's fix left the nearest
+  free OR2 45.7 um from some registers.
+
+Macro clocks
+------------
+
+Each macro's clock pin is driven by the macro wrapper's clock gate, through the root buffer that the tree
+builder puts behind every gate that it buffers. After the tree is built, the clock tree stage walks back from
+each macro clock pin through buffers to the gate, and takes the gate's clock input up the tree one buffer level
+at a time. It stops at the first level at which the macro's clock arrives at least 20 ps ahead of the median
+clock arrival of the registers that drive the macro's inputs, read at the fast corner on placement estimates,
+or after three levels. The root buffer stays where the tree builder sized it, and a gate that drives more
+than one macro is moved once.
+
+The lead of 20 ps is twice 1.1's 10.4 ps. A macro input must be held 50 ps after the macro's clock, plus the
+8 ps of hold uncertainty, so every picosecond of lead is one less picosecond of delay for the registers'
+paths to cover. The setup side of the same paths gives up the 20 ps, which the check of the clock tree stage
+below bounds. The read paths from the macro outputs gain it.
+
+The arrivals planned, and the hold that they leave, are these:
+
+.. list-table:: Macro clock arrivals, fast corner, against the median register of the same clock
+   :header-rows: 1
+
+   * - Macro
+     - 1.1
+     - 1.2
+     - 1.5 plan
+   * - ``fakeram_256x128`` (16)
+     - -10.4 ps
+     - +2.3 ps
+     - -20 ps or earlier
+   * - ``fakeram_256x64`` (4)
+     - -13.0 ps
+     - -6.8 ps
+     - -20 ps or earlier
+   * - ``fakeregfile_64x64`` (2, 4 clock pins)
+     - -0.1 ps
+     - +1.6 ps
+     - -20 ps or earlier
+
+With a 20 ps lead the hold check difference at the 256x128 inputs is about 10 ps below 1.1's, so their
+hold buffers are planned at no more than 1.1's 763. The setup slack at the macro inputs at the slow corner must
+stay at least 10 ps at the clock tree stage; a macro whose inputs would lose that is left one level lower.
+
+Judging the tree
+----------------
+
+The ``clk`` tree keeps 1.2's build: a 50 ps skew bound, a 55 ps slew aim at the leaves, BUFx4 and BUFx8 in
+LVT and a BUFx12f at the root. It is judged at the clock tree stage by two figures beside the skew bound, both
+read over every hold end between registers or macros of ``clk`` in ``func`` at the fast corner on placement
+estimates:
+
+* the median common path credit, 22.1 ps on 1.1's tree and 16.4 ps on 1.2's (final extraction), and
+* the median check difference, the late capture arrival less the credit and the early launch arrival, 2.8 ps
+  on 1.1's and 4.6 ps on 1.2's.
+
+A tree is kept if its median check difference is no larger than 1.2's and its power at the workload is no
+higher than 1.2's tree's 11.2 mW in the clock network. If the check difference is larger than 1.1's, one
+tree with larger leaf clusters is tried at the clock tree stage, since a pair of registers on one leaf shares
+the whole path above it, and kept only if both figures and the tree's power are better. The macro clock
+arrivals, the credit, the check difference and the hold buffers are read at the clock tree stage and again on
+the final layout.
+
+Hold aims
+---------
+
+The flow's timer reads hold with the constraints that sign-off reads, with their 5% early cell derate, 10%
+macro derate and 8 ps uncertainty, so no stage adds margin for the derates. Sign-off's margin for this release
+is its 5 ps hold goal. The stages aim at it as follows:
+
+.. list-table:: Hold aim by stage
+   :header-rows: 1
+
+   * - Stage
+     - 1.2
+     - 1.5
+     - Reason
+   * - Clock tree, placement estimates
+     - 4 ps
+     - 0 ps, no padding
+     - ends that meet narrowly are mended after routing on extracted wires
+   * - Global route
+     - 4 ps
+     - 0 ps, no padding
+     - as above; in 1.2 this stage padded 1,733 ends that met narrowly
+   * - Routed repair, extracted wires
+     - 6.5 ps
+     - 5 ps
+     - sign-off's margin
+   * - Hold buffer removal, extracted wires
+     - none
+     - 5 ps
+     - sign-off's margin
+   * - Event bus, a corner a session
+     - 5 ps and 1.5 ps guard
+     - 5 ps and 1.5 ps guard
+     - as in 1.2
+
+The flow and sign-off extract the same wires with different tools. The gap between the two readings of hold
+is measured on the first routed layout of 1.5 with sign-off's slack check alone, and the routed aims rise by
+that gap if it is over 0.5 ps.
+
+After the routed repair and the area recovery, a stage takes out hold buffers whose paths keep the aim without
+them. For each hold buffer it reads the worst hold slack through its input over ``func`` and ``shift`` at the
+fast corner on the routed extraction, and the buffer's own delay on that path. A buffer whose slack less its
+delay stays at least 2 ps above the aim goes, the last buffer of a chain first and one buffer of a chain a
+round, for at most three rounds. The 2 ps allow for the load and wire that change when a buffer goes, which
+the estimate leaves out. Buffers on paths from ports stay, because the event bus balance and the port budgets
+of the routed repair rest on them. The nets of removed buffers are routed again, hold is read on the new
+extraction, and hold is repaired again at the aim, with the new buffers routed in the same way.
+
+Area recovery
+-------------
+
+A stage on the routed database, after the routed repair, sizes down cells on paths with setup slack to spare.
+A cell qualifies if the worst setup slack through it at the slow corner is at least 40 ps, four times the
+setup margin, and the change keeps that slack at least 30 ps, the slew and capacitance limits, and the hold
+aim. It takes the next smaller drive of the same function and threshold voltage from the cells that the flow
+may use. Clock tree cells, clock gates, spares and their ties, port buffers, hold buffers and the cells on
+event bus paths stay. Resized cells keep their place, their nets are routed again, and the stage's record
+gives the recovered area by class (logic gates, buffers, inverters, registers). The 1.2 plan's downsizing,
+which stopped where the event bus stood within 2 ps of its margin, is replaced by this stage.
+
+Spares before the clock tree
+----------------------------
+
+The spare plan of release 1.3 stands: 52 clusters of the same 20 spares, spread by the logic of each unit
+with clusters added at the farthest register, 1,040 spares and 260 ties, names and ties as in section Spare
+cells. The plan is placed on 1.5's placement after the scan chains are stitched and before the clock tree, as
+a stage of the flow, so the spare registers stay out of the chains and the tree can serve them. The spare
+registers' clock pins join the ``clk`` tree, which clocks them like any other register, so every cluster's
+spare registers are clocked by a free-running leaf. Their data and scan inputs stay tied low and their scan
+enable high, so they load 0 every cycle, and their outputs stay still. The other spares keep their ties. The
+cost is 104 more clock sinks on the tree. At the typical corner a spare SDFHx1 takes about 1 fJ a cycle in its
+clock pin, 1.6 uW at 1.5625 GHz, so the plan allows 0.25 mW with the leaves that serve them. That fits within
+the 0.39 mW between 1.4's 87.01 mW and the power goal, and the hold buffers that go give some back.
+
+The spare check of release 1.3 gains a second rule: every cluster lies within 40 um of a free-running ``clk``
+leaf, or its spare registers are already clocked by one. It must fail on 1.4's layout, where 16 clusters
+have neither. Every register lies within 40 um of a free spare of every kind.
+
+Goals
+-----
+
+.. list-table:: Goals of release 1.5
+   :header-rows: 1
+
+   * - Figure
+     - 1.4
+     - Goal
+     - Measured by
+   * - setup at SS, hold at FF, every mode
+     - +17.7 ps, +8.6 ps
+     - at least +10 ps, +5 ps
+     - sign-off
+   * - power at the workload
+     - 87.01 mW
+     - at most 87.4 mW
+     - sign-off
+   * - cell area, spares included
+     - 16,717.4 um2
+     - at most 16,550 um2 (1% less)
+     - sign-off
+   * - hold buffers, all and at the 256x128 inputs
+     - 5,616 and 1,565
+     - at most 2,800 and 763
+     - ``make hold-buffers``, by class and by stage
+   * - spare rules
+     - 45.7 um for OR2, 16 clusters without a leaf
+     - 40 um, every cluster
+     - the spare check
+   * - scan chains, memory BIST
+     - 32 within 0.06%, 12,806 cycles
+     - 32 within 2% with their lockups, 20,000 cycles
+     - the test records on 1.5's final netlist
+
+The locked limits stand, among them the SLVT share, static IR, the layers and the outline. Ideas are judged at
+the clock tree stage or at global route, where the hold buffers, the macro clock arrivals and the credit are
+already measured, and only a layout whose figures there look closed is routed. A goal that three different,
+well-founded attempts miss is listed as open with its best figure and its cause.
+
+
 Sizes and margins
 =================
 
