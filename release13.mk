@@ -76,6 +76,20 @@ spare-check-case:
 	grep -q '^FAIL spares: no spare cluster' $(R13_DIR)/spare_check_case.log
 	cat $(R13_DIR)/spare_check_case.log
 
+# The clock leaf rule must fail on release 1.4's layout, whose spare
+# registers are tied and whose clusters were placed after the clock tree
+# without regard to its leaves. The other rules hold there with 1.4's spare
+# list, so every FAIL line must be the leaf rule's.
+.PHONY: spare-leaf-case
+spare-leaf-case:
+	@$(call require,$(R14_LAYOUT_DIR)/6_final.def $(R14_SPARE_LIST))
+	! $(call spare_check,$(R14_LAYOUT_DIR)/6_final.def) --list $(R14_SPARE_LIST) --clock-leaves clk \
+		--sdc constraints/func.sdc > $(R14_SPARES_DIR)/leaf_case.log 2>&1
+	grep '^FAIL' $(R14_SPARES_DIR)/leaf_case.log
+	grep -q '^FAIL spares: cluster [0-9]* lies .* um from the nearest free-running clk leaf' \
+		$(R14_SPARES_DIR)/leaf_case.log
+	! grep '^FAIL' $(R14_SPARES_DIR)/leaf_case.log | grep -v 'from the nearest free-running clk leaf'
+
 release13-port-check:
 	@$(call require,$(R13_LAYOUT_DIR)/6_final.odb $(R13_LAYOUT_DIR)/6_final.spef)
 	pids=; for corner in slow fast; do \

@@ -3,7 +3,9 @@
 every kind, the inputs of its free spares are tied by its own tie cells, and
 every register lies within the distance rule of a cluster. With a spare list,
 the spares that it marks used are those of the layout that a fix has taken,
-and the free ones are counted by kind and cluster."""
+and the free ones are counted by kind and cluster. With a clock port, every
+cluster also lies within the distance rule of a free-running leaf of that
+clock, or has its spare registers on an ungated net of it."""
 
 import argparse
 import re
@@ -12,6 +14,9 @@ from collections import Counter, defaultdict
 
 NAME = re.compile(r'^spare_c(\d+)_([a-z0-9]+)_(\d+)$')
 REGISTER = re.compile(r'^(SDF|DFF)')
+BUFFER = re.compile(r'^(BUF|INV)')
+SEQUENTIAL = re.compile(r'DF|DHL|DLL|ICG')
+CONNECTION = re.compile(r'\( (\S+) (\S+) \)')
 
 # floorplan columns west to east and bands south to north (um), as the
 # specification's section Columns gives them
@@ -77,10 +82,132 @@ def read_lef(paths):
     return masters
 
 
+def held_inputs(path):
+    held = set()
+    for line in open(path):
+        match = re.match(r'\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]}]+)\}?\]', line)
+        if match:
+            held.update(match.group(1).split())
+    return held
+
+
+def clock_tree(root, nets, cells, masters):
+    def direction(cell, pin):
+        master = cells.get(cell, ('',))[0]
+        return masters[master][2].get(pin) if master in masters else None
+
+    drivers, outputs = {}, defaultdict(list)
+    for net, pins in nets.items():
+        for cell, pin in pins:
+            if direction(cell, pin) == 'OUTPUT':
+                drivers[net] = cell
+                outputs[cell].append(net)
+
+    # through clock buffers and inverters alone, so a clock gate ends a branch
+    tree, leaves = set(), {}
+    pending = [net for net, pins in nets.items() if ('PIN', root) in pins]
+    while pending:
+        net = pending.pop()
+        if net in tree:
+            continue
+        tree.add(net)
+        loads = [(cell, pin) for cell, pin in nets[net] if cell != 'PIN' and direction(cell, pin) != 'OUTPUT']
+        for cell, pin in loads:
+            if BUFFER.match(cells.get(cell, ('',))[0]):
+                pending.extend(outputs[cell])
+        if loads and net in drivers and all(pin == 'CLK' and 'DF' in cells.get(cell, ('',))[0]
+                                           for cell, pin in loads):
+            leaves[net] = [cell for cell, _ in loads]
+    return tree, leaves, drivers, direction, outputs
+
+
+def port_registers(nets, cells, inputs, outputs, direction, cell_outputs):
+    cell_inputs = defaultdict(list)
+    for net, pins in nets.items():
+        for cell, pin in pins:
+            if direction(cell, pin) == 'INPUT':
+                cell_inputs[cell].append(net)
+
+    def walk(ports, way, onward):
+        found, seen = set(), set()
+        pending = [net for net, pins in nets.items() if any(cell == 'PIN' and pin in ports for cell, pin in pins)]
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for cell, pin in nets[net]:
+                if direction(cell, pin) != way:
+                    continue
+                master = cells.get(cell, ('',))[0]
+                if master and not SEQUENTIAL.search(master):
+                    pending.extend(onward[cell])
+                elif 'DF' in master and pin != 'CLK':
+                    found.add(cell)
+        return found
+
+    # registers that an input reaches through combinational cells, and those
+    # that reach an output
+    return walk(inputs, 'INPUT', cell_outputs) | walk(outputs, 'OUTPUT', cell_inputs)
+
+
 def region(x, y):
     column = next(name for name, edge in COLUMNS if x < edge)
     band = next(name for name, edge in BANDS if y < edge)
     return f'{column}, {band}'
+
+
+def leaf_rule(args, rules, clusters, centroids, pins_on_nets, cells, masters, nets, ports, clock_nets):
+    root = args.clock_leaves
+    if ports.get(root) != 'INPUT':
+        fail([f'{args.def_file} has no input port {root}'])
+    tree, leaves, drivers, direction, cell_outputs = clock_tree(root, nets, cells, masters)
+    if not leaves:
+        fail([f'no leaf of {root} drives register clock pins alone in {args.def_file}'])
+
+    # Ports that function mode holds constant are left out of the port
+    # registers, as the timer's case analysis leaves them out. Constants are
+    # not carried through gates.
+    held = held_inputs(args.sdc)
+    if not held:
+        fail([f'{args.sdc} holds no port by set_case_analysis'])
+    port_clocks = {pin for net in clock_nets for cell, pin in nets[net] if cell == 'PIN'}
+    inputs = {port for port, way in ports.items() if way == 'INPUT'} - held - port_clocks
+    block_outputs = {port for port, way in ports.items() if way == 'OUTPUT'}
+    at_ports = port_registers(nets, cells, inputs, block_outputs, direction, cell_outputs)
+    free = {net: cells[drivers[net]][1] for net, loads in leaves.items() if not at_ports.intersection(loads)}
+    if not free:
+        fail([f'every leaf of {root} carries a port register in {args.def_file}'])
+
+    # A leaf is measured at the centre of the cell that drives it, as in the
+    # spare list.
+    nearest = {}
+    clocked = []
+    errors = []
+    for number, members in sorted(clusters.items()):
+        x, y = centroids[number]
+        leaf = min(free, key=lambda net: abs(free[net][0] - x) + abs(free[net][1] - y))
+        distance = abs(free[leaf][0] - x) + abs(free[leaf][1] - y)
+        nearest[number] = distance
+        registers = [name for name, (_, master, _) in members.items() if REGISTER.match(master)]
+        if registers and all(pins_on_nets.get((name, 'CLK'), [None])[0] in tree for name in registers):
+            clocked.append(number)
+        elif distance > rules['distance_um']:
+            errors.append(f'cluster {number} lies {distance:.1f} um from the nearest free-running {root} leaf '
+                          f'({leaf}), over {rules["distance_um"]:.0f} um, and its spare registers are not on an '
+                          f'ungated {root} net')
+
+    distances = sorted(nearest.values())
+    print(f'{root} leaves below no clock gate: {len(leaves)}, of which {len(free)} carry no port register and count '
+          f'as free-running (held inputs {" ".join(sorted(held))})')
+    print(f'clusters: nearest free-running {root} leaf {distances[0]:.1f} to {distances[-1]:.1f} um '
+          f'(median {distances[len(distances) // 2]:.1f}), rule {rules["distance_um"]:.0f} um; '
+          f'clusters with every spare register on an ungated {root} net: {len(clocked)}')
+    far = [number for number, distance in nearest.items()
+           if distance > rules['distance_um'] and number not in clocked]
+    print(f'clusters without a free-running {root} leaf within the rule: {len(far)} of {len(clusters)}'
+          + (f' ({", ".join(far)})' if far else ''))
+    return errors
 
 
 def main():
@@ -89,7 +216,12 @@ def main():
     parser.add_argument('--table', required=True)
     parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--list', help='spare list whose cells are marked free or used')
+    parser.add_argument('--clock-leaves', metavar='PORT',
+                        help='also hold every cluster to a free-running leaf of the clock of this port')
+    parser.add_argument('--sdc', help='function-mode constraints, whose set_case_analysis ports are held')
     args = parser.parse_args()
+    if args.clock_leaves and not args.sdc:
+        parser.error('--clock-leaves needs --sdc')
     rules, kinds, ties = read_table(args.table)
     masters = read_lef(args.lef)
 
@@ -97,12 +229,17 @@ def main():
     spares = {}
     registers = []
     pins_on_nets = defaultdict(list)
+    placed = {}
+    connections = {}
+    ports = {}
+    clock_nets = set()
+    connecting = False
     section = None
     net = None
     for line in open(args.def_file):
         if line.startswith('UNITS DISTANCE MICRONS'):
             dbu = int(line.split()[3])
-        elif line.startswith(('COMPONENTS ', 'NETS ')):
+        elif line.startswith(('COMPONENTS ', 'NETS ', 'PINS ')):
             section = line.split()[0]
         elif line.startswith('END '):
             section = None
@@ -118,14 +255,28 @@ def main():
                 continue
             width, height, _ = masters[master]
             centre = (int(words[at + 1]) / dbu + width / 2, int(words[at + 2]) / dbu + height / 2)
+            if args.clock_leaves:
+                placed[name] = (master, centre)
             if name.startswith('spare_'):
                 spares[name] = (master, centre)
             elif REGISTER.match(master):
                 registers.append((name, centre))
+        elif section == 'PINS' and args.clock_leaves:
+            match = re.search(r'^\s*- (\S+) .*\+ DIRECTION (\w+)', line)
+            if match:
+                ports[match.group(1).replace('\\', '')] = match.group(2)
         elif section == 'NETS':
             words = line.split()
             if words and words[0] == '-':
                 net = words[1]
+                connections[net] = []
+                connecting = bool(args.clock_leaves)
+            if connecting:
+                head = line.split(' + ')[0]
+                connections[net].extend((cell.replace('\\', ''), pin) for cell, pin in CONNECTION.findall(head))
+                if '+ USE CLOCK' in line:
+                    clock_nets.add(net)
+                connecting = ' + ' not in line and not line.rstrip().endswith(';')
             if 'spare_' in line:
                 for cell, pin in re.findall(r'\( (\S+) (\S+) \)', line):
                     if cell.startswith('spare_'):
@@ -251,14 +402,22 @@ def main():
                      for kind in kinds if sum(1 for n in free_cells[kind] if n == number) < kinds[kind][1]]
             free_count = sum(1 for kind in kinds for n in free_cells[kind] if n == number)
             print(f'  cluster {number}: {free_count} free' + (f', {", ".join(short)}' if short else ''))
+    if args.clock_leaves:
+        errors.extend(leaf_rule(args, rules, clusters, centroids, pins_on_nets, placed, masters, connections, ports,
+                                clock_nets))
     if errors:
         fail(errors)
     if args.list:
-        print('PASS spares: every cluster holds every kind, the free ones tied by its own tie cells, the used ones '
-              'as the list marks them, and every register lies within the distance rule')
-        return
-    print('PASS spares: every cluster holds every kind, tied by its own tie cells, '
-          'and every register lies within the distance rule')
+        summary = ('every cluster holds every kind, the free ones tied by its own tie cells, the used ones as the '
+                   'list marks them, and every register lies within the distance rule')
+    else:
+        summary = ('every cluster holds every kind, tied by its own tie cells, and every register lies within the '
+                   'distance rule')
+    if args.clock_leaves:
+        summary = (summary.replace(', and every', ', every') + f', and every cluster lies within it of a '
+                   f'free-running {args.clock_leaves} leaf or has every spare register on an ungated '
+                   f'{args.clock_leaves} net')
+    print(f'PASS spares: {summary}')
 
 
 if __name__ == '__main__':
