@@ -56,6 +56,7 @@ Run                        Stage reached  WNS   TNS     Hold  Overflow  DRC  Are
 `eco_02`_, wires M2 to M5  GDS            +12   0       +12   -         0    42,466      98,709
 `eco_02`_, release 1.4     GDS            +12   0       +12   -         0    42,466      98,709
 `signoff_08`_              SIGNOFF PASS   +18   0       +9    0         0    42,466      98,709
+`spares_02`_, leaf rule    SPARES FAIL    -     -       -     -         -    -           -
 =========================  =============  ====  ======  ====  ========  ===  ==========  =======
 
 Area is the cells' and the macros' area by Liberty. The worst slack of synthesis is
@@ -139,3 +140,4 @@ include its 1,300 spare and tie cells.
 .. _bench_05: bench_05.rst
 .. _records_05: records_05.rst
 .. _handoff_05: handoff_05.rst
+.. _spares_02: spares_02.rst
