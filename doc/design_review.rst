@@ -13,7 +13,11 @@ R3-1 to R3-5. The spare cells of release 1.3 (Myeik-FME specification, section S
 of the same kind, which gave R4-1 to R4-14 on the first text of that section. The RTL of release 1.3 was then
 read against Myeik-FME interface, collision by collision and cycle by cycle, which gave R-1.4-1 to R-1.4-4,
 fixed in release 1.4 by a metal-only ECO. The fixes are part of Myeik-FME specification and Myeik-FME
-interface.
+interface. The plan of release 1.5 (Myeik-FME specification, section Release 1.5) had a review of the same kind
+as the power plan's, against the statement of work and the specification alone, which gave R5-1 to R5-12 on
+the first text of that section. The same review found an arithmetic slip outside it, in section Clock trees
+from release 1.2: the event bus aims of 10 and 5 ps need 19 ps by that section's own measure, not 15, which
+leaves about 4 ps on the event inputs beyond their aims, not 8. Both sections now read so.
 
 The last column names the runs that cover each finding:
 
@@ -407,6 +411,95 @@ A run marked planned has not been run.
        meets it.
      - bench run crossings (a BIST start moved one core cycle at a time against a ``CONTROL`` write of 1,
        under an event every cycle) (``bench_04``, ``eco_02``)
+
+   * - R5-1
+     - The tree rule was unordered: a first tree at 5.0 ps of check difference failed it, a larger-leaf tree at
+       4.8 ps beat the first and was kept although it failed too, and nothing said what is routed when both
+       fail. The 11.2 mW limit was 1.2's tree without the 104 spare sinks that 1.5 adds.
+     - medium
+     - An ordered rule, the power limit raised by the spare allowance, the better tree routed and the miss listed
+       when neither passes, and the clock network power defined as 1.2's.
+     - the clock tree figures of the release 1.5 layout records (planned)
+   * - R5-2
+     - The credit and check difference at the clock tree stage, on estimates, were compared with 1.1's and 1.2's
+       figures of the final extraction.
+     - medium
+     - The clock tree stage is compared with 1.0's and 1.2's clock tree databases read in the same way (22.2 and
+       3.0 ps, 16.4 and 4.8 ps), the final layout with the final figures.
+     - ``make hold-arrivals`` on the 1.0, 1.2 and 1.5 clock tree databases (planned for 1.5)
+   * - R5-3
+     - The power budget was incomplete: the leaf wire to the spare registers was left out, and area recovery was
+       said to replace 1.2's power recovery by size and threshold voltage, a lever of the power plan that stands.
+     - medium
+     - A power table with one line a change, read at the clock tree stage and on the final layout; 1.2's power
+       recovery runs before the area recovery unchanged.
+     - the power figures of the release 1.5 layout records and sign-off (planned)
+   * - R5-4
+     - With the routed aim equal to the 5 ps goal, ends repaired to 5.0 to 5.4 ps read under 5 ps at sign-off
+       with a gap of 0.4 ps, below the 0.5 ps that would have raised the aim.
+     - medium
+     - Routed aims of 6 ps (1 ps for the extraction), raised by the worst gap found beyond it at the ends within
+       2 ps of the aim.
+     - sign-off's slack check on the first routed layout of 1.5 (planned)
+   * - R5-5
+     - Two hold buffers on one path that are not a chain (R1, H1, NAND2, H2, R2 with 13 ps of slack and 6 ps
+       buffers) both passed the removal test on one reading and left about 1 ps. Removal checked no slew or load
+       limit.
+     - medium
+     - One buffer a round for the ends that its output reaches, a new extraction each round, and slew and load
+       repaired after the removal; area recovery judges each change on the timing of all changes together.
+     - the hold buffer removal stage and its record (planned)
+   * - R5-6
+     - With aims of 0 ps before routing, the buffer count at global route said little of the final count, and
+       "look closed" was not defined.
+     - medium
+     - A projection (buffers placed plus ends under the routed aim at global route) and a rule for routing: no
+       overflow, setup no worse than -10 ps on estimates, projection within the goal.
+     - the global route figures of the release 1.5 layout records (planned)
+   * - R5-7
+     - 1.3's procedure put registers within 36 um of a cluster centre, and a cell may sit 6 um from the centre,
+       so a register could lie 41.9 um from the single OR2 of its cluster while the procedure passed. The fixed
+       count of 52 is not what the procedure gives on a new placement.
+     - medium
+     - Clusters are added until every register lies within 36 um of a spare of every kind, measured to the
+       cells, and the count is what the procedure gives.
+     - the spare plan report and the spare check on 1.5 (planned)
+   * - R5-8
+     - Spares placed before the tree could be moved by later legalization past their 6 um radius, or take room
+       kept for hold buffers in the channels.
+     - low
+     - Spares are placed fixed, and take no site in the event register fence or the channel mouths' blockages.
+     - the spare check on 1.5 (planned)
+   * - R5-9
+     - The tree now picks the spare registers' leaf before any fix, and section Spare registers, which has the
+       fix choose a leaf, was not amended.
+     - low
+     - The spare list gives each spare register's arrival at both corners, and section Release 1.5 amends the
+       leaf rule of section Spare registers.
+     - the spare list of 1.5 (planned)
+   * - R5-10
+     - Section Clocking said the macros' gates take their clock one level up, against up to three in 1.5.
+     - low
+     - Section Clocking now refers to section Release 1.5.
+     - the text
+   * - R5-11
+     - The macro hold check was given as 58 ps, without the 10% macro derate (63 ps), the setup cost of the lead
+       was given at the fast corner (about 36 ps at SS for 20 ps at FF), and the lead had no upper bound.
+     - low
+     - Corrected figures, and a bound of 35 ps on the lead.
+     - the clock tree stage's log of 1.5 (planned)
+   * - R5-12
+     - Removal read ``func`` and ``shift`` alone, so a buffer on a path that only ``mbist`` times read no slack and
+       could go. Area recovery and the macro setup check named no mode.
+     - low
+     - Removal and area recovery read all four modes at both corners, and a cell with no timed path stays.
+     - the hold buffer removal and area recovery stages (planned)
+
+The review of the plan of release 1.5 found these cases sound: the arithmetic of the hold buffers, the lead,
+the power margin and the spare clock pins, the area goal if the hold buffer goal is met, the buffer goals, the
+paths that the macro lead touches (macro read paths, clock gate enables, macro write paths), hold at the slow
+corner, the spare registers' clocked behaviour and their place outside the chains, and the test and outline
+goals. It noted that the SLVT share rises as hold buffers go, which the sign-off reads.
 
 The review of the spare plan found these cases sound: release 1.1's fix from one cluster, a missed state bit
 in a harvester from its slice's clusters, the tie arithmetic and fanout, outputs that stay still, a clock pin

@@ -845,7 +845,8 @@ routing and balance every branch (run record ``power_01``). The 1.2 trees are bu
   the routed clock wire from 54.2 mm to about 44 mm in trials.
 * Port registers must stay within 32 ps of their clock's mean arrival at every corner. The 50 ps bound does not
   hold that window by itself, so the finishing stage and sign-off check it on the final layout at every
-  corner. The macros' gates still take their clock one buffer level up.
+  corner. The macros' gates still take their clock one buffer level up, and from release 1.5 as many levels as
+  their lead asks (section Release 1.5).
 * The ``reg_clk`` and ``tck`` trees keep their delay buffers at the roots, which draw 0.02 mW. Their number is
   found anew at each layout's clock tree stage, against that layout's ``clk`` mean at the fast corner. The
   paths between domains that ``shift`` times as ordinary paths get hold repair like any other.
@@ -853,7 +854,7 @@ routing and balance every branch (run record ``power_01``). The 1.2 trees are bu
 The event bus inputs have the least margin of the block. Their budget counts from the mean arrival, and
 neither the reference nor the port register shares a clock path with the other, so both derates count in
 full. Setup at SS and hold at FF together leave about 23 ps on each event input (setup slack plus 1.8 times
-hold slack), against 15 ps for the aims of 10 ps and 5 ps. The port buffers are LVT, whose delay at SS is 1.8
+hold slack), against 19 ps for the aims of 10 ps and 5 ps. The port buffers are LVT, whose delay at SS is 1.8
 times that at FF, against 1.9 for RVT. A timing session with both corners reads the mean arrival from one
 reference register for both corners, and on these ports that reading parted from a session of one corner
 by up to 14 ps. The last repair after routing therefore balances setup against hold on the event bus in
@@ -1195,7 +1196,7 @@ list that the hand-off carries gives each cluster's leaves with their arrivals a
 Event bus paths
 ---------------
 
-No fix adds logic between an event pin and its first register, because the event inputs keep only about 8 ps
+No fix adds logic between an event pin and its first register, because the event inputs keep only about 4 ps
 beyond their aims and a reconnection to a cluster outside the fence would cost more. A fix behind the first
 register uses the intake's clusters like any other.
 
@@ -1234,7 +1235,8 @@ its metal fix give with their figures:
   2.3 ps after the median register, where 1.1 clocked them 10.4 ps before it.
 * The hold ends share less of their clock path: the median common path credit fell from 22.1 ps on 1.1's tree
   to 16.4 ps on 1.2's, and the median check difference rose from 2.8 ps to 4.6 ps.
-* 16 of the 52 spare clusters have no free-running ``clk`` leaf within 40 um, and 1.4's fix left the nearest
+* 21 of the 52 spare clusters have no free-running ``clk`` leaf within 40 um (16 if ``tck`` and ``reg_clk``
+  leaves are counted, as the spare list does), and 1.4's fix left the nearest
   free OR2 45.7 um from some registers.
 
 Macro clocks
@@ -1248,10 +1250,12 @@ clock arrival of the registers that drive the macro's inputs, read at the fast c
 or after three levels. The root buffer stays where the tree builder sized it, and a gate that drives more
 than one macro is moved once.
 
-The lead of 20 ps is twice 1.1's 10.4 ps. A macro input must be held 50 ps after the macro's clock, plus the
-8 ps of hold uncertainty, so every picosecond of lead is one less picosecond of delay for the registers'
-paths to cover. The setup side of the same paths gives up the 20 ps, which the check of the clock tree stage
-below bounds. The read paths from the macro outputs gain it.
+The lead of 20 ps is twice 1.1's 10.4 ps. A macro input must be held 50 ps after the macro's clock, 55 ps with
+the 10% macro derate, plus the 8 ps of hold uncertainty, so every picosecond of lead is one less picosecond of
+delay for the registers' paths to cover. The setup side of the same paths gives up about 1.8 times the lead at
+the slow corner, 36 ps for a lead of 20 ps at the fast corner. A move that would lead by more than 35 ps is
+taken back, and after the clock tree stage's setup repair a gate whose macro inputs keep less than 10 ps of
+setup at SS goes back one level. The read paths from the macro outputs gain the lead.
 
 The arrivals planned, and the hold that they leave, are these:
 
@@ -1276,8 +1280,8 @@ The arrivals planned, and the hold that they leave, are these:
      - -20 ps or earlier
 
 With a 20 ps lead the hold check difference at the 256x128 inputs is about 10 ps below 1.1's, so their
-hold buffers are planned at no more than 1.1's 763. The setup slack at the macro inputs at the slow corner must
-stay at least 10 ps at the clock tree stage; a macro whose inputs would lose that is left one level lower.
+hold buffers are planned at no more than 1.1's 763. A macro that its setup keeps one level lower is listed with
+its lead in the clock tree stage's log.
 
 Judging the tree
 ----------------
@@ -1287,23 +1291,31 @@ LVT and a BUFx12f at the root. It is judged at the clock tree stage by two figur
 read over every hold end between registers or macros of ``clk`` in ``func`` at the fast corner on placement
 estimates:
 
-* the median common path credit, 22.1 ps on 1.1's tree and 16.4 ps on 1.2's (final extraction), and
-* the median check difference, the late capture arrival less the credit and the early launch arrival, 2.8 ps
-  on 1.1's and 4.6 ps on 1.2's.
+* the median common path credit, and
+* the median check difference, the late capture arrival less the credit and the early launch arrival.
 
-A tree is kept if its median check difference is no larger than 1.2's and its power at the workload is no
-higher than 1.2's tree's 11.2 mW in the clock network. If the check difference is larger than 1.1's, one
-tree with larger leaf clusters is tried at the clock tree stage, since a pair of registers on one leaf shares
-the whole path above it, and kept only if both figures and the tree's power are better. The macro clock
-arrivals, the credit, the check difference and the hold buffers are read at the clock tree stage and again on
-the final layout.
+Both are compared with the same figures of 1.0's and 1.2's clock tree databases, read in the same way
+(``make hold-arrivals`` on each stage's database): a credit of 22.2 ps and a check difference of 3.0 ps on
+1.0's tree, which 1.1 kept, and 16.4 ps and 4.8 ps on 1.2's. The final layouts gave 22.1 and 2.8 ps for 1.1
+and 16.4 and 4.6 ps for 1.2, so the two readings agree within 0.2 ps. The final layout is compared with the
+final figures.
+
+The rule is taken in order. A tree whose check difference is no larger than 1.2's, and whose clock network
+power at the workload is no higher than 1.2's 11.2 mW plus the 0.25 mW that the spare registers are allowed
+below, is kept. If its check difference is larger than 1.0's, one tree with larger leaf clusters is tried at
+the clock tree stage, since a pair of registers on one leaf shares the whole path above it, and it replaces
+the first only if it meets the same rule with a smaller check difference. If neither tree meets the rule,
+the one with the smaller check difference is routed and the miss is listed as open. The clock network power
+is that of the flow's power estimate (``make release12-power``) by class: the tree buffers, the clock gates
+and the clock pins of registers and macros, on the same basis as 1.2's figure.
 
 Hold aims
 ---------
 
 The flow's timer reads hold with the constraints that sign-off reads, with their 5% early cell derate, 10%
 macro derate and 8 ps uncertainty, so no stage adds margin for the derates. Sign-off's margin for this release
-is its 5 ps hold goal. The stages aim at it as follows:
+is its 5 ps hold goal, and the routed stages add 1 ps for the difference between the flow's extraction and
+sign-off's. The stages aim at it as follows:
 
 .. list-table:: Hold aim by stage
    :header-rows: 1
@@ -1322,59 +1334,106 @@ is its 5 ps hold goal. The stages aim at it as follows:
      - as above; in 1.2 this stage padded 1,733 ends that met narrowly
    * - Routed repair, extracted wires
      - 6.5 ps
-     - 5 ps
-     - sign-off's margin
-   * - Hold buffer removal, extracted wires
+     - 6 ps
+     - sign-off's margin and 1 ps for the extraction
+   * - Area recovery and hold buffer removal
      - none
-     - 5 ps
-     - sign-off's margin
+     - 6 ps
+     - as above
    * - Event bus, a corner a session
      - 5 ps and 1.5 ps guard
      - 5 ps and 1.5 ps guard
      - as in 1.2
 
-The flow and sign-off extract the same wires with different tools. The gap between the two readings of hold
-is measured on the first routed layout of 1.5 with sign-off's slack check alone, and the routed aims rise by
-that gap if it is over 0.5 ps.
+The flow and sign-off extract the same wires with different tools. The gap between the two readings is
+measured on the first routed layout of 1.5 with sign-off's slack check alone, at the ends that the flow reads
+within 2 ps of the aim, and every routed aim rises by the worst gap found beyond the 1 ps.
+
+The hold buffers are judged before routing by a projection: the buffers already placed at global route, plus
+the hold ends that global route reads under the routed aim of 6 ps at the fast corner, one buffer each. A
+layout is routed only if, at global route, it has no overflow, its setup at SS on the estimates is no worse
+than -10 ps, and the projection keeps within the goal of 2,800 buffers.
 
 After the routed repair and the area recovery, a stage takes out hold buffers whose paths keep the aim without
-them. For each hold buffer it reads the worst hold slack through its input over ``func`` and ``shift`` at the
-fast corner on the routed extraction, and the buffer's own delay on that path. A buffer whose slack less its
-delay stays at least 2 ps above the aim goes, the last buffer of a chain first and one buffer of a chain a
-round, for at most three rounds. The 2 ps allow for the load and wire that change when a buffer goes, which
-the estimate leaves out. Buffers on paths from ports stay, because the event bus balance and the port budgets
-of the routed repair rest on them. The nets of removed buffers are routed again, hold is read on the new
-extraction, and hold is repaired again at the aim, with the new buffers routed in the same way.
+them. For each hold buffer it reads the worst hold slack through its input over all four modes at both corners
+on the routed extraction, and the buffer's own delay. A buffer whose slack less its delay stays at least 2 ps
+above the aim goes, but only the last buffer of a chain, and only one buffer a round for the ends that its
+output reaches, so that no end loses two buffers on one reading. A buffer with no timed path stays. The 2 ps
+allow for the load and wire that change when a buffer goes, which the estimate leaves out. Buffers on paths
+from ports stay, because the event bus balance and the port budgets of the routed repair rest on them. The
+nets of removed buffers are routed again and extracted, slew and load are repaired where a driver took on a
+buffer's loads, hold is repaired again at the aim, and the new cells are routed in the same way. This makes a
+round, and the stage makes at most three, each on a new extraction.
 
 Area recovery
 -------------
 
 A stage on the routed database, after the routed repair, sizes down cells on paths with setup slack to spare.
-A cell qualifies if the worst setup slack through it at the slow corner is at least 40 ps, four times the
-setup margin, and the change keeps that slack at least 30 ps, the slew and capacitance limits, and the hold
-aim. It takes the next smaller drive of the same function and threshold voltage from the cells that the flow
-may use. Clock tree cells, clock gates, spares and their ties, port buffers, hold buffers and the cells on
-event bus paths stay. Resized cells keep their place, their nets are routed again, and the stage's record
-gives the recovered area by class (logic gates, buffers, inverters, registers). The 1.2 plan's downsizing,
-which stopped where the event bus stood within 2 ps of its margin, is replaced by this stage.
+A cell qualifies if the worst setup slack through its output over all four modes is at least 40 ps, four
+times the setup margin. It takes the next smaller drive of the same function and threshold voltage from the
+cells that the flow may use. All qualifying cells change at once, and each change is then judged on the timing
+that all of them give together: it is taken back if the slack through the cell falls under 30 ps, if hold
+through it falls under the aim, or if one of its nets breaks a slew or capacitance limit. Two rounds are made.
+Registers, whose clock pins load the tree, clock tree cells, clock gates, spares and their ties, cells at a
+port, hold buffers and dont_touch cells stay; the event bus paths, with about 18 ps of setup, never qualify.
+Resized cells keep their place, their nets are routed again, and the stage's record gives the recovered area by
+class (logic gates, buffers, inverters). The routed repair of 1.2, with its power recovery by size and
+threshold voltage, runs before this stage unchanged.
 
 Spares before the clock tree
 ----------------------------
 
-The spare plan of release 1.3 stands: 52 clusters of the same 20 spares, spread by the logic of each unit
-with clusters added at the farthest register, 1,040 spares and 260 ties, names and ties as in section Spare
-cells. The plan is placed on 1.5's placement after the scan chains are stitched and before the clock tree, as
-a stage of the flow, so the spare registers stay out of the chains and the tree can serve them. The spare
+The spare plan of release 1.3 stands with one change: the same 20 spares a cluster, spread by the logic of
+each unit, names and ties as in section Spare cells. 1.3 added clusters at the farthest register until every
+register lay within 36 um of a cluster centre, which leaves a register up to 42 um from a cell 6 um off that
+centre. 1.5 measures to the cells: after the clusters are placed, a cluster is added at the register farthest
+from its nearest spare of some kind until every register lies within 36 um, a tenth under the rule, of a spare
+of every kind. The number of clusters is what the procedure gives on 1.5's placement, about 52 with 1,040
+spares and 260 ties, and the spare plan report gives it. The plan is placed on 1.5's placement after the scan
+chains are stitched and before the clock tree, as a stage of the flow, so the spare registers stay out of the
+chains and the tree can serve them. Spares are placed fixed, so no later legalization moves them, and, as in
+1.3, they take no site in the event register fence or in the blockages at the channel mouths. The spare
 registers' clock pins join the ``clk`` tree, which clocks them like any other register, so every cluster's
 spare registers are clocked by a free-running leaf. Their data and scan inputs stay tied low and their scan
-enable high, so they load 0 every cycle, and their outputs stay still. The other spares keep their ties. The
-cost is 104 more clock sinks on the tree. At the typical corner a spare SDFHx1 takes about 1 fJ a cycle in its
-clock pin, 1.6 uW at 1.5625 GHz, so the plan allows 0.25 mW with the leaves that serve them. That fits within
-the 0.39 mW between 1.4's 87.01 mW and the power goal, and the hold buffers that go give some back.
+enable high, so they load 0 every cycle, and their outputs stay still. The other spares keep their ties. A
+spare register that a fix takes is then on a leaf already, and the spare list gives its arrival at both
+corners beside those of the cluster's other leaves, so that the fix can judge hold against its launching
+registers as section Spare registers describes. The cost is two clock sinks a cluster on the tree. At the typical corner a spare SDFHx1 takes about 1 fJ a cycle in its
+clock pin, 1.6 uW at 1.5625 GHz, or 0.17 mW for 104, and the leaf wire to them is planned at 0.08 mW, 0.25 mW
+in all. The power goal leaves 0.39 mW over 1.4's 87.01 mW. Each change is read at the clock tree stage and on
+the final layout against this table:
+
+.. list-table:: Power changes against release 1.4 at the workload
+   :header-rows: 1
+
+   * - Change
+     - Planned
+     - Basis
+   * - spare registers on the tree
+     - +0.25 mW
+     - 1 fJ a cycle a clock pin, and their leaf wire
+   * - hold buffers, 5,616 to 2,800
+     - -0.15 mW
+     - 1.2's buffers drew 0.30 mW
+   * - macro gates higher in the tree
+     - 0 to +0.05 mW
+     - 20 gates on nets one to three levels up
+   * - area recovery on paths with slack
+     - 0 to -0.1 mW
+     - smaller drives on cells whose switching is unchanged
+   * - in all
+     - +0.10 mW, 87.11 mW
+     - the goal is 87.4 mW
+
+If the spare registers cost more than the table allows, they keep their clock and the miss of the power goal,
+if any, is listed; the spare rule is not given up for power.
 
 The spare check of release 1.3 gains a second rule: every cluster lies within 40 um of a free-running ``clk``
-leaf, or its spare registers are already clocked by one. It must fail on 1.4's layout, where 16 clusters
-have neither. Every register lies within 40 um of a free spare of every kind.
+leaf, or its spare registers are already clocked by one. It must fail on 1.4's layout, where 21 clusters
+have neither. The first rule stands as the check measures it: every register lies within 40 um of a free spare
+of every kind. From release 1.5 the section Spare registers reads with this change: a spare register is
+clocked already, so a fix that takes one moves no clock pin, and the leaf rule there applies only to a
+register that a fix moves to another leaf.
 
 Goals
 -----
@@ -1403,7 +1462,7 @@ Goals
      - at most 2,800 and 763
      - ``make hold-buffers``, by class and by stage
    * - spare rules
-     - 45.7 um for OR2, 16 clusters without a leaf
+     - 45.7 um for OR2, 21 clusters without a leaf
      - 40 um, every cluster
      - the spare check
    * - scan chains, memory BIST
@@ -1411,9 +1470,10 @@ Goals
      - 32 within 2% with their lockups, 20,000 cycles
      - the test records on 1.5's final netlist
 
-The locked limits stand, among them the SLVT share, static IR, the layers and the outline. Ideas are judged at
-the clock tree stage or at global route, where the hold buffers, the macro clock arrivals and the credit are
-already measured, and only a layout whose figures there look closed is routed. A goal that three different,
+The locked limits stand, among them the SLVT share, which rises a little as hold buffers in LVT and RVT go,
+static IR, the layers and the outline. Ideas are judged at the clock tree stage or at global route, where the
+hold buffers, the macro clock arrivals and the credit are already measured, and only a layout that meets the
+global route rule of section Hold aims is routed. A goal that three different,
 well-founded attempts miss is listed as open with its best figure and its cause.
 
 
