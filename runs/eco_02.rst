@@ -209,7 +209,7 @@ Endpoint             1.3                   1.4
 
 ``make release14-port-check`` passed on every port group. Against 1.3 the worst setup rose at the event bus
 (+16.5 to +16.9 ps) and the flow-table channel (+75.8 to +82.8 ps), and hold fell by 1.5 ps at every port
-group (event bus +11.6 to +10.1 ps); this even shift of every group was not traced to its cause.
+group (event bus +11.6 to +10.1 ps). Section Port hold against 1.3 gives the cause of this even shift.
 
 Sign-off
 --------
@@ -244,6 +244,91 @@ by less than 0.001 mW. The frozen table kept ports, pins, pin order, outline and
 The crops (``make release14-picture``) show the ECO at the phase controller and across the intake: the
 spares taken and the base cells whose pins moved in green, the wires that the ECO added in red and those it
 removed in blue, over the gates of the cells.
+
+Port hold against 1.3
+---------------------
+
+Every port delay of the core clock takes as its reference pin the register whose clock arrival, midway between
+early and late, lies nearest the mean of the clock's registers. An input's hold check launches at that
+register's early arrival and its setup check at the late one. The ECO changed which register this is at both
+corners, and the even shift of the port groups comes from that change alone.
+
+At FF, 1.3 takes ``g_slice[0].u_slice.u_queue.entry_stop[8]``, whose last tree cell is a BUFx4, and 1.4 takes
+``u_egress.g_lane[0].u_lane.slot[0][7]``, which sits below a clock gate (ICGx3). Both lie within 0.0001 ps of
+their layout's mean, but the derated arrivals of the second spread 24.1 ps against 21.1 ps, so its early
+arrival is 1.49 ps earlier. Every input therefore launches 1.49 ps earlier in 1.4, and the worst hold of each
+port group, an input in every group, fell by 1.5 ps. At the event bus the capture clock also arrives 0.05 ps
+later. At SS the new reference has a late arrival 0.33 ps earlier, and the event bus setup rose by 0.41 ps.
+Output checks moved by other amounts, because they also take the common clock path credit between the
+launching register and the reference. The setup of ``ftm_req_index[10]`` rose by 7.0 ps as that credit grew
+from 8.8 to 15.4 ps.
+
+======================================  ====================================  ====================================
+Figure                                  1.3                                   1.4
+======================================  ====================================  ====================================
+mean arrival of ``clk``, FF             160.5316 ps                           160.5438 ps
+reference at FF                         ``g_slice[0].u_slice.u_queue.``       ``u_egress.g_lane[0].u_lane.``
+                                        ``entry_stop[8]``, BUFx4 leaf         ``slot[0][7]``, ICGx3
+its early / late arrival, FF            149.991 / 171.072 ps                  148.500 / 172.588 ps
+capture at ``pin_data[108]``, FF        171.874 ps                            171.921 ps
+event bus hold, FF                      +11.60 ps                             +10.06 ps
+mean arrival of ``clk``, SS             284.2726 ps                           284.2964 ps
+reference at SS                         ``g_slice[1].u_slice.g_bank[2].``     ``g_slice[1].u_slice.g_bank[1].``
+                                        ``u_bank.buffer_data[0][3]``, ICGx3   ``u_bank.read_data[27]``, ICGx3
+its late arrival, SS                    306.338 ps                            306.005 ps
+event bus setup, SS                     +16.53 ps                             +16.94 ps
+======================================  ====================================  ====================================
+
+The reference changed on a shift of the mean of about 0.01 ps. The DEFs of 1.3 and 1.4 differ in the routes of
+the 24 nets of the ECO alone, but the extracted capacitance changed on 3,217 of the nets that both SPEFs hold,
+since each net's figure includes its coupling to the wires beside it. Among them are 73 clock nets, by up to
+0.1 fF. The net below ``clkbuf_2_0_0_clk``, which feeds six buffers of the next level, gained 0.146 fF of
+coupling to ``u_intake.eco14_disabled``, the new wire from the spare buffer at the centre to the spare OR2 in
+the west, and lost 0.090 fF to ground. At FF 25,422 of the 25,437 registers moved, by -0.08 to +0.33 ps, and
+the mean by +0.012 ps (+0.024 ps at SS). ``entry_stop[8]`` moved by +0.027 ps and ended 0.015 ps above the new
+mean, with 80 registers nearer to it. The registers near the mean lie 0.0002 to 0.0004 ps apart, so any change
+of the tree's load picks another reference. In 1.4 the 268 registers within 0.05 ps of the mean have early
+arrivals from 148.29 to 150.20 ps at FF, and the 419 at SS late arrivals from 303.11 to 307.27 ps. A new pick
+can thus move the port hold by up to 1.9 ps at FF and the port setup by up to 4.2 ps at SS, with no path
+changed.
+
+Release 1.2's port check gave the event bus +11.61 ps of hold, with a reference of the same kind as 1.3's at
+FF (``merge_bit[0]`` of a bank, BUFx4 leaf, early arrival 149.984 ps). Sign-off extracts the wires itself and
+picks its own reference in a session for each mode and corner. In ``signoff_08`` its reference at FF is
+``g_slice[0].u_slice.u_cache.result_entry_index[2][3]``, below a clock gate (ICGx4), and its worst hold is an
+event bus input launched from it. The constraints as ``signoff_07`` read them are not on this machine, so
+1.3's reference in sign-off is not known, and the same change there is likely but not shown.
+
+A new base layout of release 1.5 would show the same effect. Its placement and tree set a new mean and pick a
+new reference, so its port figures differ from 1.4's by up to the spread above, 1.9 ps of hold at FF and 4.2
+ps of setup at SS for a tree like 1.4's, whatever the paths do. Spare registers clocked by the tree are
+registers of the clock like any other, so they enter the mean and may become the reference. A later ECO that
+takes one adds no clock pin, but any metal-only ECO on 1.5 still reroutes wires next to tree nets, and 24 such
+nets moved 1.4's mean by 30 to 100 times the spacing of the registers near it. The reference would then change
+again. Only a budget that does not hang on the single register nearest the mean would remove the jump, for
+example one that counts from the number that ``mean_clock_arrival`` gives. That would change the constraints,
+and it was not tried.
+
+The references and arrivals come from ``scripts/clock_reference.tcl`` on the existing databases and SPEFs of
+1.2, 1.3 and 1.4, one session a layout and corner with the ``func`` constraints alone (1.7 GB, 12 s each). Its
+worst paths give the port check's event bus hold and setup, egress hold and flow-table setup of 1.3 and 1.4 to
+0.01 ps. A session with the four modes, as the port check reads them, chose the same reference on 1.3 and 1.4
+at FF. The port check script itself was run once, on 1.3 at FF, and gave the four lines of
+``build/release13/layout/port_check_fast.txt``. It was not run on 1.4 or at SS, because one such session held
+11.9 GB, so the port check figures of 1.4 in the table are those of ``build/release14/layout``. Each release
+and corner was run as::
+
+    export REFERENCE_ENDS='u_intake.pin_data[108]$_DFF_P_/D u_intake.pin_data[36]$_DFF_P_/D
+        u_egress.ship_inc[0]$_SDFF_PP0_/D evt_ready eg_tdata[0] eg_tdata[272] ftm_req_index[0] ftm_req_index[10]'
+    make --eval='clock-reference: ; mkdir -p build/holddrop && FLOW_SETTINGS=$(R12_SETTINGS) \
+        REFERENCE_CORNER=$(CORNER) REFERENCE_DB=$(DIR)/6_final.odb REFERENCE_SPEF=$(DIR)/6_final.spef \
+        REFERENCE_OUT=build/holddrop/reference_$(NAME)_$(CORNER).txt $(LAYOUT) \
+        -log build/holddrop/reference_$(NAME)_$(CORNER).log scripts/clock_reference.tcl > /dev/null' \
+        clock-reference THREADS=2 CORNER=fast DIR=build/release14/layout NAME=1_4
+
+The script stops with ``FAIL clock reference`` on a corner other than slow or fast and on a missing database,
+and both were seen. The spread of the early and late arrivals of a register below a clock gate against one
+below a buffer was measured and not traced further.
 
 Not run
 -------
