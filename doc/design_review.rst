@@ -424,7 +424,7 @@ A run marked planned has not been run.
      - The credit and check difference at the clock tree stage, on estimates, were compared with 1.1's and 1.2's
        figures of the final extraction.
      - medium
-     - The clock tree stage is compared with 1.0's and 1.2's clock tree databases read in the same way (22.2 and
+     - The clock tree stage is compared with 1.0's and 1.2's clock tree databases read in the same way (22.0 and
        3.0 ps, 16.4 and 4.8 ps), the final layout with the final figures.
      - ``make hold-arrivals`` on the 1.0, 1.2 and 1.5 clock tree databases (planned for 1.5)
    * - R5-3

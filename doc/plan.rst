@@ -1295,7 +1295,7 @@ estimates:
 * the median check difference, the late capture arrival less the credit and the early launch arrival.
 
 Both are compared with the same figures of 1.0's and 1.2's clock tree databases, read in the same way
-(``make hold-arrivals`` on each stage's database): a credit of 22.2 ps and a check difference of 3.0 ps on
+(``make hold-arrivals`` on each stage's database): a credit of 22.0 ps and a check difference of 3.0 ps on
 1.0's tree, which 1.1 kept, and 16.4 ps and 4.8 ps on 1.2's. The final layouts gave 22.1 and 2.8 ps for 1.1
 and 16.4 and 4.6 ps for 1.2, so the two readings agree within 0.2 ps. The final layout is compared with the
 final figures.

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set stage_input $::env(LAYOUT_DIR)/5_3_eco.odb
+set stage_input $::env(LAYOUT_DIR)/$::env(FINISH_INPUT).odb
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scenes.tcl
 set_propagated_clock [all_clocks]

@@ -21,7 +21,9 @@ FLOW_HOOKS ?=
 FLOW_DATA ?=
 CTS_SCRIPT ?= flow/cts.tcl
 TIMING_ECO_SCRIPT ?= flow/eco.tcl
-export FLOW_SETTINGS FLOW_HOOKS
+CTS_INPUT ?= 4_1_stitch
+FINISH_INPUT ?= 5_3_eco
+export FLOW_SETTINGS FLOW_HOOKS FINISH_INPUT
 hooks = $(wildcard tools/layout_$(1).tcl $(if $(FLOW_HOOKS),$(FLOW_HOOKS)/layout_$(1).tcl))
 
 LAYOUT_COMMON = flow/config.tcl flow/setup.tcl $(FLOW_SETTINGS) $(FLOW_DATA) $(wildcard constraints/*.sdc) $(call hooks,setup)
@@ -98,7 +100,7 @@ $(LAYOUT_DIR)/4_1_stitch.odb: $(LAYOUT_DIR)/stitch.sum $(LAYOUT_DIR)/3_place.odb
 $(LAYOUT_DIR)/4_1_stitch.def doc/scan_chains.rst: $(LAYOUT_DIR)/4_1_stitch.odb ;
 
 $(LAYOUT_DIR)/4_2_cts.odb: override THREADS = $(ROUTE_THREADS)
-$(LAYOUT_DIR)/4_2_cts.odb: $(LAYOUT_DIR)/cts.sum $(LAYOUT_DIR)/4_1_stitch.odb
+$(LAYOUT_DIR)/4_2_cts.odb: $(LAYOUT_DIR)/cts.sum $(LAYOUT_DIR)/$(CTS_INPUT).odb
 	$(LAYOUT) -log $(LAYOUT_DIR)/4_2_cts.log $(CTS_SCRIPT)
 
 $(LAYOUT_DIR)/5_1_grt.odb: override THREADS = $(ROUTE_THREADS)
@@ -114,7 +116,7 @@ $(LAYOUT_DIR)/5_3_eco.odb: $(LAYOUT_DIR)/eco.sum $(LAYOUT_DIR)/5_2_route.odb
 	$(LAYOUT) -log $(LAYOUT_DIR)/5_3_eco.log $(firstword $(TIMING_ECO_SCRIPT))
 
 $(LAYOUT_DIR)/6_final.odb: override THREADS = $(ROUTE_THREADS)
-$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/finish.sum $(LAYOUT_DIR)/5_3_eco.odb
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/finish.sum $(LAYOUT_DIR)/$(FINISH_INPUT).odb
 	$(LAYOUT) -log $(LAYOUT_DIR)/6_final.log flow/finish.tcl
 
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb ;
@@ -136,10 +138,18 @@ timing-eco: $(LAYOUT_DIR)/5_3_eco.odb
 finish: $(LAYOUT_DIR)/6_final.def
 gds: $(LAYOUT_DIR)/6_final.gds
 
-# hold buffers of a stage by the class of the endpoints they serve
+# hold buffers of a stage by the class of the endpoints they serve, and by
+# the earlier stage that added them where HOLD_EARLY_STAGES names those
 HOLD_STAGE ?= 6_final
+HOLD_EARLY_STAGES ?=
 .PHONY: hold-buffers
 hold-buffers:
+	for stage in $(HOLD_EARLY_STAGES); do \
+		ARRIVALS_DB=$(LAYOUT_DIR)/$$stage.odb ARRIVALS_NAMES_OUT=$(LAYOUT_DIR)/$${stage}_hold_names.txt \
+		$(LAYOUT) -log $(LAYOUT_DIR)/$${stage}_hold_names.log scripts/hold_arrivals.tcl > /dev/null \
+			|| { tail -5 $(LAYOUT_DIR)/$${stage}_hold_names.log; exit 1; }; \
+	done
 	HOLD_DB=$(LAYOUT_DIR)/$(HOLD_STAGE).odb HOLD_OUT=$(LAYOUT_DIR)/$(HOLD_STAGE)_hold_buffers.rpt \
+	$(if $(HOLD_EARLY_STAGES),HOLD_STAGE_NAMES="$(foreach stage,$(HOLD_EARLY_STAGES),$(stage) $(LAYOUT_DIR)/$(stage)_hold_names.txt)") \
 		$(LAYOUT) -log $(LAYOUT_DIR)/$(HOLD_STAGE)_hold_buffers.log scripts/hold_buffers.tcl
 	cat $(LAYOUT_DIR)/$(HOLD_STAGE)_hold_buffers.rpt

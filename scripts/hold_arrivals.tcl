@@ -34,7 +34,10 @@ set libraries $::env(ARRIVALS_LIBS)
 # The repair modes by default. With capture and mbist as well, the session
 # took 12 GB on release 1.2, and no buffer's worst path lay in either.
 set modes [expr {[info exists ::env(ARRIVALS_MODES)] ? $::env(ARRIVALS_MODES) : {func shift}}]
-require_files [concat $libraries [list $::env(ARRIVALS_DB) $::env(ARRIVALS_SPEF)]]
+# A database before routing (ARRIVALS_SPEF empty) is read on placement
+# estimates, with the clock tree stage's hook for the estimates.
+set spef [expr {[info exists ::env(ARRIVALS_SPEF)] ? $::env(ARRIVALS_SPEF) : ""}]
+require_files [concat $libraries [list $::env(ARRIVALS_DB)] [expr {$spef eq "" ? {} : [list $spef]}]]
 
 # stage names, earliest first: label and the file of names the stage held
 set stages {}
@@ -65,7 +68,13 @@ foreach mode $modes {
     read_sdc -mode $mode constraints/$mode.sdc
     define_scene ${mode}_hold -mode $mode -liberty $libraries
 }
-read_spef $::env(ARRIVALS_SPEF)
+if {$spef eq ""} {
+    set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+    source tools/layout_cts.tcl
+    estimate_parasitics -placement
+} else {
+    read_spef $spef
+}
 
 # The port budgets count from the mean clock arrival, which the constraints
 # take from the extracted tree, so they are read again after the wires.

@@ -63,6 +63,25 @@ proc class_of {inst} {
     return "no endpoint"
 }
 
+# The stage that added a buffer is the first earlier stage whose list of
+# names holds it (HOLD_STAGE_NAMES: stage and file, in the flow's order).
+set stage_of [dict create]
+set stages {}
+if {[info exists ::env(HOLD_STAGE_NAMES)]} {
+    foreach {stage file} $::env(HOLD_STAGE_NAMES) {
+        lappend stages $stage
+        set names [open $file]
+        foreach name [split [string trim [read $names]] \n] {
+            if {![dict exists $stage_of $name]} {
+                dict set stage_of $name $stage
+            }
+        }
+        close $names
+    }
+}
+lappend stages [file rootname [file tail $::env(HOLD_DB)]]
+set by_stage [dict create]
+
 set counts [dict create]
 set areas [dict create]
 set total 0
@@ -80,6 +99,8 @@ foreach inst [$block getInsts] {
     }
     dict set areas $class [expr {[dict get $areas $class] + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     dict incr counts "cell [$master getName]"
+    set stage [expr {[dict exists $stage_of [$inst getName]] ? [dict get $stage_of [$inst getName]] : [lindex $stages end]}]
+    dict incr by_stage [list $class $stage]
 }
 
 set report [open $::env(HOLD_OUT) w]
@@ -95,6 +116,23 @@ puts $report ""
 foreach class [lsort [dict keys $counts]] {
     if {[string match "cell *" $class]} {
         puts $report [format "%-44s %7d" $class [dict get $counts $class]]
+    }
+}
+if {[llength $stages] > 1} {
+    puts $report ""
+    puts $report [format "%-44s %s" "by the stage that added them" [join [lmap stage $stages {format %10s $stage}] ""]]
+    foreach class [concat [lsort [dict keys $areas]] total] {
+        set row {}
+        foreach stage $stages {
+            set count 0
+            dict for {key value} $by_stage {
+                if {[lindex $key 1] eq $stage && ($class eq "total" || [lindex $key 0] eq $class)} {
+                    incr count $value
+                }
+            }
+            lappend row [format %10d $count]
+        }
+        puts $report [format "%-44s %s" $class [join $row ""]]
     }
 }
 close $report

@@ -11,6 +11,8 @@ import re
 import sys
 from collections import defaultdict
 
+import numpy
+
 REGISTER = re.compile(r'^(SDF|DFF)')
 PHYSICAL = re.compile(r'^(FILLER|TAPCELL|DECAP)')
 
@@ -302,6 +304,10 @@ def main():
     parser.add_argument('--liberty', nargs='+', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--edits', required=True)
+    parser.add_argument('--clocked', nargs=2, metavar=('KIND', 'PIN'),
+                        help='a pin of a kind that joins the clock tree in place of its tie')
+    parser.add_argument('--to-cells', action='store_true',
+                        help='hold the distance rule to the nearest spare of every kind, not to cluster centres')
     args = parser.parse_args()
 
     table = read_table(args.table)
@@ -378,16 +384,21 @@ def main():
     cluster_inputs = sum(count * len(ties[kind][0]) for kind, _, count in table['kind'])
     edits = []
     clusters = []
-    for number, (unit, centre) in enumerate(centres, 1):
+
+    def place_cluster(number, unit, centre):
         prefix = f'spare_c{number:02d}'
         cells = []
         for kind, master, count in table['kind']:
             for index in range(1, count + 1):
                 cells.append((f'{prefix}_{kind}_{index}', kind, master))
         levels = defaultdict(list)
+        clocked = []
         for name, kind, master in cells:
             inputs, state, _ = ties[kind]
             for pin in inputs:
+                if args.clocked and [kind, pin] == args.clocked:
+                    clocked.append((name, pin))
+                    continue
                 levels[state[pin]].append((name, pin))
         tie_cells = []
         for level, loads in sorted(levels.items()):
@@ -402,19 +413,37 @@ def main():
             goal = rows.nearest_room(goal, need, reach)
             if goal is None:
                 fail(f'{prefix}: no room for a cluster anywhere')
-        room = rows.area_in([round(goal[0] - 10 * dbu), round(goal[1] - 10 * dbu),
-                             round(goal[0] + 10 * dbu), round(goal[1] + 10 * dbu)])
-        placed = []
         order = sorted(cells + [(name, side, master) for name, side, master, _ in tie_cells],
                        key=lambda cell: -masters[cell[2]][0])
-        for name, kind, master in order:
-            width = round(masters[master][0] * dbu)
-            spot = rows.take(goal, width, reach)
-            if spot is None:
-                fail(f'{name}: no free site within {rule["cluster_radius_um"]} um of '
-                     f'({centre[0]:.1f}, {centre[1]:.1f})')
-            x, y, orient, covered = spot
-            placed.append((name, master, x, y, orient, covered, width))
+
+        # Where the free room near the goal is too broken up for the widest
+        # cells, the cluster goes to the nearest point with more room.
+        for factor in (1, 2, 4, 8, 16):
+            if factor > 1:
+                goal = rows.nearest_room(goal, need * factor, reach)
+                if goal is None:
+                    break
+            saved = {y: list(runs) for y, runs in rows.free.items() if abs(y - goal[1]) <= reach + rows.height}
+            taken = set(rows.taken)
+            room = rows.area_in([round(goal[0] - 10 * dbu), round(goal[1] - 10 * dbu),
+                                 round(goal[0] + 10 * dbu), round(goal[1] + 10 * dbu)])
+            placed = []
+            for name, kind, master in order:
+                width = round(masters[master][0] * dbu)
+                spot = rows.take(goal, width, reach)
+                if spot is None:
+                    break
+                x, y, orient, covered = spot
+                placed.append((name, master, x, y, orient, covered, width))
+            if len(placed) == len(order):
+                break
+            rows.free.update(saved)
+            rows.taken = taken
+        else:
+            goal = None
+        if goal is None or len(placed) != len(order):
+            fail(f'{prefix}: no free sites for its cells within {rule["cluster_radius_um"]} um of '
+                 f'({centre[0]:.1f}, {centre[1]:.1f}) or of a point with more room')
         centroid = (sum(p[2] + p[6] / 2 for p in placed) / len(placed) / dbu,
                     sum(p[3] + rows.height / 2 for p in placed) / len(placed) / dbu)
         clusters.append((prefix, unit, centroid, placed, tie_cells, room))
@@ -423,6 +452,42 @@ def main():
         for name, side, master, loads in tie_cells:
             net = f'{name}_net'
             edits.append(f'tie {name} {net} ' + ' '.join(f'{cell}/{pin}' for cell, pin in loads))
+        for name, pin in clocked:
+            edits.append(f'clock {name} {pin}')
+
+    for number, (unit, centre) in enumerate(centres, 1):
+        place_cluster(number, unit, centre)
+
+    # Measured to the cells, a register can lie farther from a spare than
+    # from its cluster's centre, so clusters are added at the register
+    # farthest from a spare of some kind until each lies within the rule
+    # with a tenth to spare.
+    if args.to_cells:
+        while True:
+            spots = defaultdict(list)
+            for prefix, unit, centroid, placed, tie_cells, room in clusters:
+                kinds = {name: kind for name, kind, _ in
+                         [(f'{prefix}_{k}_{i}', k, m) for k, m, c in table['kind'] for i in range(1, c + 1)]}
+                for name, master, x, y, orient, covered, width in placed:
+                    if name in kinds:
+                        spots[kinds[name]].append(((x + width / 2) / dbu, (y + rows.height / 2) / dbu))
+            places = numpy.array([centre for _, centre in registers])
+            farthest = numpy.zeros(len(registers))
+            for kind, _, _ in table['kind']:
+                cells = numpy.array(spots[kind])
+                nearest = numpy.full(len(registers), numpy.inf)
+                for x, y in cells:
+                    nearest = numpy.minimum(nearest, numpy.abs(places[:, 0] - x) + numpy.abs(places[:, 1] - y))
+                farthest = numpy.maximum(farthest, nearest)
+            index = int(numpy.argmax(farthest))
+            worst, far = registers[index], float(farthest[index])
+            if far <= limit * 0.9:
+                break
+            unit = next((u for u, patterns in table['unit']
+                         if any(worst[0].startswith(p) for p in patterns)), 'other')
+            added.append((unit, worst[0], far))
+            centres.append((unit, worst[1]))
+            place_cluster(len(centres), unit, worst[1])
 
     # distances of every register to its nearest cluster
     nearest = sorted(min(manhattan(centre, c[2]) for c in clusters) for _, centre in registers)
@@ -438,6 +503,8 @@ def main():
                   f'{sum(count for _, _, count in table["kind"])} spares and '
                   f'{len(clusters[0][4])} tie cells each\n')
         out.write(f'inputs a cluster: {cluster_inputs}, tie fanout at most {int(rule["tie_fanout"])}\n')
+        if args.clocked:
+            out.write(f'clocked in place of a tie: {" ".join(args.clocked)} of every cluster\n')
         out.write(f'free room before: {free_total:.0f} um2 of filler sites outside regions and blockages\n')
         out.write(f'spare area: {sum(masters[p[1]][0] * masters[p[1]][1] for c in clusters for p in c[3]):.1f} um2\n')
         out.write(f'registers: {len(registers)}, nearest cluster at most {nearest[-1]:.1f} um, '

@@ -1,0 +1,171 @@
+# Area recovery on the routed layout: cells on paths with setup slack to
+# spare take the next smaller drive of the same function and threshold
+# voltage, while the change keeps setup, hold and the electrical limits.
+set ::clock_tree_built 1
+set stage_input $::env(LAYOUT_DIR)/5_3_eco.odb
+source [file join [file dirname [file normalize [info script]]] .. setup.tcl]
+source $flow_dir/scenes.tcl
+foreach mode $check_modes {
+    read_sdc -mode $mode constraints/$mode.sdc
+    define_scene ${mode}_slow -mode $mode -liberty $liberty_files
+    define_scene ${mode}_fast -mode $mode -liberty $fast_liberty_files
+}
+set_propagated_clock [all_clocks]
+source $flow_dir/release15/routed_edits.tcl
+source_hook area
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+extract_layout
+write_spef $layout_dir/5_4_area_before.spef
+read_spef $layout_dir/5_4_area_before.spef
+set hold_floor [expr {min($eco_hold_margin, [worst_slack func_fast min])}]
+
+# sizes of one function and threshold voltage, smallest first
+set families [dict create]
+foreach lib_cell [get_lib_cells *] {
+    set name [get_name $lib_cell]
+    if {[regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $name - base size fast vt]} {
+        dict lappend families "$base $fast $vt" [list $size $name]
+    }
+}
+set smaller [dict create]
+dict for {family sizes} $families {
+    set sizes [lsort -unique -integer -index 0 $sizes]
+    for {set index 1} {$index < [llength $sizes]} {incr index} {
+        set name [lindex $sizes $index 1]
+        set lower [lindex $sizes [expr {$index - 1}] 1]
+        set barred 0
+        foreach pattern $dont_use {
+            if {[string match $pattern $lower]} {
+                set barred 1
+            }
+        }
+        if {!$barred} {
+            dict set smaller $name $lower
+        }
+    }
+}
+
+proc cell_class {master} {
+    switch -regexp -- $master {
+        {^BUF} {return buffers}
+        {^INV} {return inverters}
+        default {return gates}
+    }
+}
+
+# Clock cells, registers, spares, hold buffers, dont_touch cells and cells
+# at a port stay.
+proc candidate {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [regexp {^(hold[0-9]+|spare_)} [$inst getName]]} {
+        return 0
+    }
+    if {[$inst isDoNotTouch] || ![dict exists $::smaller [$master getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [llength [$net getBTerms]])} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc output_slack {inst side} {
+    set worst ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_$side]
+        if {$slack ne "INF" && $slack ne "" && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+global_route -start_incremental
+set before [cell_snapshot]
+set recovered [dict create]
+set resized [dict create]
+for {set round 1} {$round <= 2} {incr round} {
+    set swapped {}
+    foreach inst [$block getInsts] {
+        if {![candidate $inst]} {
+            continue
+        }
+        set slack [output_slack $inst max]
+        if {$slack eq "" || $slack < $area_slack_floor} {
+            continue
+        }
+        set old [[$inst getMaster] getName]
+        replace_cell [get_cells [$inst getName]] [get_lib_cells [dict get $smaller $old]]
+        lappend swapped [list $inst $old]
+    }
+
+    # changes that cost setup beyond the keep, hold beyond its floor or a
+    # limit go back
+    set back 0
+    set violators [electrical_violators]
+    foreach entry $swapped {
+        lassign $entry inst old
+        set setup [output_slack $inst max]
+        set hold [output_slack $inst min]
+        set limit 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [string first [$net getName] $violators] >= 0} {
+                set limit 1
+            }
+        }
+        if {$limit || ($setup ne "" && $setup < $area_slack_keep) || ($hold ne "" && $hold < $hold_floor)} {
+            replace_cell [get_cells [$inst getName]] [get_lib_cells $old]
+            incr back
+        }
+    }
+    puts "area: round $round, [llength $swapped] cells sized down, $back taken back"
+    if {[llength $swapped] == $back} {
+        break
+    }
+}
+
+# area by class against the routed repair's layout
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set old [lindex [dict get $before $name] 0]
+    set master [$inst getMaster]
+    if {$old eq [$master getName]} {
+        continue
+    }
+    set old_master [[ord::get_db] findMaster $old]
+    set class [cell_class $old]
+    dict incr resized $class
+    set gain [expr {([$old_master getWidth] * [$old_master getHeight] - [$master getWidth] * [$master getHeight]) \
+        / double($dbu * $dbu)}]
+    dict set recovered $class [expr {[dict exists $recovered $class] ? [dict get $recovered $class] + $gain : $gain}]
+}
+set report [open $layout_dir/5_4_area.txt w]
+set total 0.0
+foreach class {gates buffers inverters} {
+    set count [expr {[dict exists $resized $class] ? [dict get $resized $class] : 0}]
+    set gain [expr {[dict exists $recovered $class] ? [dict get $recovered $class] : 0.0}]
+    set total [expr {$total + $gain}]
+    puts $report [format "%-10s %6d cells sized down, %8.2f um2 recovered" $class $count $gain]
+}
+puts $report [format "%-10s %6s %8.2f um2 recovered" total "" $total]
+close $report
+puts "area: [exec cat $layout_dir/5_4_area.txt]"
+
+set rerouted [route_edits $before {} $layout_dir/5_4_area_drc.rpt]
+puts "area: $rerouted nets routed again"
+
+write_db $layout_dir/5_4_area.odb
+extract_layout
+write_spef $layout_dir/5_4_area.spef
+read_spef $layout_dir/5_4_area.spef
+report_stage $layout_dir/5_4_area.rpt

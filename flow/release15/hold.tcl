@@ -1,0 +1,162 @@
+# Hold buffers whose paths keep the aim without them are taken out of the
+# routed layout, and hold is repaired again on the extracted wires. Each
+# round takes at most one buffer of a chain, the last one first, and routes
+# and extracts again before the next.
+set ::clock_tree_built 1
+set stage_input $::env(LAYOUT_DIR)/5_4_area.odb
+source [file join [file dirname [file normalize [info script]]] .. setup.tcl]
+source $flow_dir/scenes.tcl
+foreach mode $check_modes {
+    read_sdc -mode $mode constraints/$mode.sdc
+    define_scene ${mode}_slow -mode $mode -liberty $liberty_files
+    define_scene ${mode}_fast -mode $mode -liberty $fast_liberty_files
+}
+set_propagated_clock [all_clocks]
+source $flow_dir/release15/routed_edits.tcl
+source_hook hold
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set hold_pattern {^hold[0-9]+$}
+
+proc is_hold_buffer {inst} {
+    return [expr {$inst ne "NULL" && [regexp $::hold_pattern [$inst getName]]}]
+}
+
+# the hold buffers that the output of a buffer drives
+proc hold_loads {inst} {
+    set loads {}
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [is_hold_buffer [$iterm getInst]]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+    }
+    return $loads
+}
+
+proc pin_arrival {pin} {
+    set values {}
+    foreach edge {rise fall} {
+        set value [get_property $pin arrival_min_$edge]
+        if {$value ne "" && $value ne "INF" && $value ne "-INF"} {
+            lappend values $value
+        }
+    }
+    return $values
+}
+
+proc from_port {pin} {
+    foreach start [get_fanin -to $pin -startpoints_only] {
+        if {[$start is_top_level_port]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set log [open $layout_dir/5_5_hold.txt w]
+for {set round 1} {$round <= $hold_removal_rounds} {incr round} {
+    extract_layout
+    write_spef $layout_dir/5_5_hold_$round.spef
+    read_spef $layout_dir/5_5_hold_$round.spef
+
+    # a buffer goes where the slack through it, less its delay, keeps the
+    # aim and the guard; its neighbours in a chain wait for the next round
+    set removable {}
+    set held {}
+    set claimed {}
+    set buffers 0
+    foreach inst [$block getInsts] {
+        if {![is_hold_buffer $inst]} {
+            continue
+        }
+        incr buffers
+        if {[llength [hold_loads $inst]] || [info exists held([$inst getName])]} {
+            continue
+        }
+        set input [get_pins [$inst getName]/A]
+        set output [get_pins [$inst getName]/Y]
+        set slack [get_property $input slack_min]
+        set before [pin_arrival $input]
+        set after [pin_arrival $output]
+        if {$slack eq "INF" || $slack eq "" || [llength $before] != 2 || [llength $after] != 2} {
+            continue
+        }
+        set delay [expr {min([lindex $after 0] - [lindex $before 0], [lindex $after 1] - [lindex $before 1])}]
+        if {$slack - $delay < $eco_hold_margin + $hold_removal_guard || [from_port $input]} {
+            continue
+        }
+        set ends [lmap end [get_fanout -from $output -endpoints_only] {get_full_name $end}]
+        set taken 0
+        foreach end $ends {
+            if {[dict exists $claimed $end]} {
+                set taken 1
+                break
+            }
+        }
+        if {$taken} {
+            continue
+        }
+        foreach end $ends {
+            dict set claimed $end 1
+        }
+        lappend removable [$inst getName]
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [is_hold_buffer [$driver getInst]]} {
+            set held([[$driver getInst] getName]) 1
+        }
+    }
+    puts $log "round $round: $buffers hold buffers, [llength $removable] taken out"
+    puts "hold: round $round, $buffers hold buffers, [llength $removable] taken out"
+    if {![llength $removable]} {
+        break
+    }
+
+    # the input net keeps the loads of each buffer that goes
+    global_route -start_incremental
+    set before [cell_snapshot]
+    set nets {}
+    foreach name $removable {
+        set inst [$block findInst $name]
+        lappend nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+    }
+    # remove_buffers with no instance takes out every buffer of the design
+    set cells [get_cells $removable]
+    if {[llength $cells] != [llength $removable]} {
+        error "hold: [llength $removable] buffers to take out, [llength $cells] found"
+    }
+    remove_buffers {*}$cells
+    set rerouted [route_edits $before $nets $layout_dir/5_5_hold_drc.rpt]
+
+    # slew and load where a driver took on a buffer's loads, then hold again
+    # on the new wires, at the aim
+    extract_layout
+    write_spef $layout_dir/5_5_hold_$round.spef
+    read_spef $layout_dir/5_5_hold_$round.spef
+    global_route -start_incremental
+    set before [cell_snapshot]
+    if {[electrical_violators] ne ""} {
+        repair_design_all_nets
+    }
+    repair_hold $eco_hold_margin
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            incr added
+        }
+    }
+    incr rerouted [route_edits $before {} $layout_dir/5_5_hold_drc.rpt]
+    puts $log "round $round: $added hold buffers added back, $rerouted nets routed again"
+    puts "hold: round $round, $added hold buffers added back, $rerouted nets routed again"
+    file delete $layout_dir/5_5_hold_$round.spef
+}
+close $log
+
+write_db $layout_dir/5_5_hold.odb
+extract_layout
+write_spef $layout_dir/5_5_hold.spef
+read_spef $layout_dir/5_5_hold.spef
+report_stage $layout_dir/5_5_hold.rpt
