@@ -15,7 +15,7 @@ ECO_BASE = $(LAYOUT_DIR)/6_final.odb
 # base layout and its configuration, RELEASE=1.2 at the new layout of
 # release12.mk, RELEASE=1.3 at 1.2's layout with spare cells (release13.mk),
 # RELEASE=1.4, the default, at the metal-only ECO on 1.3's layout
-# (release14.mk).
+# (release14.mk), RELEASE=1.5 at the new base layout of release15.mk.
 RELEASE ?= 1.4
 SCAN_SPARES =
 SPARES_USED =
@@ -57,8 +57,16 @@ RELEASE_TARGET = release14
 SCAN_LISTING = doc/scan_chains_1_2.rst
 SCAN_SPARES = --spares spare_
 SPARES_USED = build/release14/layout/spares_used.txt
+else ifeq ($(RELEASE),1.5)
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_1_5.toml
+FINAL_DIR := build/release15/layout
+CURRENT_DESIGN_JSON = build/release15/source/design.json
+# release 1.4's layout is the start of the frozen table
+RELEASE_TARGET = release14 release15
+SCAN_LISTING = doc/scan_chains_1_5.rst
+SCAN_SPARES = --spares spare_
 else
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5, not $(RELEASE))
 endif
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 

@@ -28,12 +28,15 @@ release15-source: $(R15_DESIGN_JSON)
 release15-synth: $(R15_DESIGN_JSON)
 	$(MAKE) synth DESIGN_JSON=$(R15_DESIGN_JSON) SYNTH_DIR=$(R15_SYNTH_DIR)
 
-# the workload's activity on the synthesized netlist, as for 1.2, copied out
-# only when its content changes
-$(R15_ACTIVITY): release15-synth
+# the workload's activity on the synthesized netlist, as for 1.2, run again
+# only when the netlist's content changes
+$(R15_DIR)/synth.sum: release15-synth
+	@sha256sum $(R15_SYNTH_NETLIST) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(R15_ACTIVITY): $(R15_DIR)/synth.sum
 	$(MAKE) $(R15_ACTIVITY_DIR)/power/workload.saif RECORDS_DIR=$(R15_ACTIVITY_DIR) OWN_DIR=$(R15_ACTIVITY_DIR)/own \
 		FINAL_NETLIST=$(R15_SYNTH_NETLIST) DESIGN_JSON=$(R15_DESIGN_JSON) SYNTH_DIR=$(R15_SYNTH_DIR)
-	cmp -s $(R15_ACTIVITY_DIR)/power/workload.saif $@ || cp $(R15_ACTIVITY_DIR)/power/workload.saif $@
+	cp $(R15_ACTIVITY_DIR)/power/workload.saif $@
 
 release15-activity: $(R15_ACTIVITY)
 
@@ -43,14 +46,15 @@ release15-activity: $(R15_ACTIVITY)
 # recovery and hold buffer removal, ahead of the finishing stage.
 R15_LAYOUT_DIR = $(R15_DIR)/layout
 R15_SETTINGS = $(R12_SETTINGS) flow/release15/settings.tcl
-R15_DATA = flow/release12/pins.txt $(R15_ACTIVITY) $(R13_TABLE)
-R15_CTS_SCRIPT = flow/release15/cts.tcl flow/release15/macro_clock.tcl
+R15_HOOKS = tools/release15
+R15_DATA = flow/release12/pins.txt $(R15_ACTIVITY) $(R13_TABLE) $(wildcard $(R12_HOOKS)/*.tcl) $(R15_HOOKS)/hold.tcl
+R15_CTS_SCRIPT = flow/release15/cts.tcl flow/release15/macro_clock.tcl flow/release15/spare_clocks.tcl
 R15_LAYOUT = $(MAKE) LAYOUT_DIR=$(R15_LAYOUT_DIR) DESIGN_JSON=$(R15_DESIGN_JSON) SYNTH_DIR=$(R15_SYNTH_DIR) \
-	FLOW_SETTINGS="$(R15_SETTINGS)" FLOW_HOOKS=$(R12_HOOKS) FLOW_DATA="$(R15_DATA)" \
+	FLOW_SETTINGS="$(R15_SETTINGS)" FLOW_HOOKS=$(R15_HOOKS) FLOW_DATA="$(R15_DATA)" \
 	CTS_SCRIPT="$(R15_CTS_SCRIPT)" CTS_INPUT=4_1_spares TIMING_ECO_SCRIPT="$(R12_ECO_SCRIPT)" \
 	FINISH_INPUT=5_5_hold R12_ACTIVITY=$(R15_ACTIVITY)
 R15_STAGE ?= gds
-R15_ENV = LAYOUT_DIR=$(R15_LAYOUT_DIR) FLOW_SETTINGS="$(R15_SETTINGS)" FLOW_HOOKS=$(R12_HOOKS) \
+R15_ENV = LAYOUT_DIR=$(R15_LAYOUT_DIR) FLOW_SETTINGS="$(R15_SETTINGS)" FLOW_HOOKS=$(R15_HOOKS) \
 	R12_ACTIVITY=$(R15_ACTIVITY)
 R15_LIBERTY = $(R13_LIBERTY)
 
@@ -72,7 +76,7 @@ $(R15_LAYOUT_DIR)/4_1_spares.odb: $(R15_LAYOUT_DIR)/spares.sum $(R15_LAYOUT_DIR)
 	SPARE_SITES=$(R15_LAYOUT_DIR)/4_1_spare_sites.def $(LAYOUT) -log $(R15_LAYOUT_DIR)/4_1_spare_sites.log \
 		flow/release15/spare_sites.tcl
 	$(PYTHON) scripts/spare_plan.py $(R15_LAYOUT_DIR)/4_1_spare_sites.def --table $(R13_TABLE) --lef $(SC_LEFS) \
-		--liberty $(R15_LIBERTY) --clocked sdfh CLK --to-cells --report $(R15_LAYOUT_DIR)/spare_plan.rpt \
+		--liberty $(R15_LIBERTY) --to-cells --report $(R15_LAYOUT_DIR)/spare_plan.rpt \
 		--edits $(R15_LAYOUT_DIR)/spare_edits.txt
 	rm -f $(R15_LAYOUT_DIR)/4_1_spare_sites.def
 	SPARE_EDITS=$(R15_LAYOUT_DIR)/spare_edits.txt $(LAYOUT) -log $(R15_LAYOUT_DIR)/4_1_spares.log flow/release15/spares.tcl
@@ -88,3 +92,71 @@ $(R15_LAYOUT_DIR)/5_4_area.odb: $(R15_LAYOUT_DIR)/area.sum $(R15_LAYOUT_DIR)/5_3
 $(R15_LAYOUT_DIR)/5_5_hold.odb: override THREADS = $(ROUTE_THREADS)
 $(R15_LAYOUT_DIR)/5_5_hold.odb: $(R15_LAYOUT_DIR)/hold.sum $(R15_LAYOUT_DIR)/5_4_area.odb
 	$(LAYOUT) -log $(R15_LAYOUT_DIR)/5_5_hold.log flow/release15/hold.tcl
+
+# the hold buffers that global route foretells (section Release 1.5, Hold
+# aims)
+.PHONY: release15-projection
+release15-projection:
+	@$(call require,$(R15_LAYOUT_DIR)/5_1_grt.odb)
+	$(R15_ENV) $(LAYOUT) -log $(R15_LAYOUT_DIR)/5_1_projection.log flow/release15/projection.tcl > /dev/null \
+		|| { tail -20 $(R15_LAYOUT_DIR)/5_1_projection.log; exit 1; }
+	cat $(R15_LAYOUT_DIR)/5_1_projection.txt
+
+# the whole of 1.5: the layout, its spare check with both rules and its
+# ports a corner a session
+.PHONY: release15-all release15-spares release15-port-check release15-equiv release15-picture
+release15-all: release15
+	$(MAKE) release15-spares
+	$(MAKE) release15-port-check
+
+# the count by kind, the distance rule to the cells and the clock leaf rule
+release15-spares:
+	@$(call require,$(R15_LAYOUT_DIR)/6_final.def)
+	$(call spare_check,$(R15_LAYOUT_DIR)/6_final.def) --clock-leaves clk --sdc constraints/func.sdc \
+		> $(R15_LAYOUT_DIR)/spare_check.rpt; status=$$?; cat $(R15_LAYOUT_DIR)/spare_check.rpt; exit $$status
+
+release15-port-check:
+	@$(call require,$(R15_LAYOUT_DIR)/6_final.odb $(R15_LAYOUT_DIR)/6_final.spef)
+	pids=; for corner in slow fast; do \
+		FLOW_SETTINGS="$(R15_SETTINGS)" PORT_CHECK_CORNER=$$corner PORT_CHECK_DB=$(R15_LAYOUT_DIR)/6_final.odb \
+		PORT_CHECK_SPEF=$(R15_LAYOUT_DIR)/6_final.spef PORT_CHECK_OUT=$(R15_LAYOUT_DIR)/port_check_$$corner.txt \
+		LAYOUT_DIR=$(R15_LAYOUT_DIR) $(LAYOUT) -log $(R15_LAYOUT_DIR)/port_check_$$corner.log \
+		flow/release12/port_check.tcl > /dev/null & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	test $$status -eq 0 || { tail -20 $(R15_LAYOUT_DIR)/port_check_slow.log $(R15_LAYOUT_DIR)/port_check_fast.log; exit 1; }
+	$(PYTHON) scripts/port_check.py $(R15_LAYOUT_DIR)/port_check_slow.txt $(R15_LAYOUT_DIR)/port_check_fast.txt \
+		--settings $(R12_SETTINGS)
+
+# 1.5's synthesized, placed and final netlists against its patched RTL
+release15-equiv:
+	@$(call require,$(R15_LAYOUT_DIR)/3_place.odb $(R15_LAYOUT_DIR)/6_final.odb)
+	rm -rf $(R15_DIR)/equiv/3_place $(R15_DIR)/equiv/6_final
+	$(MAKE) equiv DESIGN_JSON=$(R15_DESIGN_JSON) SYNTH_DIR=$(R15_SYNTH_DIR) EQUIV_DIR=$(R15_DIR)/equiv \
+		EQUIV_LAYOUT_DIR=$(R15_LAYOUT_DIR) EQUIV_LAYOUT_PREREQ= EQUIV_LAYOUT_STAGES="3_place 6_final"
+
+# the layout picture of release 1.5, doc/layout_1_5.png
+release15-picture:
+	@$(call require,$(R15_LAYOUT_DIR)/6_final.def)
+	LAYOUT_DIR=$(R15_LAYOUT_DIR) LAYOUT_PICTURE=doc/layout_1_5.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit \
+		-no_splash -log $(R15_LAYOUT_DIR)/picture.log flow/report.tcl
+
+# hold buffers by class and by the stage that added them, and the tree's
+# figures (macro clock arrivals, credit, check difference) at the clock
+# tree stage and on the final layout
+R15_FIGURES_DIR = $(R15_DIR)/figures
+.PHONY: release15-hold-buffers release15-tree release15-power
+release15-hold-buffers:
+	$(MAKE) hold-buffers LAYOUT_DIR=$(R15_LAYOUT_DIR) HOLD_EARLY_STAGES="4_2_cts 5_1_grt 5_2_route 5_3_eco 5_4_area"
+
+release15-tree:
+	$(MAKE) hold-arrivals HOLD_ARRIVALS_LAYOUT=$(R15_LAYOUT_DIR) HOLD_ARRIVALS_STAGE=4_2_cts HOLD_ARRIVALS_EARLY= \
+		HOLD_ARRIVALS_DIR=$(R15_FIGURES_DIR)
+	$(MAKE) hold-arrivals HOLD_ARRIVALS_LAYOUT=$(R15_LAYOUT_DIR) HOLD_ARRIVALS_STAGE=6_final \
+		HOLD_ARRIVALS_EARLY="4_2_cts 5_1_grt 5_3_eco 5_4_area" HOLD_ARRIVALS_DIR=$(R15_FIGURES_DIR)
+
+# power at the workload by group and class, at the clock tree stage and on
+# the final layout (R15_POWER_STAGE)
+R15_POWER_STAGE ?= 6_final
+release15-power:
+	$(MAKE) release12-power R12_LAYOUT_DIR=$(R15_LAYOUT_DIR) R12_POWER_STAGE=$(R15_POWER_STAGE) \
+		R12_POWER_DIR=$(R15_DIR)/power/$(R15_POWER_STAGE) R12_ACTIVITY=$(R15_ACTIVITY)

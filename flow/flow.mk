@@ -101,7 +101,7 @@ $(LAYOUT_DIR)/4_1_stitch.def doc/scan_chains.rst: $(LAYOUT_DIR)/4_1_stitch.odb ;
 
 $(LAYOUT_DIR)/4_2_cts.odb: override THREADS = $(ROUTE_THREADS)
 $(LAYOUT_DIR)/4_2_cts.odb: $(LAYOUT_DIR)/cts.sum $(LAYOUT_DIR)/$(CTS_INPUT).odb
-	$(LAYOUT) -log $(LAYOUT_DIR)/4_2_cts.log $(CTS_SCRIPT)
+	$(LAYOUT) -log $(LAYOUT_DIR)/4_2_cts.log $(firstword $(CTS_SCRIPT))
 
 $(LAYOUT_DIR)/5_1_grt.odb: override THREADS = $(ROUTE_THREADS)
 $(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/grt.sum $(LAYOUT_DIR)/4_2_cts.odb

@@ -153,7 +153,7 @@ while {$found} {
     foreach inst [$block getInsts] {
         if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && ![string match port_buffer* [$inst getName]]} {
             set net [chain_output $inst]
-            if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
                 odb::dbInst_destroy $inst
                 odb::dbNet_destroy $net
                 incr removed

@@ -12,6 +12,7 @@ foreach mode $check_modes {
 }
 set_propagated_clock [all_clocks]
 source $flow_dir/release15/routed_edits.tcl
+source $flow_dir/release15/ports.tcl
 source_hook area
 
 set block [ord::get_db_block]
@@ -19,6 +20,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_layout
 write_spef $layout_dir/5_4_area_before.spef
 read_spef $layout_dir/5_4_area_before.spef
+calibrate_session $layout_dir/5_4_ports $layout_dir/5_4_area_before.spef
 set hold_floor [expr {min($eco_hold_margin, [worst_slack func_fast min])}]
 
 # sizes of one function and threshold voltage, smallest first
@@ -29,12 +31,18 @@ foreach lib_cell [get_lib_cells *] {
         dict lappend families "$base $fast $vt" [list $size $name]
     }
 }
+# A lower drive is taken only where its cell is narrower: in some families
+# (XOR2, for one) the lower drive is the wider cell.
 set smaller [dict create]
 dict for {family sizes} $families {
     set sizes [lsort -unique -integer -index 0 $sizes]
     for {set index 1} {$index < [llength $sizes]} {incr index} {
         set name [lindex $sizes $index 1]
         set lower [lindex $sizes [expr {$index - 1}] 1]
+        set width [[[ord::get_db] findMaster $name] getWidth]
+        if {[[[ord::get_db] findMaster $lower] getWidth] >= $width} {
+            continue
+        }
         set barred 0
         foreach pattern $dont_use {
             if {[string match $pattern $lower]} {
@@ -67,7 +75,10 @@ proc candidate {inst} {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [llength [$net getBTerms]])} {
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
             return 0
         }
     }

@@ -32,10 +32,9 @@ foreach clock [all_clocks] {
     }
 }
 
-# The spare registers are clocked by the tree like any other register, and
-# no repair may size or remove them from here on. Before the tree a
-# dont_touch register stops the tree builder.
-set_dont_touch [get_cells spare_*]
+# spare registers of clusters far from a free-running leaf on the nearest
+source $flow_dir/release15/spare_clocks.tcl
+join_spare_clocks spare_c*_sdfh_* CLK $spare_leaf_reach
 
 # macros ahead of the registers at their inputs
 source $flow_dir/release15/macro_clock.tcl

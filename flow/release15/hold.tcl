@@ -13,6 +13,7 @@ foreach mode $check_modes {
 }
 set_propagated_clock [all_clocks]
 source $flow_dir/release15/routed_edits.tcl
+source $flow_dir/release15/ports.tcl
 source_hook hold
 
 set block [ord::get_db_block]
@@ -62,11 +63,12 @@ for {set round 1} {$round <= $hold_removal_rounds} {incr round} {
     extract_layout
     write_spef $layout_dir/5_5_hold_$round.spef
     read_spef $layout_dir/5_5_hold_$round.spef
+    calibrate_session $layout_dir/5_5_ports_$round $layout_dir/5_5_hold_$round.spef
 
     # a buffer goes where the slack through it, less its delay, keeps the
     # aim and the guard; its neighbours in a chain wait for the next round
     set removable {}
-    set held {}
+    array unset held
     set claimed {}
     set buffers 0
     foreach inst [$block getInsts] {
@@ -85,7 +87,7 @@ for {set round 1} {$round <= $hold_removal_rounds} {incr round} {
         if {$slack eq "INF" || $slack eq "" || [llength $before] != 2 || [llength $after] != 2} {
             continue
         }
-        set delay [expr {min([lindex $after 0] - [lindex $before 0], [lindex $after 1] - [lindex $before 1])}]
+        set delay [expr {max([lindex $after 0] - [lindex $before 0], [lindex $after 1] - [lindex $before 1])}]
         if {$slack - $delay < $eco_hold_margin + $hold_removal_guard || [from_port $input]} {
             continue
         }
@@ -152,6 +154,16 @@ for {set round 1} {$round <= $hold_removal_rounds} {incr round} {
     puts $log "round $round: $added hold buffers added back, $rerouted nets routed again"
     puts "hold: round $round, $added hold buffers added back, $rerouted nets routed again"
     file delete $layout_dir/5_5_hold_$round.spef
+}
+
+# the event bus balanced again on the new wires, twice
+for {set round 1} {$round <= 2} {incr round} {
+    extract_layout
+    write_spef $layout_dir/5_5_balance_$round.spef
+    read_spef $layout_dir/5_5_balance_$round.spef
+    set swaps [balance_session $layout_dir/5_5_balance_$round $layout_dir/5_5_balance_$round.spef]
+    puts $log "balance round $round: $swaps threshold voltage swaps"
+    file delete $layout_dir/5_5_balance_$round.spef
 }
 close $log
 

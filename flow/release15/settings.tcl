@@ -2,19 +2,22 @@
 # section Release 1.5). Read after release 1.2's settings, by the 1.5 layout
 # alone.
 
-# spares: 1.3's plan, placed after the chains are stitched and before the
-# tree, with the spare registers clocked by the tree
-set spare_table flow/release13/spares.txt
-set spare_clock_pins {sdfh CLK}
+# scan stitching: the chain listing of this layout
+set scan_listing doc/scan_chains_1_5.rst
 
 # clock tree: each macro's gate goes up the tree until its macro leads the
 # registers at its inputs by 20 ps at the fast corner, at most three levels,
-# never past a 35 ps lead, and back a level where the macro inputs keep
-# under 10 ps of setup after repair
+# and back a level where the macro inputs keep under 10 ps of setup after
+# repair. One level of this tree is worth 40 to 70 ps at the macros, so the
+# bound on the lead is 70 ps.
 set macro_clock_lead 20
-set macro_clock_most_lead 35
+set macro_clock_most_lead 70
 set macro_clock_most_levels 3
 set macro_clock_setup_floor 10
+
+# spare registers of a cluster with no free-running clk leaf within the
+# spare table's distance rule, less a tenth, join the nearest leaf after the tree
+set spare_leaf_reach 36
 
 # options of the tree builder on top of 1.2's
 set tree_options {}

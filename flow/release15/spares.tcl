@@ -1,7 +1,7 @@
 # The spare plan on the stitched placement, before the clock tree. Each
-# spare takes the free sites that the plan found for it, the spare
-# registers' clock pins join the clk net, so that the tree takes them as
-# sinks, and every other input is tied as the plan says.
+# spare takes the free sites that the plan found for it, and every input is
+# tied as the plan says; the clock tree stage moves the spare registers'
+# clock pins onto the tree.
 set stage_input $::env(LAYOUT_DIR)/4_1_stitch.odb
 source [file join [file dirname [file normalize [info script]]] .. setup.tcl]
 source_hook spares
@@ -24,7 +24,7 @@ while {[gets $edits line] >= 0} {
             set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
             $inst setOrient [dict get {N R0 S R180 FN MY FS MX} $orient]
             $inst setLocation $x $y
-            $inst setPlacementStatus FIXED
+            $inst setPlacementStatus FIRM
             lappend spares $inst
         }
         tie {
@@ -55,13 +55,8 @@ while {[gets $edits line] >= 0} {
 close $edits
 puts "spares: [llength $spares] cells, [llength $tie_nets] tie nets, $clocked clock pins on $main_clock"
 
-# Ties and the spares that stay off the tree are kept from every repair
-# now; the spare registers only after the tree is built.
-foreach inst $spares {
-    if {![[$inst getMaster] isSequential]} {
-        set_dont_touch [get_cells [$inst getName]]
-    }
-}
+# no repair may size, buffer or remove a spare
+set_dont_touch [get_cells spare_*]
 set_dont_touch [get_nets spare_*]
 
 global_connect
