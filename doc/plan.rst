@@ -1255,7 +1255,9 @@ the 10% macro derate, plus the 8 ps of hold uncertainty, so every picosecond of 
 delay for the registers' paths to cover. The setup side of the same paths gives up about 1.8 times the lead at
 the slow corner, 36 ps for a lead of 20 ps at the fast corner. A move that would lead by more than 35 ps is
 taken back, and after the clock tree stage's setup repair a gate whose macro inputs keep less than 10 ps of
-setup at SS goes back one level. The read paths from the macro outputs gain the lead.
+setup at SS goes back one level. The first bound was 35 ps, but on 1.5's first trees one level was worth 20
+to 50 ps at the macros, and with the spare registers on the tree 40 to 70 ps, so that no gate could move
+under it; the bound is 70 ps, and the setup floor decides. The read paths from the macro outputs gain the lead.
 
 The arrivals planned, and the hold that they leave, are these:
 
@@ -1349,6 +1351,10 @@ The flow and sign-off extract the same wires with different tools. The gap betwe
 measured on the first routed layout of 1.5 with sign-off's slack check alone, at the ends that the flow reads
 within 2 ps of the aim, and every routed aim rises by the worst gap found beyond the 1 ps.
 
+Every hold repair pads only the ends that miss its aim. On 1.5's first layouts the repair kept time in hand at
+ends that met: global route added 474 buffers where 2 ends missed, and the removal stage's repair put back
+1,617 of the 1,599 buffers that it had taken out, at ends that met the aim once more.
+
 The hold buffers are judged before routing by a projection: the buffers already placed at global route, plus
 the hold ends that global route reads under the routed aim of 6 ps at the fast corner, one buffer each. A
 layout is routed only if, at global route, it has no overflow, its setup at SS on the estimates is no worse
@@ -1392,15 +1398,22 @@ of every kind. The number of clusters is what the procedure gives on 1.5's place
 spares and 260 ties, and the spare plan report gives it. The plan is placed on 1.5's placement after the scan
 chains are stitched and before the clock tree, as a stage of the flow, so the spare registers stay out of the
 chains and the tree can serve them. Spares are placed fixed, so no later legalization moves them, and, as in
-1.3, they take no site in the event register fence or in the blockages at the channel mouths. The spare
-registers' clock pins join the ``clk`` tree, which clocks them like any other register, so every cluster's
-spare registers are clocked by a free-running leaf. Their data and scan inputs stay tied low and their scan
-enable high, so they load 0 every cycle, and their outputs stay still. The other spares keep their ties. A
-spare register that a fix takes is then on a leaf already, and the spare list gives its arrival at both
-corners beside those of the cluster's other leaves, so that the fix can judge hold against its launching
-registers as section Spare registers describes. The cost is two clock sinks a cluster on the tree. At the typical corner a spare SDFHx1 takes about 1 fJ a cycle in its
-clock pin, 1.6 uW at 1.5625 GHz, or 0.17 mW for 104, and the leaf wire to them is planned at 0.08 mW, 0.25 mW
-in all. The power goal leaves 0.39 mW over 1.4's 87.01 mW. Each change is read at the clock tree stage and on
+1.3, they take no site in the event register fence or in the blockages at the channel mouths.
+
+The spare registers keep their ties while the tree is built. Once it stands, the clock tree stage finds the
+free-running ``clk`` leaves: nets that a tree buffer below no clock gate drives, whose loads are register clock
+pins alone, none of them a port register's. A cluster whose centre lies more than 36 um, the distance rule
+less a tenth, from the driver of every such leaf has its spare registers joined to the leaf nearest to each.
+The other clusters have a leaf within reach, as section Spare registers asks, and keep their registers tied, so
+that they draw no clock power. A joined register's data and scan inputs stay tied low and its scan enable
+high, so it loads 0 every cycle and its output stays still, and the spare list gives its arrival at both
+corners beside those of the cluster's other leaves. The first layouts of 1.5 gave every spare register to
+the tree builder as a sink instead. That tree had 126 more leaf buffers and one more level than the same
+placement's tree without the spares, latency of 295.7 to 348.5 ps against 283.8 to 318.8 ps and 52.8 ps of
+skew against 35.0 ps at SS, and the event bus, whose budget counts from the mean clock arrival, lost about
+20 ps of its margin. At the typical corner a spare SDFHx1 takes about 1 fJ a cycle in its clock pin, 1.6 uW
+at 1.5625 GHz, so a joined cluster costs about 3 uW and its leaf wire. The power goal leaves 0.39 mW over
+1.4's 87.01 mW. Each change is read at the clock tree stage and on
 the final layout against this table:
 
 .. list-table:: Power changes against release 1.4 at the workload
@@ -1410,8 +1423,8 @@ the final layout against this table:
      - Planned
      - Basis
    * - spare registers on the tree
-     - +0.25 mW
-     - 1 fJ a cycle a clock pin, and their leaf wire
+     - +0.05 mW
+     - 1 fJ a cycle a clock pin and the leaf wire, for the clusters without a leaf within reach
    * - hold buffers, 5,616 to 2,800
      - -0.15 mW
      - 1.2's buffers drew 0.30 mW
@@ -1422,7 +1435,7 @@ the final layout against this table:
      - 0 to -0.1 mW
      - smaller drives on cells whose switching is unchanged
    * - in all
-     - +0.10 mW, 87.11 mW
+     - -0.10 mW, 86.91 mW
      - the goal is 87.4 mW
 
 If the spare registers cost more than the table allows, they keep their clock and the miss of the power goal,
@@ -1431,9 +1444,9 @@ if any, is listed; the spare rule is not given up for power.
 The spare check of release 1.3 gains a second rule: every cluster lies within 40 um of a free-running ``clk``
 leaf, or its spare registers are already clocked by one. It must fail on 1.4's layout, where 21 clusters
 have neither. The first rule stands as the check measures it: every register lies within 40 um of a free spare
-of every kind. From release 1.5 the section Spare registers reads with this change: a spare register is
-clocked already, so a fix that takes one moves no clock pin, and the leaf rule there applies only to a
-register that a fix moves to another leaf.
+of every kind. From release 1.5 the section Spare registers reads with this change: a spare register of a
+cluster without a leaf within reach is clocked already, so a fix that takes it moves no clock pin, and the
+leaf rule there applies to the other spare registers, which a fix moves from their tie to a leaf.
 
 Goals
 -----
