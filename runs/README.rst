@@ -85,7 +85,8 @@ mutant survivors of the current draw, `hold_01`_ traces release 1.2's hold buffe
 spare list, `ci_04`_ the wall time of ``make ci`` on release 1.3, and `bench_03`_ the proofs of mutant draws
 97 and 105 as they now run from the repository. For release 1.4, `bench_04`_ records the bench runs of the
 four faults and the collisions that the runs meet, `bench_05`_ the mutant survivors of the new draw,
-`records_05`_ the test records, `handoff_05`_ the hand-off views and the spare list, and the slack of
+`bench_06`_ the proof of mutant draw 28, `records_05`_ the test records, `handoff_05`_ the hand-off views
+and the spare list, and the slack of
 ``eco_02`` is the flow's, its hold the func scene's at the fast corner. The slack of ``spares_01`` is the flow's final report, both corners in one session; 1.3's cells
 include its 1,300 spare and tie cells.
 
@@ -138,6 +139,7 @@ include its 1,300 spare and tie cells.
 .. _signoff_08: signoff_08.rst
 .. _bench_04: bench_04.rst
 .. _bench_05: bench_05.rst
+.. _bench_06: bench_06.rst
 .. _records_05: records_05.rst
 .. _handoff_05: handoff_05.rst
 .. _spares_02: spares_02.rst
