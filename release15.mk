@@ -48,12 +48,16 @@ R15_LAYOUT_DIR = $(R15_DIR)/layout
 R15_SETTINGS = $(R12_SETTINGS) flow/release15/settings.tcl
 R15_HOOKS = tools/release15
 R15_DATA = flow/release12/pins.txt $(R15_ACTIVITY) $(R13_TABLE) $(wildcard $(R12_HOOKS)/*.tcl) $(R15_HOOKS)/hold.tcl
-R15_CTS_SCRIPT = flow/release15/cts.tcl flow/release15/macro_clock.tcl flow/release15/spare_clocks.tcl
+R15_CTS_SCRIPT = flow/release15/cts.tcl flow/release15/macro_clock.tcl flow/release15/spare_clocks.tcl \
+	scripts/check_spares.py
 R15_LAYOUT = $(MAKE) LAYOUT_DIR=$(R15_LAYOUT_DIR) DESIGN_JSON=$(R15_DESIGN_JSON) SYNTH_DIR=$(R15_SYNTH_DIR) \
 	FLOW_SETTINGS="$(R15_SETTINGS)" FLOW_HOOKS=$(R15_HOOKS) FLOW_DATA="$(R15_DATA)" \
 	CTS_SCRIPT="$(R15_CTS_SCRIPT)" CTS_INPUT=4_1_spares TIMING_ECO_SCRIPT="$(R12_ECO_SCRIPT)" \
-	FINISH_INPUT=5_5_hold R12_ACTIVITY=$(R15_ACTIVITY)
+	FINISH_INPUT=5_5_hold R12_ACTIVITY=$(R15_ACTIVITY) SPARE_LEAF_CHECK="$(R15_LEAF_CHECK)"
 R15_STAGE ?= gds
+R15_LEAF_CHECK = $(PYTHON) scripts/check_spares.py --table $(R13_TABLE) --lef $(SC_LEFS) --clock-leaves clk \
+	--sdc constraints/func.sdc
+export SPARE_LEAF_CHECK
 R15_ENV = LAYOUT_DIR=$(R15_LAYOUT_DIR) FLOW_SETTINGS="$(R15_SETTINGS)" FLOW_HOOKS=$(R15_HOOKS) \
 	R12_ACTIVITY=$(R15_ACTIVITY)
 R15_LIBERTY = $(R13_LIBERTY)

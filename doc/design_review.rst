@@ -486,8 +486,9 @@ A run marked planned has not been run.
      - The macro hold check was given as 58 ps, without the 10% macro derate (63 ps), the setup cost of the lead
        was given at the fast corner (about 36 ps at SS for 20 ps at FF), and the lead had no upper bound.
      - low
-     - Corrected figures, and a bound on the lead: 35 ps at first, 70 ps after the first layouts, where one
-       level of the tree was worth 20 to 70 ps at the macros.
+     - Corrected figures, and a bound on the lead: 35 ps at first, then 70 ps and 30 ps after the first
+       layouts, where one level of the tree was worth 20 to 70 ps at the macros and the larger leads cost power
+       in the repair of the gates' enables.
      - the clock tree stage's log of 1.5 (planned)
    * - R5-12
      - Removal read ``func`` and ``shift`` alone, so a buffer on a path that only ``mbist`` times read no slack and

@@ -1255,9 +1255,11 @@ the 10% macro derate, plus the 8 ps of hold uncertainty, so every picosecond of 
 delay for the registers' paths to cover. The setup side of the same paths gives up about 1.8 times the lead at
 the slow corner, 36 ps for a lead of 20 ps at the fast corner. A move that would lead by more than 35 ps is
 taken back, and after the clock tree stage's setup repair a gate whose macro inputs keep less than 10 ps of
-setup at SS goes back one level. The first bound was 35 ps, but on 1.5's first trees one level was worth 20
-to 50 ps at the macros, and with the spare registers on the tree 40 to 70 ps, so that no gate could move
-under it; the bound is 70 ps, and the setup floor decides. The read paths from the macro outputs gain the lead.
+setup at SS goes back one level. On the first tree of 1.5, which had the spare registers as sinks, one level was worth 40 to 70 ps at the
+macros and no gate could move under a bound of 35 ps. With a bound of 70 ps on the later tree, 15 of 24
+gates went up two levels, to leads of up to 50 ps, and the clock tree stage's setup repair of the gates'
+enables cost 0.38 mW at the workload against a bound of 30 ps, under which 20 gates went up one level and
+2 two (run record ``respin_01``). The bound is 30 ps. The read paths from the macro outputs gain the lead.
 
 The arrivals planned, and the hold that they leave, are these:
 

@@ -99,6 +99,21 @@ proc output_slack {inst side} {
     return $worst
 }
 
+proc cell_area {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+            continue
+        }
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    return $area
+}
+set area_before [cell_area]
+
 global_route -start_incremental
 set before [cell_snapshot]
 set recovered [dict create]
@@ -174,6 +189,33 @@ puts "area: [exec cat $layout_dir/5_4_area.txt]"
 
 set rerouted [route_edits $before {} $layout_dir/5_4_area_drc.rpt]
 puts "area: $rerouted nets routed again"
+
+# Paths that many smaller cells share, and the new wires, can take a path
+# under the setup margin that no single change did; setup is repaired
+# there on the extracted wires, and the cells that it changes are routed
+# again.
+extract_layout
+write_spef $layout_dir/5_4_area_after.spef
+read_spef $layout_dir/5_4_area_after.spef
+set misses {}
+foreach scene [sta::scenes] {
+    set slack [worst_slack $scene max]
+    if {$slack < $eco_setup_margin} {
+        lappend misses [format "%s %.1f ps" [$scene name] $slack]
+    }
+}
+if {[llength $misses]} {
+    puts "area: setup under the margin after recovery, [join $misses {, }]"
+    global_route -start_incremental
+    set before [cell_snapshot]
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_hold $eco_hold_margin
+    puts "area: [route_edits $before {} $layout_dir/5_4_area_drc.rpt] nets routed again after setup repair"
+}
+file delete $layout_dir/5_4_area_after.spef
+set report [open $layout_dir/5_4_area.txt a]
+puts $report [format "cell area %.1f um2 before the stage, %.1f um2 after it and its setup repair" $area_before [cell_area]]
+close $report
 
 write_db $layout_dir/5_4_area.odb
 extract_layout

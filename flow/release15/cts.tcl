@@ -34,7 +34,7 @@ foreach clock [all_clocks] {
 
 # spare registers of clusters far from a free-running leaf on the nearest
 source $flow_dir/release15/spare_clocks.tcl
-join_spare_clocks spare_c*_sdfh_* CLK $spare_leaf_reach
+join_spare_clocks spare_c*_sdfh_* CLK $layout_dir/4_2_cts_spares.def $::env(SPARE_LEAF_CHECK)
 
 # macros ahead of the registers at their inputs
 source $flow_dir/release15/macro_clock.tcl

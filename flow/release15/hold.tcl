@@ -63,7 +63,11 @@ for {set round 1} {$round <= $hold_removal_rounds} {incr round} {
     extract_layout
     write_spef $layout_dir/5_5_hold_$round.spef
     read_spef $layout_dir/5_5_hold_$round.spef
-    calibrate_session $layout_dir/5_5_ports_$round $layout_dir/5_5_hold_$round.spef
+
+    # the event bus calibration once, since no round touches its paths
+    if {$round == 1} {
+        calibrate_session $layout_dir/5_5_ports $layout_dir/5_5_hold_$round.spef
+    }
 
     # a buffer goes where the slack through it, less its delay, keeps the
     # aim and the guard; its neighbours in a chain wait for the next round
@@ -88,7 +92,9 @@ for {set round 1} {$round <= $hold_removal_rounds} {incr round} {
             continue
         }
         set delay [expr {max([lindex $after 0] - [lindex $before 0], [lindex $after 1] - [lindex $before 1])}]
-        if {$slack - $delay < $eco_hold_margin + $hold_removal_guard || [from_port $input]} {
+        # a buffer that drives a port stays, since its nets cannot be joined
+        set drives_port [llength [[[$inst findITerm Y] getNet] getBTerms]]
+        if {$slack - $delay < $eco_hold_margin + $hold_removal_guard || $drives_port || [from_port $input]} {
             continue
         }
         set ends [lmap end [get_fanout -from $output -endpoints_only] {get_full_name $end}]
@@ -111,8 +117,8 @@ for {set round 1} {$round <= $hold_removal_rounds} {incr round} {
             set held([[$driver getInst] getName]) 1
         }
     }
-    puts $log "round $round: $buffers hold buffers, [llength $removable] taken out"
-    puts "hold: round $round, $buffers hold buffers, [llength $removable] taken out"
+    puts $log "round $round: $buffers hold buffers, [llength $removable] chosen"
+    puts "hold: round $round, $buffers hold buffers, [llength $removable] chosen"
     if {![llength $removable]} {
         break
     }
@@ -131,6 +137,14 @@ for {set round 1} {$round <= $hold_removal_rounds} {incr round} {
         error "hold: [llength $removable] buffers to take out, [llength $cells] found"
     }
     remove_buffers {*}$cells
+    set left 0
+    foreach name $removable {
+        if {[$block findInst $name] ne "NULL"} {
+            incr left
+        }
+    }
+    puts $log "round $round: [expr {[llength $removable] - $left}] taken out, $left of the chosen kept by the removal"
+    puts "hold: round $round, [expr {[llength $removable] - $left}] taken out, $left of the chosen kept by the removal"
     set rerouted [route_edits $before $nets $layout_dir/5_5_hold_drc.rpt]
 
     # slew and load where a driver took on a buffer's loads, then hold again
@@ -155,6 +169,42 @@ for {set round 1} {$round <= $hold_removal_rounds} {incr round} {
     puts "hold: round $round, $added hold buffers added back, $rerouted nets routed again"
     file delete $layout_dir/5_5_hold_$round.spef
 }
+
+# The event bus held above the aim by the reserve, read a corner a session
+# on the new wires: sign-off read its hold 1.5 to 3 ps under the flow's
+# reading on releases 1.2 and 1.4, where the reference register of the
+# port budgets differed.
+extract_layout
+write_spef $layout_dir/5_5_reserve.spef
+read_spef $layout_dir/5_5_reserve.spef
+calibrate_session $layout_dir/5_5_reserve $layout_dir/5_5_reserve.spef $port_hold_reserve
+
+# The scan inputs count from the same reference but have no calibration, and
+# read 2 ps under the aim a corner a session after the removal on the first
+# layouts; their first registers keep a reserve in shift, where setup has
+# over 300 ps to spare.
+set first_clocks {}
+foreach end [get_fanout -from [get_ports scan_in*] -endpoints_only] {
+    foreach pin [get_pins -of_objects [$end instance] -filter "is_register_clock == 1"] {
+        lappend first_clocks [get_full_name $pin]
+    }
+}
+set file [open $layout_dir/5_5_scan_reserve.sdc w]
+puts $file "set_clock_uncertainty -hold [expr {[dict get $port_clock_uncertainty_ps shift hold] + $scan_hold_reserve}] \[get_pins {$first_clocks}\]"
+close $file
+read_sdc -mode shift $layout_dir/5_5_scan_reserve.sdc
+global_route -start_incremental
+set before [cell_snapshot]
+repair_hold $eco_hold_margin
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        incr added
+    }
+}
+route_edits $before {} $layout_dir/5_5_hold_drc.rpt
+puts $log "event bus reserve of $port_hold_reserve ps: $added hold buffers added"
+file delete $layout_dir/5_5_reserve.spef
 
 # the event bus balanced again on the new wires, twice
 for {set round 1} {$round <= 2} {incr round} {

@@ -28,13 +28,22 @@ proc check_ports {base spef} {
     puts "ports: [join [split [exec cat ${base}_slow.txt ${base}_fast.txt] \n] {, }]"
 }
 
-proc calibrate_session {base spef} {
+# A reserve raises the hold uncertainty at the balanced ports' registers, so
+# that a hold repair leaves them that much above its aim.
+proc calibrate_session {base spef {reserve 0.0}} {
     check_ports $base $spef
     set calibration ${base}_calibration.sdc
     foreach class $::port_balance_classes {
         foreach {mode lines} [calibrate_ports ${base}_slow.txt.ends ${base}_fast.txt.ends $class] {
+            set raised {}
+            foreach line $lines {
+                if {[regexp {^set_clock_uncertainty -hold ([0-9.eE+-]+) (.*)$} $line - value pins]} {
+                    set line "set_clock_uncertainty -hold [expr {$value + $reserve}] $pins"
+                }
+                lappend raised $line
+            }
             set file [open $calibration w]
-            puts $file [join $lines \n]
+            puts $file [join $raised \n]
             close $file
             read_sdc -mode $mode $calibration
         }

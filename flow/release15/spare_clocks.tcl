@@ -85,41 +85,24 @@ proc free_leaves {} {
     return $leaves
 }
 
-# The spare registers of a cluster that lies farther than the distance rule
-# from every free-running leaf join the leaf nearest to each, so that a fix
-# there finds its register clocked already; the other clusters keep theirs
-# tied, each with a leaf within reach, and draw no clock power.
-proc join_spare_clocks {pattern pin reach_um} {
+# The spare registers of each cluster that the spare check finds with no
+# free-running leaf within its distance rule join the leaf nearest to each,
+# so that a fix there finds its register clocked already. The check reads a
+# DEF of the tree as built. The other clusters keep their registers tied and
+# draw no clock power.
+proc join_spare_clocks {pattern pin def check} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
     set leaves [free_leaves]
     if {![llength $leaves]} {
         error "spare clocks: no free-running $::main_clock leaf"
     }
-
-    # cluster centres, the centroid of their cells
-    set sums [dict create]
-    foreach inst [$block getInsts] {
-        if {![regexp {^(spare_c[0-9]+)_} [$inst getName] - cluster]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-        if {[dict exists $sums $cluster]} {
-            lassign [dict get $sums $cluster] sx sy count
-            dict set sums $cluster [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$count + 1}]]
-        } else {
-            dict set sums $cluster [list $x $y 1]
-        }
-    }
-    set far {}
-    dict for {cluster sum} $sums {
-        lassign $sum sx sy count
-        set nearest [nearest_leaf $leaves [expr {$sx / $count}] [expr {$sy / $count}]]
-        if {[lindex $nearest 1] / double($dbu) > $reach_um} {
-            lappend far $cluster
-        }
+    write_def $def
+    catch {exec {*}$check $def} report
+    file delete $def
+    set far [regexp -all -inline {FAIL spares: cluster ([0-9]+) lies} $report]
+    set far [lmap {- number} $far {format spare_c%s $number}]
+    if {[regexp {Traceback|usage:} $report]} {
+        error "spare clocks: the spare check did not run: $report"
     }
 
     set joined 0
@@ -143,8 +126,8 @@ proc join_spare_clocks {pattern pin reach_um} {
         set_dont_touch $tie
         incr joined
     }
-    puts [format "spare clocks: %d free-running leaves, %d of %d clusters without one within %.0f um, %d registers joined" \
-        [llength $leaves] [llength $far] [dict size $sums] $reach_um $joined]
+    puts "spare clocks: [llength $leaves] free-running leaves, clusters without one in reach: [join $far {, }];\
+        $joined registers joined"
 }
 
 proc nearest_leaf {leaves x y} {
