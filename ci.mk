@@ -8,10 +8,23 @@ EQUIV_LAYOUT_STAGES = 3_place 6_final
 .PHONY: ci ci-release ci-function ci-flow ci-floorplan ci-equiv ci-early flow-check flow-check-case \
 	ci-source ci-first ci-after-flow ci-flow-checks ci-flow-check-place ci-flow-check-final
 
-# CI serves the release under work, 1.5: its new base layout at full size to
-# GDS. The flows of 1.0 to 1.4 are left to make gds, make eco, make
-# release12, make release13 and make release14.
-CI_RELEASE = 1.5
+# CI serves a release: 1.4, release 1.2's flow at full size to GDS, the
+# spare cells of 1.3 in its routed layout, then 1.4's metal-only ECO on 1.3's
+# routed layout; or 1.5 (CI_RELEASE=1.5), its new base layout to GDS. The
+# flows of 1.0 and of the ECO of release 1.1 are left to make gds and make
+# eco.
+CI_RELEASE ?= 1.4
+ifeq ($(CI_RELEASE),1.5)
+CI_FIRST_RELEASE =
+CI_AFTER_RELEASE = release15-spares release15-port-check ci-spare-check-case
+CI_LAYOUT = $(R15_LAYOUT)
+CI_FINAL_DIR = $(R15_LAYOUT_DIR)
+else
+CI_FIRST_RELEASE = release14-synth
+CI_AFTER_RELEASE = ci-release14-spares release14-port-check ci-release14-layers spare-check-case
+CI_LAYOUT = $(R12_LAYOUT)
+CI_FINAL_DIR = $(R14_LAYOUT_DIR)
+endif
 
 ci:
 	$(MAKE) ci-release RELEASE=$(CI_RELEASE)
@@ -32,23 +45,34 @@ ci-release:
 
 ci-source: $(CURRENT_DESIGN_JSON) release14-source
 
-ci-first: ci-function ci-flow equiv-case bench-case ci-bench-cases release14-bench-cases \
+ci-first: ci-function ci-flow equiv-case bench-case ci-bench-cases release14-bench-cases $(CI_FIRST_RELEASE) \
 	check-floorplan-case flow-check-case pin-table-case x-after-reset-case chains-case vt-mix-case \
 	layout-figures-case macro-power-case mutant-proofs mutant-proofs-case
 
-ci-after-flow: ci-early release15-spares release15-port-check ci-flow-check-place ci-flow-check-final ci-equiv \
-	ci-floorplan ci-spare-check-case scan-shift scan-shift-case x-after-reset chains vt-mix
+ci-after-flow: ci-early $(CI_AFTER_RELEASE) ci-flow-check-place ci-flow-check-final ci-equiv ci-floorplan \
+	scan-shift scan-shift-case x-after-reset chains vt-mix
 
 # the function checks of the current release on its patched copy
 ci-function:
 	mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
 
-# Release 1.5's layout to GDS on the thread counts of make release15. Its
-# spare check and port check run after this, beside the checks of the
-# layout.
+# Release 1.4's layout on the thread counts of make release14, in the steps
+# of make release14 less those that no later stage reads: 1.2's layout to its
+# final database, then 1.2's GDS and port check beside the spare stage of
+# 1.3, its finishing stage and GDS, and 1.4's ECO and finishing stage. 1.4's
+# GDS, spare list and check and port check run after this, beside the checks
+# of the layout.
+# Release 1.5's layout to GDS on the thread counts of make release15; its
+# spare check and port check run after this.
 ci-flow:
+ifeq ($(CI_RELEASE),1.5)
 	$(MAKE) -j1 release15-stage R15_STAGE=gds
+else
+	$(MAKE) -j1 release12-stage R12_STAGE=finish
+	$(MAKE) -j3 --output-sync=target release12-stage R12_STAGE=gds release12-port-check \
+		$(R13_LAYOUT_DIR)/6_final.gds $(R14_LAYOUT_DIR)/6_final.odb
+endif
 
 # The spare check must fail on a layout without spares: 1.5's stitched
 # placement, before the spare stage.
@@ -59,22 +83,41 @@ ci-spare-check-case:
 	grep -q '^FAIL spares: no spare cluster' $(CI_DIR)/spare_check_case.log
 	cat $(CI_DIR)/spare_check_case.log
 
-# the flow's checks at 1.5's placement and on its final layout, each against
-# its list of open items
+# the spare check of 1.4 against its spare list, then its failing case on the
+# same list; the layers that differ from 1.3's GDS, then their failing case
+.PHONY: ci-release14-spares ci-release14-layers
+ci-release14-spares:
+	$(MAKE) -j1 release14-spares
+	$(MAKE) -j1 spare-list-case
+ci-release14-layers:
+	$(MAKE) -j1 $(R14_LAYOUT_DIR)/6_final.gds
+	$(MAKE) -j1 release14-layers
+	$(MAKE) -j1 layer-diff-case
+
+# the flow's checks at the placement and on the final layout of the
+# release, each against its list of open items
 ci-flow-checks: ci-flow-check-place ci-flow-check-final
 ci-flow-check-place:
-	$(R15_LAYOUT) -j1 flow-check STAGE=place FLOW_PENDING=flow/release12/pending CI_DIR=$(CI_DIR)/release15
+	$(CI_LAYOUT) -j1 flow-check STAGE=place FLOW_PENDING=flow/release12/pending CI_DIR=$(CI_DIR)/place
 ci-flow-check-final:
-	$(MAKE) -j1 flow-check LAYOUT_DIR=$(R15_LAYOUT_DIR) STAGE=final FLOW_PENDING=flow/release12/pending \
-		CI_DIR=$(CI_DIR)/release15_final
+	$(MAKE) -j1 flow-check LAYOUT_DIR=$(CI_FINAL_DIR) STAGE=final FLOW_PENDING=flow/release12/pending \
+		CI_DIR=$(CI_DIR)/final
 
 ci-floorplan:
-	$(R15_LAYOUT) -j1 check-floorplan
+	$(CI_LAYOUT) -j1 check-floorplan
 
-# Proofs: 1.5's synthesized, placed and final netlists against its patched
-# RTL. The layout is built by then, so the proofs name no layout target.
+# Proofs: 1.2's synthesized and placed netlists against 1.1's patched RTL,
+# and 1.4's synthesis and final netlist against 1.4's. The layout is built by
+# then, so the proofs name no layout target.
 ci-equiv:
+ifeq ($(CI_RELEASE),1.5)
 	$(MAKE) -j1 release15-equiv
+else
+	rm -rf $(R12_DIR)/equiv/3_place
+	$(MAKE) -j1 equiv DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(R12_DIR)/equiv \
+		EQUIV_LAYOUT_DIR=$(R12_LAYOUT_DIR) EQUIV_LAYOUT_PREREQ= EQUIV_LAYOUT_STAGES=3_place
+	$(MAKE) -j1 release14-equiv
+endif
 
 # on the final layout, whose chains are stitched, so that the cuts on the
 # scan pins match their paths

@@ -1353,7 +1353,10 @@ The flow and sign-off extract the same wires with different tools. The gap betwe
 measured on the first routed layout of 1.5 with sign-off's slack check alone, at the ends that the flow reads
 within 2 ps of the aim, and every routed aim rises by the worst gap found beyond the 1 ps.
 
-Every hold repair pads only the ends that miss its aim. On 1.5's first layouts the repair kept time in hand at
+Every hold repair pads only the ends that miss its aim, and the clock tree stage's setup repair keeps the
+synthesized logic. On the first layouts that repair wrote 11,000 cones of logic anew where 1.2's had rebuilt
+392, for 1,800 more cells and 0.75 mW at the workload. The later repairs may rebuild the cones of the few
+paths that still miss. On 1.5's first layouts the repair kept time in hand at
 ends that met: global route added 474 buffers where 2 ends missed, and the removal stage's repair put back
 1,617 of the 1,599 buffers that it had taken out, at ends that met the aim once more.
 
@@ -1402,12 +1405,13 @@ chains are stitched and before the clock tree, as a stage of the flow, so the sp
 chains and the tree can serve them. Spares are placed fixed, so no later legalization moves them, and, as in
 1.3, they take no site in the event register fence or in the blockages at the channel mouths.
 
-The spare registers keep their ties while the tree is built. Once it stands, the clock tree stage finds the
-free-running ``clk`` leaves: nets that a tree buffer below no clock gate drives, whose loads are register clock
-pins alone, none of them a port register's. A cluster whose centre lies more than 36 um, the distance rule
-less a tenth, from the driver of every such leaf has its spare registers joined to the leaf nearest to each.
-The other clusters have a leaf within reach, as section Spare registers asks, and keep their registers tied, so
-that they draw no clock power. A joined register's data and scan inputs stay tied low and its scan enable
+The spare registers keep their ties while the tree is built. Once it stands, the clock tree stage runs the
+spare check's leaf rule on the tree as built. A free-running ``clk`` leaf is a net that a tree buffer below no
+clock gate drives, whose loads are register clock pins alone, none of them a port register's. The spare
+registers of each cluster that the check finds with no such leaf within 40 um join the free-running leaf
+nearest to each. The other clusters have a leaf within reach, as section Spare registers asks, and keep their
+registers tied, so that they draw no clock power. A first version measured the distance itself, with its own
+notion of a port register, and missed 3 of the 10 clusters that the check then failed. A joined register's data and scan inputs stay tied low and its scan enable
 high, so it loads 0 every cycle and its output stays still, and the spare list gives its arrival at both
 corners beside those of the cluster's other leaves. The first layouts of 1.5 gave every spare register to
 the tree builder as a sink instead. That tree had 126 more leaf buffers and one more level than the same
