@@ -6,3 +6,11 @@ source tools/release15/hold.tcl
 # layouts it wrote 11,000 cones anew where 1.2's took 392, 1,800 more
 # cells and 0.75 mW at the workload.
 set_opt_config -keep_logic 1
+
+# The ends that still miss after the repair may have their logic rebuilt,
+# and only those.
+proc after_setup_repair {margin} {
+    set_opt_config -keep_logic 0
+    repair_timing -setup -setup_margin $margin
+    set_opt_config -keep_logic 1
+}
