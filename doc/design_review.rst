@@ -419,14 +419,14 @@ A run marked planned has not been run.
      - medium
      - An ordered rule, the power limit raised by the spare allowance, the better tree routed and the miss listed
        when neither passes, and the clock network power defined as 1.2's.
-     - the clock tree figures of the release 1.5 layout records (planned)
+     - the clock tree figures of the trial layouts (``respin_01``), where trials E and F met the rule
    * - R5-2
      - The credit and check difference at the clock tree stage, on estimates, were compared with 1.1's and 1.2's
        figures of the final extraction.
      - medium
      - The clock tree stage is compared with 1.0's and 1.2's clock tree databases read in the same way (22.0 and
        3.0 ps, 16.4 and 4.8 ps), the final layout with the final figures.
-     - ``make hold-arrivals`` on the 1.0, 1.2 and 1.5 clock tree databases (planned for 1.5)
+     - ``make hold-arrivals`` on the 1.0, 1.2 and 1.5 clock tree databases (``respin_01``)
    * - R5-3
      - The power budget was incomplete: the leaf wire to the spare registers was left out, and area recovery was
        said to replace 1.2's power recovery by size and threshold voltage, a lever of the power plan that stands.
@@ -448,14 +448,15 @@ A run marked planned has not been run.
      - medium
      - One buffer a round for the ends that its output reaches, a new extraction each round, and slew and load
        repaired after the removal; area recovery judges each change on the timing of all changes together.
-     - the hold buffer removal stage and its record (planned)
+     - the hold buffer removal stage on trials C to F (``respin_01``)
    * - R5-6
      - With aims of 0 ps before routing, the buffer count at global route said little of the final count, and
        "look closed" was not defined.
      - medium
      - A projection (buffers placed plus ends under the routed aim at global route) and a rule for routing: no
        overflow, setup no worse than -10 ps on estimates, projection within the goal.
-     - the global route figures of the release 1.5 layout records (planned)
+     - the global route figures of trial A (``respin_01``), where the projection foretold 2,294 buffers and
+       the routed stages added 1,049 more; a better projection is open
    * - R5-7
      - 1.3's procedure put registers within 36 um of a cluster centre, and a cell may sit 6 um from the centre,
        so a register could lie 41.9 um from the single OR2 of its cluster while the procedure passed. The fixed
@@ -463,7 +464,8 @@ A run marked planned has not been run.
      - medium
      - Clusters are added until every register lies within 36 um of a spare of every kind, measured to the
        cells, and the count is what the procedure gives.
-     - the spare plan report and the spare check on 1.5 (planned)
+     - the spare plan report (51 clusters on 1.5's placement, ``respin_01``); the spare check on a final 1.5
+       layout that meets its goals (planned)
    * - R5-8
      - Spares placed before the tree could be moved by later legalization past their 6 um radius, or take room
        kept for hold buffers in the channels.
@@ -489,7 +491,7 @@ A run marked planned has not been run.
      - Corrected figures, and a bound on the lead: 35 ps at first, then 70 ps and 30 ps after the first
        layouts, where one level of the tree was worth 20 to 70 ps at the macros and the larger leads cost power
        in the repair of the gates' enables.
-     - the clock tree stage's log of 1.5 (planned)
+     - the clock tree stage's logs of the trial layouts (``respin_01``)
    * - R5-12
      - Removal read ``func`` and ``shift`` alone, so a buffer on a path that only ``mbist`` times read no slack and
        could go. Area recovery and the macro setup check named no mode.

@@ -1409,7 +1409,7 @@ The spare registers keep their ties while the tree is built. Once it stands, the
 spare check's leaf rule on the tree as built. A free-running ``clk`` leaf is a net that a tree buffer below no
 clock gate drives, whose loads are register clock pins alone, none of them a port register's. The spare
 registers of each cluster that the check finds with no such leaf within 40 um join the free-running leaf
-nearest to each. The other clusters have a leaf within reach, as section Spare registers asks, and keep their
+with a sink nearest to each, so that the new wire stays short and the leaf keeps its edge and arrival. The other clusters have a leaf within reach, as section Spare registers asks, and keep their
 registers tied, so that they draw no clock power. A first version measured the distance itself, with its own
 notion of a port register, and missed 3 of the 10 clusters that the check then failed. A joined register's data and scan inputs stay tied low and its scan enable
 high, so it loads 0 every cycle and its output stays still, and the spare list gives its arrival at both

@@ -57,6 +57,8 @@ Run                        Stage reached  WNS   TNS     Hold  Overflow  DRC  Are
 `eco_02`_, release 1.4     GDS            +12   0       +12   -         0    42,466      98,709
 `signoff_08`_              SIGNOFF PASS   +18   0       +9    0         0    42,466      98,709
 `spares_02`_, leaf rule    SPARES FAIL    -     -       -     -         -    -           -
+`respin_01`_, trial E      GDS            +12   0       +5    0         0    42,527      94,860
+`respin_01`_, trial F      GDS            +3    0       +4    0         0    42,429      94,365
 =========================  =============  ====  ======  ====  ========  ===  ==========  =======
 
 Area is the cells' and the macros' area by Liberty. The worst slack of synthesis is
@@ -88,7 +90,9 @@ four faults and the collisions that the runs meet, `bench_05`_ the mutant surviv
 `bench_06`_ the proof of mutant draw 28, `records_05`_ the test records, `handoff_05`_ the hand-off views
 and the spare list, and the slack of
 ``eco_02`` is the flow's, its hold the func scene's at the fast corner. The slack of ``spares_01`` is the flow's final report, both corners in one session; 1.3's cells
-include its 1,300 spare and tie cells.
+include its 1,300 spare and tie cells. For release 1.5, `spares_02`_ adds the clock leaf rule to the spare
+check and `respin_01`_ records the trial layouts, whose slack and hold are the flow's final report, both
+corners in one session, and whose cells include the spares.
 
 .. _signoff_01: signoff_01.rst
 .. _signoff_02: signoff_02.rst
@@ -143,3 +147,4 @@ include its 1,300 spare and tie cells.
 .. _records_05: records_05.rst
 .. _handoff_05: handoff_05.rst
 .. _spares_02: spares_02.rst
+.. _respin_01: respin_01.rst

@@ -198,6 +198,9 @@ def leaf_rule(args, rules, clusters, centroids, pins_on_nets, cells, masters, ne
                           f'ungated {root} net')
 
     distances = sorted(nearest.values())
+    if args.print_leaves:
+        for net in sorted(free):
+            print(f'free-running leaf {net}')
     print(f'{root} leaves below no clock gate: {len(leaves)}, of which {len(free)} carry no port register and count '
           f'as free-running (held inputs {" ".join(sorted(held))})')
     print(f'clusters: nearest free-running {root} leaf {distances[0]:.1f} to {distances[-1]:.1f} um '
@@ -216,6 +219,8 @@ def main():
     parser.add_argument('--table', required=True)
     parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--list', help='spare list whose cells are marked free or used')
+    parser.add_argument('--print-leaves', action='store_true',
+                        help='with --clock-leaves, name every free-running leaf')
     parser.add_argument('--clock-leaves', metavar='PORT',
                         help='also hold every cluster to a free-running leaf of the clock of this port')
     parser.add_argument('--sdc', help='function-mode constraints, whose set_case_analysis ports are held')

@@ -1,6 +1,14 @@
 set stage_input $::env(LAYOUT_DIR)/4_1_spares.odb
 source [file join [file dirname [file normalize [info script]]] .. setup.tcl]
 source $flow_dir/scenes.tcl
+
+# The test modes are repaired here too, since their port budgets can bind
+# where those of the functional mode do not.
+foreach mode $check_modes {
+    read_sdc -mode $mode constraints/$mode.sdc
+    define_scene ${mode}_slow -mode $mode -liberty $liberty_files
+    define_scene ${mode}_fast -mode $mode -liberty $fast_liberty_files
+}
 source_hook cts
 
 set block [ord::get_db_block]
@@ -67,6 +75,10 @@ foreach clock $balanced_clocks {
 # Port budgets count from the mean arrival at the registers, so the
 # constraints are read again once the tree stands.
 reread_constraints
+foreach mode $check_modes {
+    read_sdc -mode $mode constraints/$mode.sdc
+}
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # repair at both corners
@@ -75,6 +87,9 @@ repair_timing -setup -setup_margin $setup_margin
 if {[settle_macro_clocks $macro_clock_gates macro_clock_moves $macro_clock_setup_floor]} {
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $setup_margin
+}
+if {[info procs after_setup_repair] ne ""} {
+    after_setup_repair $setup_margin
 }
 repair_hold $hold_margin
 detailed_placement
