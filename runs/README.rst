@@ -92,7 +92,8 @@ and the spare list, and the slack of
 ``eco_02`` is the flow's, its hold the func scene's at the fast corner. The slack of ``spares_01`` is the flow's final report, both corners in one session; 1.3's cells
 include its 1,300 spare and tie cells. For release 1.5, `spares_02`_ adds the clock leaf rule to the spare
 check and `respin_01`_ records the trial layouts, whose slack and hold are the flow's final report, both
-corners in one session, and whose cells include the spares.
+corners in one session, and whose cells include the spares; `ci_06`_ gives the wall time of ``make ci``
+after 1.5's first flow, still on release 1.4.
 
 .. _signoff_01: signoff_01.rst
 .. _signoff_02: signoff_02.rst
@@ -148,3 +149,4 @@ corners in one session, and whose cells include the spares.
 .. _handoff_05: handoff_05.rst
 .. _spares_02: spares_02.rst
 .. _respin_01: respin_01.rst
+.. _ci_06: ci_06.rst
