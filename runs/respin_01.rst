@@ -142,8 +142,12 @@ the spread came later. The slew misses are at and beside the joined spare regist
 and the leaf drives a long new wire. Trial G joined them by the nearest sink of the spare check's 67
 free-running leaves, fewer than the stage's own 212, and the worst slew rose to 98.1 ps with 116 pins over
 60 ps; a far cluster needs a leaf of its own, such as a buffer from the level above placed at the cluster.
-The port register's lateness did not change in G, so the join is not its cause. Its branch has one level
-more than its neighbours' at the final layout, and where that level came from was not traced.
+The port register's lateness did not change in G, so the join is not its cause. It stands on trial G's
+clock tree database already, on placement estimates: ``u_rob.response_data[55]`` arrives at 359.3 ps late
+at SS against a mean of 284.3 ps, through six buffer levels (``clkbuf_0``, ``clkbuf_1_0_0``,
+``clkbuf_2_2__f``, ``clkbuf_leaf_1``, ``clkbuf_5_4__f``, ``clkbuf_leaf_316``), where the stage's log reports
+35 ps of skew. The tree builder made that branch; why, with the same settings as 1.2's, was not traced. The
+spares, placed fixed before the tree, are one difference in its input.
 
 Goals on the best trials
 ------------------------
