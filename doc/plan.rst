@@ -1253,13 +1253,13 @@ than one macro is moved once.
 The lead of 20 ps is twice 1.1's 10.4 ps. A macro input must be held 50 ps after the macro's clock, 55 ps with
 the 10% macro derate, plus the 8 ps of hold uncertainty, so every picosecond of lead is one less picosecond of
 delay for the registers' paths to cover. The setup side of the same paths gives up about 1.8 times the lead at
-the slow corner, 36 ps for a lead of 20 ps at the fast corner. A move that would lead by more than 35 ps is
+the slow corner, 36 ps for a lead of 20 ps at the fast corner. A move that would lead by more than 30 ps is
 taken back, and after the clock tree stage's setup repair a gate whose macro inputs keep less than 10 ps of
-setup at SS goes back one level. On the first tree of 1.5, which had the spare registers as sinks, one level was worth 40 to 70 ps at the
+setup at SS goes back one level. The first bound was 35 ps. On the first tree of 1.5, which had the spare registers as sinks, one level was worth 40 to 70 ps at the
 macros and no gate could move under a bound of 35 ps. With a bound of 70 ps on the later tree, 15 of 24
 gates went up two levels, to leads of up to 50 ps, and the clock tree stage's setup repair of the gates'
 enables cost 0.38 mW at the workload against a bound of 30 ps, under which 20 gates went up one level and
-2 two (run record ``respin_01``). The bound is 30 ps. The read paths from the macro outputs gain the lead.
+2 two (run record ``respin_01``), hence 30 ps. The read paths from the macro outputs gain the lead.
 
 The arrivals planned, and the hold that they leave, are these:
 
@@ -1346,19 +1346,24 @@ sign-off's. The stages aim at it as follows:
      - as above
    * - Event bus, a corner a session
      - 5 ps and 1.5 ps guard
-     - 5 ps and 1.5 ps guard
-     - as in 1.2
+     - 5 ps and 1.5 ps guard, and 3 ps more after the removal
+     - sign-off read it 1.5 to 3 ps under the flow on 1.2 and 1.4
+   * - Scan inputs, after the removal
+     - none
+     - 6 ps more
+     - they read 3.6 ps a corner a session after a removal; shift has 300 ps of setup
 
 The flow and sign-off extract the same wires with different tools. The gap between the two readings is
 measured on the first routed layout of 1.5 with sign-off's slack check alone, at the ends that the flow reads
 within 2 ps of the aim, and every routed aim rises by the worst gap found beyond the 1 ps.
 
-Every hold repair pads only the ends that miss its aim, and the clock tree stage's setup repair keeps the
-synthesized logic. On the first layouts that repair wrote 11,000 cones of logic anew where 1.2's had rebuilt
-392, for 1,800 more cells and 0.75 mW at the workload. The later repairs may rebuild the cones of the few
-paths that still miss. On 1.5's first layouts the repair kept time in hand at
+Every hold repair pads only the ends that miss its aim. On 1.5's first layouts the repair kept time in hand at
 ends that met: global route added 474 buffers where 2 ends missed, and the removal stage's repair put back
 1,617 of the 1,599 buffers that it had taken out, at ends that met the aim once more.
+
+The clock tree stage's setup repair keeps the synthesized logic, in all four modes, and only the ends that
+still miss after it may have their logic rebuilt. On the first layouts that repair wrote 11,000 cones of logic
+anew where 1.2's had rebuilt 392, for 1,800 more cells and 0.75 mW at the workload.
 
 The hold buffers are judged before routing by a projection: the buffers already placed at global route, plus
 the hold ends that global route reads under the routed aim of 6 ps at the fast corner, one buffer each. A
