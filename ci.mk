@@ -16,7 +16,7 @@ EQUIV_LAYOUT_STAGES = 3_place 6_final
 CI_RELEASE ?= 1.4
 ifeq ($(CI_RELEASE),1.5)
 CI_FIRST_RELEASE =
-CI_AFTER_RELEASE = release15-spares release15-port-check ci-spare-check-case
+CI_AFTER_RELEASE = release15-spares release15-port-check ci-spare-check-case ci-spare-clock-case
 CI_LAYOUT = $(R15_LAYOUT)
 CI_FINAL_DIR = $(R15_LAYOUT_DIR)
 else
@@ -82,6 +82,12 @@ ci-spare-check-case:
 	! $(call spare_check,$(R15_LAYOUT_DIR)/4_1_stitch.def) > $(CI_DIR)/spare_check_case.log 2>&1
 	grep -q '^FAIL spares: no spare cluster' $(CI_DIR)/spare_check_case.log
 	cat $(CI_DIR)/spare_check_case.log
+
+# The spare check must fail on a spare register clocked behind a gate
+# (release15.mk), after the spare check of 1.5, which reads the same DEF.
+.PHONY: ci-spare-clock-case
+ci-spare-clock-case: release15-spares
+	$(MAKE) -j1 spare-clock-case
 
 # the spare check of 1.4 against its spare list, then its failing case on the
 # same list; the layers that differ from 1.3's GDS, then their failing case

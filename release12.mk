@@ -38,7 +38,9 @@ R12_POWER_STAGE ?= 4_2_cts
 R12_POWER_DIR = $(R12_DIR)/power/$(R12_POWER_STAGE)
 POWER_FIGURES = $(LAYOUT) -log $(1)/power_figures.log scripts/power_figures.tcl > /dev/null || (tail -20 $(1)/power_figures.log; exit 1)
 
-$(R12_ACTIVITY): $(ECO_SYNTH_NETLIST)
+# the rule names 1.2's own file, so that a later release that passes its own
+# activity as R12_ACTIVITY does not take 1.1's synthesis as a prerequisite
+$(R12_DIR)/workload.saif: $(ECO_SYNTH_NETLIST)
 	$(MAKE) $(R12_ACTIVITY_DIR)/power/workload.saif RECORDS_DIR=$(R12_ACTIVITY_DIR) OWN_DIR=$(R12_ACTIVITY_DIR)/own \
 		FINAL_NETLIST=$(ECO_SYNTH_NETLIST) DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR)
 	cp $(R12_ACTIVITY_DIR)/power/workload.saif $@

@@ -119,6 +119,22 @@ release15-spares:
 	$(call spare_check,$(R15_LAYOUT_DIR)/6_final.def) --clock-leaves clk --sdc constraints/func.sdc \
 		> $(R15_LAYOUT_DIR)/spare_check.rpt; status=$$?; cat $(R15_LAYOUT_DIR)/spare_check.rpt; exit $$status
 
+# A spare register whose clock pin lies on an ungated net of the clk tree
+# counts as free; one behind a clock gate does not. On 1.5's final layout
+# with a joined spare register moved onto a macro gate's output, the check
+# must fail on that register and on nothing else.
+.PHONY: spare-clock-case
+spare-clock-case:
+	@$(call require,$(R15_LAYOUT_DIR)/6_final.def)
+	$(PYTHON) scripts/def_rewire.py $(R15_LAYOUT_DIR)/6_final.def tests/cases/spare_clock_gated.txt \
+		$(R15_LAYOUT_DIR)/spare_clock_case.def
+	! $(call spare_check,$(R15_LAYOUT_DIR)/spare_clock_case.def) --clock-leaves clk --sdc constraints/func.sdc \
+		> $(R15_LAYOUT_DIR)/spare_clock_case.log 2>&1
+	rm -f $(R15_LAYOUT_DIR)/spare_clock_case.def
+	grep '^FAIL' $(R15_LAYOUT_DIR)/spare_clock_case.log
+	grep -q 'spare_c04_sdfh_1/CLK is not tied' $(R15_LAYOUT_DIR)/spare_clock_case.log
+	test $$(grep -c 'is not tied' $(R15_LAYOUT_DIR)/spare_clock_case.log) -eq 1
+
 release15-port-check:
 	@$(call require,$(R15_LAYOUT_DIR)/6_final.odb $(R15_LAYOUT_DIR)/6_final.spef)
 	pids=; for corner in slow fast; do \

@@ -1261,6 +1261,13 @@ gates went up two levels, to leads of up to 50 ps, and the clock tree stage's se
 enables cost 0.38 mW at the workload against a bound of 30 ps, under which 20 gates went up one level and
 2 two (run record ``respin_01``), hence 30 ps. The read paths from the macro outputs gain the lead.
 
+A gate taken up the tree brings its wire to a net of a higher level, whose buffer the tree builder sized for
+the loads that it gave it. On trial G of ``respin_01`` three gates on one level-2 net of 152 um took that net's
+slew to 139 ps and made its whole branch late, a port register 75 ps after the mean arrival at the clock tree
+stage. After each level of moves, the buffer that drives a net that gained a gate is therefore sized up through
+the tree's buffer cells, BUFx4, BUFx8 and BUFx12f, while the slew at its output is over the clock slew limit
+of 60 ps; the log names each such buffer with its old and new cell.
+
 The arrivals planned, and the hold that they leave, are these:
 
 .. list-table:: Macro clock arrivals, fast corner, against the median register of the same clock
@@ -1413,10 +1420,16 @@ chains and the tree can serve them. Spares are placed fixed, so no later legaliz
 The spare registers keep their ties while the tree is built. Once it stands, the clock tree stage runs the
 spare check's leaf rule on the tree as built. A free-running ``clk`` leaf is a net that a tree buffer below no
 clock gate drives, whose loads are register clock pins alone, none of them a port register's. The spare
-registers of each cluster that the check finds with no such leaf within 40 um join the free-running leaf
-with a sink nearest to each, so that the new wire stays short and the leaf keeps its edge and arrival. The other clusters have a leaf within reach, as section Spare registers asks, and keep their
-registers tied, so that they draw no clock power. A first version measured the distance itself, with its own
-notion of a port register, and missed 3 of the 10 clusters that the check then failed. A joined register's data and scan inputs stay tied low and its scan enable
+registers of each cluster that the check finds with no such leaf within 40 um get a leaf of their own: a
+BUFx4 placed at the centre of the cluster's spare registers, driven from the lowest buffered net of the tree
+nearest to them, a net that a tree buffer drives and whose loads are no tree buffers, and driving those
+registers alone. Buffer and net are kept from later repair. The other clusters have a leaf within reach, as
+section Spare registers asks, and keep their registers tied, so that they draw no clock power. A first version
+measured the distance itself, with its own notion of a port register, and missed 3 of the 10 clusters that
+the check then failed. A second joined each far register to the nearest free-running leaf, with wires of up
+to 80 um that took 116 clock pins over the clock slew limit (trial G of ``respin_01``). On the leaf of its own
+the register's clock pin lies on a net of the tree through buffers alone, and the spare check takes such a
+register as free, since a fix only ties its data input to a new source. A joined register's data and scan inputs stay tied low and its scan enable
 high, so it loads 0 every cycle and its output stays still, and the spare list gives its arrival at both
 corners beside those of the cluster's other leaves. The first layouts of 1.5 gave every spare register to
 the tree builder as a sink instead. That tree had 126 more leaf buffers and one more level than the same

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Spare cells of a final layout against the spare plan: every cluster holds
 every kind, the inputs of its free spares are tied by its own tie cells, and
-every register lies within the distance rule of a cluster. With a spare list,
+every register lies within the distance rule of a cluster. With a clock port,
+the clock pin of a free spare register may instead lie on an ungated net of
+that clock's tree, which keeps the register free. With a spare list,
 the spares that it marks used are those of the layout that a fix has taken,
 and the free ones are counted by kind and cluster. With a clock port, every
 cluster also lies within the distance rule of a free-running leaf of that
@@ -308,6 +310,9 @@ def main():
     if not clusters:
         fail([f'no spare cluster in {args.def_file}'])
 
+    # nets of the clock tree below the clock port through buffers alone
+    tree = clock_tree(args.clock_leaves, connections, placed, masters)[0] if args.clock_leaves else set()
+
     centroids = {}
     free_cells = defaultdict(list)
     used_cells = []
@@ -352,6 +357,8 @@ def main():
             for pin, direction in masters[master][2].items():
                 nets = pins_on_nets.get((name, pin), [])
                 if direction == 'INPUT':
+                    if pin == 'CLK' and REGISTER.match(master) and len(nets) == 1 and nets[0] in tree:
+                        continue
                     if len(nets) != 1 or nets[0] not in tie_nets:
                         taken.append(f'{name}/{pin} is not tied by a tie cell of cluster {number}')
                     else:

@@ -40,12 +40,14 @@ foreach clock [all_clocks] {
     }
 }
 
-# spare registers of clusters far from a free-running leaf on the nearest
+source $flow_dir/release15/macro_clock.tcl
+
+# a leaf of their own for the spare registers of clusters far from a
+# free-running leaf
 source $flow_dir/release15/spare_clocks.tcl
 join_spare_clocks spare_c*_sdfh_* CLK $layout_dir/4_2_cts_spares.def $::env(SPARE_LEAF_CHECK)
 
 # macros ahead of the registers at their inputs
-source $flow_dir/release15/macro_clock.tcl
 set macro_clock_gates [macro_gates]
 set macro_clock_moves [advance_macro_clocks $macro_clock_gates $macro_clock_lead $macro_clock_most_lead \
     $macro_clock_most_levels]

@@ -85,6 +85,43 @@ proc move_gate_clock {name net} {
     $clock_pin connect $net
 }
 
+# A gate taken up the tree brings its wire to a net of an upper level,
+# whose buffer was sized for the loads that the tree builder gave it. On
+# trial G three gates on a level-2 net of 152 um took its slew to 139 ps
+# and made its whole branch late, a port register 75 ps after the mean at
+# the clock tree stage. The buffer that drives such a net is sized up,
+# through the tree's cells and then the root's, while its slew is over the
+# clock slew limit.
+proc size_tree_driver {net} {
+    set sizes [lsort -unique -command compare_drive [concat $::clock_buffer_cells [list $::clock_root_cell]]]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+        return
+    }
+    set inst [$driver getInst]
+    set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+    set from [[$inst getMaster] getName]
+    while {[get_property $pin slew_max] > $::clock_slew_limit} {
+        set next [lindex $sizes [expr {[lsearch -exact $sizes [[$inst getMaster] getName]] + 1}]]
+        if {$next eq ""} {
+            break
+        }
+        $inst swapMaster [[ord::get_db] findMaster $next]
+        estimate_parasitics -placement
+    }
+    if {[[$inst getMaster] getName] ne $from} {
+        puts [format "macro clock: %s sized from %s to %s, slew %.1f ps" [$inst getName] $from \
+            [[$inst getMaster] getName] [get_property $pin slew_max]]
+    }
+}
+
+# buffers of one family by their drive, BUFx4 before BUFx8 before BUFx12f
+proc compare_drive {a b} {
+    regexp {x([0-9]+)} $a - first
+    regexp {x([0-9]+)} $b - second
+    return [expr {$first - $second}]
+}
+
 # the gates behind the macro clock pins, each with its macros
 proc macro_gates {} {
     set gates [dict create]
@@ -137,6 +174,14 @@ proc advance_macro_clocks {gates aim most most_levels} {
             break
         }
         estimate_parasitics -placement
+        set nets {}
+        foreach name $moved {
+            set inst [[ord::get_db_block] findInst $name]
+            lappend nets [[$inst findITerm $::clock_gate_clock_pin] getNet]
+        }
+        foreach net [lsort -unique $nets] {
+            size_tree_driver $net
+        }
         foreach name $moved {
             set lead [least_lead [dict get $gates $name]]
             if {$lead ne "" && $lead > $most} {
