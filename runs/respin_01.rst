@@ -168,13 +168,80 @@ The flow's power estimate read release 1.2's final layout 0.39 mW over sign-off,
 F (87.46 mW, +15.4 ps, and 10.0 ps on the egress ports a corner a session), its area and hold buffers meet
 their goals, and it fails only the final clock checks above.
 
+Trial H
+-------
+
+Trial G's two clock misses had separate causes, both read on its clock tree database. The late port
+register's branch ran through ``clkbuf_2_2__f_clk``, a BUFx4 whose net had gained three macro gates from the
+step that takes each gate up the tree: the net spanned 152 um by 54 um and its slew was 139 ps, so every
+register below it came late. Moving the three gates back took ``u_rob.response_data[55]`` from 359.3 to
+324.9 ps at SS, and sizing the buffer to a BUFx8 or a BUFx12f with the gates in place took it to 322.7 or
+300.5 ps. The slew misses were at spare registers joined to leaves up to 80 um away. Trial H, from the working
+tree of commit e5c89ce and committed as 6b84d32, changes both in the clock tree stage:
+
+* a cluster that the spare check finds without a free-running leaf gets a BUFx4 at the centre of its spare
+  registers, fed from the nearest net of the tree's lowest buffers and driving those registers alone
+  (15 clusters, 30 registers, the buffer at most 15.4 um from a sink of the net that feeds it);
+* after each level of macro gate moves, the buffer that drives a net that gained a gate is sized up while its
+  slew is over 60 ps. Nine buffers were sized, two of them still over 60 ps on estimates as BUFx12f
+  (70.7 and 86.6 ps). The larger drive made the gates' leads grow, and 12 gates stayed a level lower
+  because one more level would have led by more than 30 ps.
+
+Trial H was built from an empty build folder by ``make release15`` (synthesis, workload activity and layout
+to GDS in 35.6 minutes). Its figures:
+
+==============================================  ====================  ====================
+Figure                                          trial G               trial H
+==============================================  ====================  ====================
+``clk`` latency and skew at SS, tree stage      284-319, 35.0 ps      283.8-318.8, 35.0 ps
+256x128 macros, median against registers (FF)   \-                    -23.8 ps (-35.9 to
+                                                                      -12.9)
+common path credit, check difference (FF)       \-                    16.2, 1.3 ps
+hold buffers added at the clock tree stage      934                   462
+power at the clock tree stage, flow estimate    87.13 mW              87.43 mW
+event bus after the routed repair               16.0, 8.4 ps          21.7, 11.0 ps
+global route overflow, router violations        \-                    0, 0
+hold buffers before the removal, chosen         \-                    1,872, 667 and 5
+area recovered                                  \-                    63.5 um2 (gates 10.9,
+                                                                      buffers 14.0,
+                                                                      inverters 38.6)
+final hold buffers, 256x128 inputs              1,745, \-             1,200, 64
+final cell area, spares included (flow)         16,389.9 um2          16,418.6 um2
+final setup at SS, flow, every mode             +15.4 ps              +10.0 ps
+final power, flow estimate                      87.46 mW              87.91 mW
+worst clock pin slew, over 60 ps                98.1 ps, 116          56.5 ps, 0 of 25,723
+port registers off the mean, SS and FF          49.7 ps, \-           18.7 and 12.4 ps
+spare check, both rules                         \-                    PASS
+port checks a corner a session                  \-                    PASS (event bus 19.6
+                                                                      and 10.4 ps)
+==============================================  ====================  ====================
+
+Two partial sign-off runs on trial H's final layout, ``signoff run signoff/myeik_fme_1_5.toml --only
+slack,electrical`` and ``--only power``, each with an output folder of its own, passed::
+
+    figures: period_ns=0.64 setup_slack_ns=0.017804 hold_slack_ns=0.005971
+    figures: power_mw=87.031
+
+Sign-off reads the setup 7.8 ps above the flow's session with both corners, and the power 0.88 mW under the
+flow's estimate, against 0.39 mW on release 1.2. The flow's worst setup path is internal
+(``g_slice[0].u_slice.u_queue.afull``), at the margin of 10 ps that the repair after area recovery aims at.
+
+Trial H's power at the clock tree stage is 0.30 mW above G's. The 15 new leaf buffers draw 0.065 mW and
+the nine sized buffers 0.30 mW in all on the final layout. The hook's second setup repair, which may rebuild
+logic, rebuilt 9,520 cones and resized 12,080 cells on trial H where it rebuilt 332 on trial G. Before detailed
+routing the repair sizes the cells of the whole design together unless it is limited to failing paths, so the
+hook's aim of rebuilding only the ends that still miss is not met. It was left as it is, since trial H meets
+the power goal at sign-off, and is listed among the open items of the README.
+
 What was run and what was not
 -----------------------------
 
 Each trial ran ``make release15-stage`` on 8 threads from the clock tree on, 27 to 35 minutes from the
 floorplan to GDS. Trial E's hold stage, finishing stage and GDS were run by hand with the make variables of
 ``release15.mk`` (``make --eval``), because the settings had changed while it ran; its earlier stages read
-no setting that changed. Sign-off was not run on any trial, nor the test records, the hand-off views or the
-spare check of F, whose clusters are joined by the check itself. The figures marked as the flow's are the
+no setting that changed. Trial H ran ``make release15`` from an empty build folder, with the stages from the
+clock tree on at 8 threads. Sign-off was not run on trials A to G, and on trial H only the two partial runs
+above, whose layout the whole sign-off ``signoff_09`` then takes. The test records, the hand-off views and
+the spare check of F, whose clusters are joined by the check itself, were not run on any trial here. The figures marked as the flow's are the
 flow's own reports, with both corners in one session, and the event bus and scan input figures are the
 port checks a corner a session.
