@@ -59,6 +59,7 @@ Run                        Stage reached  WNS   TNS     Hold  Overflow  DRC  Are
 `spares_02`_, leaf rule    SPARES FAIL    -     -       -     -         -    -           -
 `respin_01`_, trial E      GDS            +12   0       +5    0         0    42,527      94,860
 `respin_01`_, trial F      GDS            +3    0       +4    0         0    42,429      94,365
+`respin_01`_, trial H      GDS            +10   0       +6    0         0    42,473      94,580
 =========================  =============  ====  ======  ====  ========  ===  ==========  =======
 
 Area is the cells' and the macros' area by Liberty. The worst slack of synthesis is
@@ -93,7 +94,8 @@ and the spare list, and the slack of
 include its 1,300 spare and tie cells. For release 1.5, `spares_02`_ adds the clock leaf rule to the spare
 check and `respin_01`_ records the trial layouts, whose slack and hold are the flow's final report, both
 corners in one session, and whose cells include the spares; `ci_06`_ gives the wall time of ``make ci``
-after 1.5's first flow, still on release 1.4.
+after 1.5's first flow, still on release 1.4; `records_06`_ holds the test records and `handoff_06`_ the
+hand-off views and the spare list of trial H's layout.
 
 .. _signoff_01: signoff_01.rst
 .. _signoff_02: signoff_02.rst
@@ -150,3 +152,5 @@ after 1.5's first flow, still on release 1.4.
 .. _spares_02: spares_02.rst
 .. _respin_01: respin_01.rst
 .. _ci_06: ci_06.rst
+.. _records_06: records_06.rst
+.. _handoff_06: handoff_06.rst
