@@ -433,14 +433,15 @@ A run marked planned has not been run.
      - medium
      - A power table with one line a change, read at the clock tree stage and on the final layout; 1.2's power
        recovery runs before the area recovery unchanged.
-     - the power figures of the release 1.5 layout records and sign-off (planned)
+     - the power figures of trial H at the clock tree stage and on the final layout, and sign-off's power
+       check on it (87.03 mW, ``respin_01``)
    * - R5-4
      - With the routed aim equal to the 5 ps goal, ends repaired to 5.0 to 5.4 ps read under 5 ps at sign-off
        with a gap of 0.4 ps, below the 0.5 ps that would have raised the aim.
      - medium
      - Routed aims of 6 ps (1 ps for the extraction), raised by the worst gap found beyond it at the ends within
        2 ps of the aim.
-     - sign-off's slack check on the first routed layout of 1.5 (planned)
+     - sign-off's slack check on trial H's routed layout (hold +6.0 ps at FF, ``respin_01``)
    * - R5-5
      - Two hold buffers on one path that are not a chain (R1, H1, NAND2, H2, R2 with 13 ps of slack and 6 ps
        buffers) both passed the removal test on one reading and left about 1 ps. Removal checked no slew or load
@@ -464,21 +465,21 @@ A run marked planned has not been run.
      - medium
      - Clusters are added until every register lies within 36 um of a spare of every kind, measured to the
        cells, and the count is what the procedure gives.
-     - the spare plan report (51 clusters on 1.5's placement, ``respin_01``); the spare check on a final 1.5
-       layout that meets its goals (planned)
+     - the spare plan report (51 clusters on 1.5's placement, ``respin_01``) and the spare check on trial H's
+       final layout, which meets its goals (``respin_01``, ``handoff_06``)
    * - R5-8
      - Spares placed before the tree could be moved by later legalization past their 6 um radius, or take room
        kept for hold buffers in the channels.
      - low
      - Spares are placed fixed, and take no site in the event register fence or the channel mouths' blockages.
-     - the spare check on 1.5 (planned)
+     - the spare check on trial H's final layout (``respin_01``)
    * - R5-9
      - The tree now picks the spare registers' leaf before any fix, and section Spare registers, which has the
        fix choose a leaf, was not amended.
      - low
      - The spare list gives each spare register's arrival at both corners, and section Release 1.5 amends the
        leaf rule of section Spare registers.
-     - the spare list of 1.5 (planned)
+     - the spare list of trial H (``handoff_06``)
    * - R5-10
      - Section Clocking said the macros' gates take their clock one level up, against up to three in 1.5.
      - low
@@ -497,7 +498,7 @@ A run marked planned has not been run.
        could go. Area recovery and the macro setup check named no mode.
      - low
      - Removal and area recovery read all four modes at both corners, and a cell with no timed path stays.
-     - the hold buffer removal and area recovery stages (planned)
+     - the hold buffer removal and area recovery stages of trials C to H (``respin_01``)
 
 The review of the plan of release 1.5 found these cases sound: the arithmetic of the hold buffers, the lead,
 the power margin and the spare clock pins, the area goal if the hold buffer goal is met, the buffer goals, the
