@@ -75,6 +75,25 @@ myeik_fme_1_4,setup_slack_ns,0.017678
 myeik_fme_1_4,synth_cells,82321
 myeik_fme_1_4,timed_endpoints,223806
 myeik_fme_1_4,wire_length_um,1.00959e+06
+myeik_fme_1_5,bench_cycles,10777
+myeik_fme_1_5,bench_entries_per_slice_cycle,1
+myeik_fme_1_5,bench_events_per_cycle,1
+myeik_fme_1_5,bench_mbist_cycles,12806
+myeik_fme_1_5,bench_peak_end_ns,5004.16
+myeik_fme_1_5,bench_peak_start_ns,4127.36
+myeik_fme_1_5,cell_area_um2,16418.6
+myeik_fme_1_5,core_area_um2,65960.4
+myeik_fme_1_5,die_area_um2,68259.6
+myeik_fme_1_5,excepted_endpoints,6298
+myeik_fme_1_5,exceptions,27
+myeik_fme_1_5,hold_slack_ns,0.005971
+myeik_fme_1_5,max_delays_ns,24.64
+myeik_fme_1_5,period_ns,0.64
+myeik_fme_1_5,power_mw,87.0308
+myeik_fme_1_5,setup_slack_ns,0.017804
+myeik_fme_1_5,synth_cells,82321
+myeik_fme_1_5,timed_endpoints,223818
+myeik_fme_1_5,wire_length_um,1.0224e+06
 myeik_fme_eco1,bench_cycles,10777
 myeik_fme_eco1,bench_entries_per_slice_cycle,1
 myeik_fme_eco1,bench_events_per_cycle,1
