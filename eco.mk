@@ -15,7 +15,8 @@ ECO_BASE = $(LAYOUT_DIR)/6_final.odb
 # base layout and its configuration, RELEASE=1.2 at the new layout of
 # release12.mk, RELEASE=1.3 at 1.2's layout with spare cells (release13.mk),
 # RELEASE=1.4, the default, at the metal-only ECO on 1.3's layout
-# (release14.mk), RELEASE=1.5 at the new base layout of release15.mk.
+# (release14.mk), RELEASE=1.5 at the new base layout of release15.mk, and
+# RELEASE=1.6 at the same flow's layout of 1.6's source (release16.mk).
 RELEASE ?= 1.4
 SCAN_SPARES =
 SPARES_USED =
@@ -65,8 +66,16 @@ CURRENT_DESIGN_JSON = build/release15/source/design.json
 RELEASE_TARGET = release14 release15
 SCAN_LISTING = doc/scan_chains_1_5.rst
 SCAN_SPARES = --spares spare_
+else ifeq ($(RELEASE),1.6)
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_1_6.toml
+FINAL_DIR := build/release16/layout
+CURRENT_DESIGN_JSON = build/release16/source/design.json
+# release 1.4's layout is the start of the frozen table
+RELEASE_TARGET = release14 release16
+SCAN_LISTING = doc/scan_chains_1_6.rst
+SCAN_SPARES = --spares spare_
 else
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6, not $(RELEASE))
 endif
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 

@@ -55,6 +55,7 @@ R15_LAYOUT = $(MAKE) LAYOUT_DIR=$(R15_LAYOUT_DIR) DESIGN_JSON=$(R15_DESIGN_JSON)
 	CTS_SCRIPT="$(R15_CTS_SCRIPT)" CTS_INPUT=4_1_spares TIMING_ECO_SCRIPT="$(R12_ECO_SCRIPT)" \
 	FINISH_INPUT=5_5_hold R12_ACTIVITY=$(R15_ACTIVITY) SPARE_LEAF_CHECK="$(R15_LEAF_CHECK)"
 R15_STAGE ?= gds
+R15_PICTURE ?= doc/layout_1_5.png
 R15_LEAF_CHECK = $(PYTHON) scripts/check_spares.py --table $(R13_TABLE) --lef $(SC_LEFS) --clock-leaves clk \
 	--sdc constraints/func.sdc
 export SPARE_LEAF_CHECK
@@ -157,7 +158,7 @@ release15-equiv:
 # the layout picture of release 1.5, doc/layout_1_5.png
 release15-picture:
 	@$(call require,$(R15_LAYOUT_DIR)/6_final.def)
-	LAYOUT_DIR=$(R15_LAYOUT_DIR) LAYOUT_PICTURE=doc/layout_1_5.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit \
+	LAYOUT_DIR=$(R15_LAYOUT_DIR) LAYOUT_PICTURE=$(R15_PICTURE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit \
 		-no_splash -log $(R15_LAYOUT_DIR)/picture.log flow/report.tcl
 
 # hold buffers by class and by the stage that added them, and the tree's

@@ -14,5 +14,8 @@ set_false_path -hold -from [get_ports reg_rst_n]
 
 # tap reset, which also clears the tap controller directly
 set_max_delay 20000 -ignore_clock_latency -from [get_ports trst_n]
-# tms holds the controller in Test-Logic-Reset at the release, so removal needs no check
+# The integration notes require trst_n to rise at least half a tck period
+# before the first rising tck edge at which tms is 0. Until that edge the
+# controller's next state is Test-Logic-Reset, its reset value, so a release
+# near an edge changes no register and removal needs no check.
 set_false_path -hold -from [get_ports trst_n]

@@ -1,0 +1,125 @@
+include = "signoff/myeik_fme.limits.toml"
+design = "build/release16/source/design.json"
+patience = 3
+
+# Release 1.6 mends four faults of release 1.4 and replays the log at up to
+# one record a cycle: the RTL with 1.1's, 1.4's and 1.6's patches,
+# synthesized anew and laid out by release 1.5's flow, in 1.4's outline,
+# ports, pins and pin order.
+[files]
+synth = "build/release16/synth/myeik_fme.v"
+def = "build/release16/layout/6_final.def"
+gds = "build/release16/layout/6_final.gds"
+
+# The abstract of release 1.4 stands. The base layers are new.
+[frozen]
+start = "build/release14/layout/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# the release's own goals, set before its sign-off run
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, so the synthesized netlist and the RTL have none"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where a scan chain passes from the reg_clk flops to the tck flops"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a writable field above bit 15, so the upper half of the write data is ignored"
+
+# crossings between the three clocks and from the reset pins
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta_n", "u_core_reset_sync.release_n"]
+reason = "the core reset is asserted asynchronously and released through two stages"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["reg_rst_n"]
+to = ["u_port_reset_sync.meta_n", "u_port_reset_sync.release_n"]
+reason = "the register-port reset is asserted asynchronously and released through two stages"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["trst_n"]
+to = ["u_tap_reset_sync.meta_n", "u_tap_reset_sync.release_n"]
+reason = "the TAP reset is asserted asynchronously and released to the data registers through two stages"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["trst_n"]
+to = ["u_tap.instruction", "u_tap.state"]
+reason = "1149.1 clears the TAP state and instruction registers asynchronously; the integration notes require trst_n to rise at least half a tck period before the first rising tck edge at which tms is 0, and until that edge the next state is Test-Logic-Reset, the reset value, so no register changes at the release"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["rst_n"]
+reason = "the core reset asserted at its pin clears its synchronizer at once, which drives the synchronous resets of every core flop; a flop that samples the edge settles in reset, because the reset stays asserted for at least two more clock edges, and the release is synchronous"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_ctrl.busy", "u_mbist_ctrl.done", "u_mbist_ctrl.refused", "u_phase_ctrl.core_ready", "u_phase_ctrl.cross_ack", "u_reg_port.cross_req", "u_tap.mbist_ctrl[0]"]
+reason = "levels of the register-port handshake, the core's ready level, the BIST start and the BIST status, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.cross_addr", "u_reg_port.cross_wdata", "u_reg_port.cross_write"]
+reason = "held stable by the register port while its request level is high; the core acts on them only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_phase_ctrl.cross_rdata"]
+reason = "held stable by the core while its acknowledge level is high; the register port captures it only after the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctrl.fail", "u_mbist_ctrl.first_fail", "u_mbist_ctrl.cycles"]
+reason = "held stable by the BIST controller while done is high; the TAP captures them only while the synchronized done is high"
