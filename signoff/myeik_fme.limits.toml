@@ -104,6 +104,11 @@ min = 0.99
 figure = "bench_entries_per_slice_cycle"
 min = 0.99
 
+# the same rate in the workload run's stop-phase replay, which reads its log
+[[goal]]
+figure = "bench_replay_entries_per_slice_cycle"
+min = 0.99
+
 # memory BIST through the TAP, in core cycles
 [[goal]]
 figure = "bench_mbist_cycles"
