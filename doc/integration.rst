@@ -96,10 +96,12 @@ restarts with a full set of credits, so the memory must drop its queued requests
 at the same reset. The block abandons an open packet without ``eg_tlast``, so the receiver must discard
 whatever part of a packet it holds, or it will join that part to the next packet and fail its CRC.
 
-After power-up, assert all three resets with the clocks running, then release them in any order. Core
-registers can be written once ``STATUS.core_ready`` reads 1, which follows the release of ``rst_n`` by the
-zeroing of the macros. ``STATUS.core_reset_seen`` then reads 1 and can be cleared. While the TAP is not used,
-``trst_n`` may be held low.
+After power-up, assert all three resets with ``clk`` and ``reg_clk`` running, then release them in any order.
+Core registers can be written once ``STATUS.core_ready`` reads 1, which follows the release of ``rst_n`` by
+the zeroing of the macros. ``STATUS.core_reset_seen`` then reads 1 if ``reg_rst_n`` was released before
+``core_ready`` rose, and can be cleared. While the TAP is not used, ``trst_n`` may be held low and ``tck``
+stopped, from power-up on. ``trst_n`` must rise at least half a ``tck`` period before the first rising ``tck``
+edge at which ``tms`` is 0.
 
 ``test_mode`` and ``scan_en`` must be held at 0 in functional use. With ``test_mode`` at 1 each reset acts
 straight from its pin.
@@ -199,8 +201,9 @@ outstanding or whose index is wrong is dropped and counted in ``DROP_COUNT``, an
 requested again. A memory that keeps to the list above never causes either.
 
 The block ships each slice's misses in the order of their requests. A response that comes late therefore
-holds back the later misses of its slice, which are already answered. Misses keep the full request rate of one
-per cycle only while the memory's round trip is 16 cycles or less.
+holds back the later misses of its slice, which are already answered. With two slices misses are sustained at
+a third of a request per cycle at most, and the round trip up to which 16 credits keep that rate is derived in
+Myeik-FME specification, section Event and harvest rates.
 
 
 Egress receiver
@@ -213,10 +216,10 @@ The receiver takes standard AXI4-Stream beats of 512 bits on the east edge. It m
   bytes, byte 0 of a beat being ``eg_tdata[7:0]``,
 * share ``rst_n`` with the block and discard an unfinished packet when it is asserted.
 
-The receiver may hold ``eg_tready`` low for as long as it needs. A pass or replay cannot end while it does,
-because it ends only once its last beat has gone. With two slices the egress averages at most two entries per
-cycle, 256 of its 512 bits each 640 ps cycle, or a full beat every second cycle, though beats may come on
-consecutive cycles while the lane FIFOs drain.
+The receiver may hold ``eg_tready`` low for as long as it needs. A pass or replay that ships anything cannot
+end while it does, because it ends only once its last beat has gone. With two slices the egress averages at
+most two entries per cycle, 256 of its 512 bits each 640 ps cycle, or a full beat every second cycle, though
+beats may come on consecutive cycles while the lane FIFOs drain.
 
 
 Register host

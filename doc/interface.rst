@@ -314,11 +314,13 @@ An event is transferred at a rising ``clk`` edge at which ``evt_valid`` and ``ev
 
 ``evt_ready`` is low while the core is in reset, while the macros are zeroed after a core reset, and while a
 memory BIST runs. It also falls when a slice's input queue is almost full, which uniformly random events
-rarely cause but events aimed at one bitmap bank do, at about one event every two cycles.
+rarely cause but events aimed at one bitmap bank do, since a bank then takes about one event every three
+cycles.
 
-While ``CONTROL.track_enable`` is 0, every transferred event is dropped. While it is 1, every transferred
-event sets the entry's dirty bit, writes the entry's cache slot with the event word and, outside stop drain and
-replay, appends a log record, and ``EVENT_COUNT`` increments. The events that meet the start of a memory BIST
+While ``CONTROL.track_enable`` is 1, every transferred event sets the entry's dirty bit, writes the entry's
+cache slot with the event word and, outside stop drain and replay, appends a log record, and ``EVENT_COUNT``
+increments. While it is 0, a transferred event only writes the entry's cache slot, so that a bit set before
+tracking stopped never ships an older word than the event's. The events that meet the start of a memory BIST
 run are the one exception, given in section Collisions. An event with opcode 0 is handled like the
 others, so its slot then holds an empty word and the entry later ships from flow-table memory.
 
@@ -379,8 +381,9 @@ A cache hit ships the cached word as stored, which for an age or a delete is its
 flow-table response, with state 0 replaced by 3 and the index and payload as received. ``SHIP_COUNT`` counts
 the entries of every transferred beat.
 
-Entries of one index leave in the order in which their dirty bits were harvested. No other order is
-specified. Entries of different slices, and hits and misses of different indices, may leave in any order.
+Entries of one index leave in the order in which their dirty bits were harvested. Misses of one slice leave in
+the order of their first requests. Entries of different slices, and hits and misses of different indices, may
+leave in any order.
 
 A pre-copy pass ships every index whose bit was set when the pass started, exactly once. An index set during
 the pass ships in it at most once, and otherwise keeps its bit for the next pass.
@@ -390,10 +393,10 @@ reset if no pass has run since, up to the stop. A replay ships an index once for
 whose bit was set when replay reached it, so an index ships more than once only when an event arrived after
 its previous shipment had been harvested. A slice scans its bitmap instead, and ships each set index once as a
 pass does, when its window holds more than 512 records (its log wrapped) and in a replay that follows another
-replay with no pass between. Events taken after a stop takes effect and before its replay ends leave no
-record, and the next pass, or the scan of the next replay, ships them. Every shipment carries the entry as the
-cache or flow-table memory holds it when it is read, so the last shipment of an index is never older than the
-last event on it that preceded its harvest.
+replay with no pass or core reset between. Events taken after a stop takes effect and before its replay ends
+leave no record, and the next pass, or the scan of the next replay, ships them. Every shipment carries the
+entry as the cache or flow-table memory holds it when it is read, so the last shipment of an index is never
+older than the last event on it that preceded its harvest.
 
 
 Flow-table channel
@@ -445,8 +448,8 @@ The host drives ``reg_req`` for one ``reg_clk`` cycle with ``reg_write``, ``reg_
 valid in that cycle. The block answers with one cycle of ``reg_ack``, with ``reg_rdata`` valid in that cycle
 and zero for a write. The host sends no new request before the answer to the previous one. Every access is
 answered within 16 ``reg_clk`` cycles of its ``reg_req``. ``ID``, ``STATUS`` and the unmapped addresses are
-answered by the port itself, in a few cycles. The core registers, from ``CONTROL`` to ``REPLAY_COUNT``, cross
-into the core domain and take longer.
+answered by the port itself, with ``reg_ack`` three ``reg_clk`` cycles after ``reg_req``. The core registers,
+from ``CONTROL`` to ``REPLAY_COUNT``, cross into the core domain and take longer.
 
 While the core is not ready (``rst_n`` low, or the zeroing after it not done), an access to a core register is
 answered at once with ``reg_rdata`` 0, its write is dropped, and ``STATUS.refused`` is set. An access that the
@@ -567,7 +570,7 @@ Counters are 32 bits and wrap.
      - ``core_reset_seen``
      - W1C
      - set in every ``reg_clk`` cycle in which the synchronized ``core_ready`` is 0, so it reads 1 after
-       power-up and after every core reset
+       every core reset, and after power-up if ``reg_rst_n`` is released before ``core_ready`` rises
    * - 2
      - ``refused``
      - W1C
@@ -595,8 +598,8 @@ Counters are 32 bits and wrap.
    * - ``PHASE``
      - 11:8
      - bit ``8 + s`` is 1 when slice ``s`` scanned its bitmap at the last replay, because its log had
-       wrapped or because that replay followed another with no pass between. With two slices bits 10 and 11
-       read 0.
+       wrapped or because that replay followed another with no pass or core reset between. With two slices
+       bits 10 and 11 read 0.
    * - ``EPOCH``
      - 15:0
      - epoch, incremented at each pass start, wrapping at 16 bits
@@ -608,10 +611,11 @@ Writing 1 to ``track_enable`` in the idle phase moves to tracking, and writing 0
 idle. A pass or replay that is running when ``track_enable`` is cleared completes. A write that clears
 ``track_enable`` in stop pending drops the stop, because tracking is over, and returns the phase to pass, so
 ``PHASE`` then reads 2. A write of 1 later in the same pass does not restore the stop, and the pass ends
-without stop drain or replay. A stop given in a pass after ``track_enable`` was cleared stays pending through
-further writes of 0, which change nothing, and takes effect at the end if a write of 1 has set
-``track_enable`` by then. When a pass or replay ends, the phase goes to tracking if ``track_enable`` is 1 and
-to idle otherwise.
+without stop drain or replay. Events taken while ``track_enable`` is 0 are not tracked, so a migration in
+which it was cleared, also to drop a stop, starts again with a new copy of the flow table. A stop given in a
+pass after ``track_enable`` was cleared stays pending through further writes of 0, which change nothing, and
+takes effect at the end if a write of 1 has set ``track_enable`` by then. When a pass or replay ends, the
+phase goes to tracking if ``track_enable`` is 1 and to idle otherwise.
 
 A ``CONTROL`` write that reaches the core in the cycle in which a pass or replay ends acts before the end. The
 phase that follows the end is chosen from the value written, and a stop pending in that pass takes effect
@@ -686,10 +690,11 @@ A write of the value that ``track_enable`` already holds changes nothing, and th
      - ignored
 
 A pass or a replay ends after the egress has sent its last beat with ``eg_tlast``, and ``PASS_COUNT`` or
-``REPLAY_COUNT`` then increments. A pending stop takes effect when its pass ends if ``track_enable`` is then 1,
-and is dropped otherwise. Stop drain lasts until every slice has logged every event taken before the stop,
-and replay then starts. A command is judged by the phase in the core cycle in which it arrives, so a command
-that arrives as a pass or replay ends may meet either phase. The host learns which from ``PHASE``.
+``REPLAY_COUNT`` then increments. A pass or replay that ships nothing ends without a beat. A pending stop
+takes effect when its pass ends if ``track_enable`` is then 1, and is dropped otherwise. Stop drain lasts
+until every slice has logged every event taken before the stop, and replay then starts. A command is judged by
+the phase in the core cycle in which it arrives, so a command that arrives as a pass or replay ends may meet
+either phase. The host learns which from ``PHASE``.
 
 Both the pass and the tracking phase take a stop, so a stop that arrives in the cycle in which a pass ends
 takes effect at the end, as a pending stop does. With ``track_enable`` at 1, ``PASS_COUNT`` increments once for
@@ -699,9 +704,11 @@ give one stop and one replay.
 
 For the events around a register write, the write acts between its ``reg_req`` and its ``reg_ack``. Events
 transferred before the ``reg_req`` of a ``CONTROL`` write or of a stop in tracking are handled under the old
-setting, and events transferred after its ``reg_ack`` under the new one. For a stop given during a pass,
-events transferred before the pass's last beat are logged, and events transferred after a read of ``PHASE``
-that returns stop drain or replay are not.
+setting, and events transferred after its ``reg_ack`` under the new one. An event transferred before the
+``reg_req`` of a ``start_pass`` is harvested by that pass, or keeps its bit for the next pass or replay if it
+was still queued in its slice when the pass started. For a stop given during a pass, events transferred before
+the pass's last beat are logged, and events transferred after a read of ``PHASE`` that returns stop drain or
+replay are not.
 
 
 TAP
@@ -762,6 +769,8 @@ Test-Logic-Reset, whether that is entered by ``trst_n`` or by ``tms``.
      - cycles
      - core cycles of the whole run
 
+Bits not listed read 0.
+
 Busy, done and refused are synchronized levels and reach the register three to four ``tck`` cycles after
 they change in the core. Fail, the first failing macro and the cycle count are held by the core from the end of
 a run, and the TAP loads them on the same ``tck`` edge on which done reaches the register. They are valid
@@ -780,6 +789,8 @@ whenever done reads 1.
      - ``16 + 2s + l``, 16 to 19
    * - reorder buffer, low and high halves
      - 20 and 21
+
+The ids are those of two slices (with four slices, ``2s + b``, ``8 + 2s + m`` and ``16 + s``).
 
 A run tests the macros in five sessions of 2,560 cycles, in this order: ids 8 to 11, 12 to 15, 0 to 3, 4 to 7,
 and 16 to 21. With the final compare a run takes 12,806 core cycles. A failing macro of an earlier session is
@@ -840,17 +851,19 @@ edge of its clock after its reset pin falls, and leaves it two edges after the p
        gets no answer, and its write may or may not have taken effect.
      - no effect
    * - TAP
-     - a BIST run in progress is abandoned, and ``MBIST_STATUS`` then reads busy 0 and done 0
+     - a BIST run in progress is abandoned, and ``MBIST_STATUS`` then reads busy 0, done 0 and refused 0
      - no effect
-     - Test-Logic-Reset with ``IDCODE`` selected, ``MBIST_CTRL`` cleared, and the result fields of
-       ``MBIST_STATUS`` read 0. A BIST run in progress completes, and its result is then read as after any
-       run.
+     - Test-Logic-Reset with ``IDCODE`` selected, ``MBIST_CTRL`` cleared, and ``MBIST_STATUS`` reads 0 until
+       its synchronizers take the core's levels again, by the fifth rising ``tck`` edge after ``trst_n``
+       rises, and a finished run's done and result then read as before. A BIST run in progress completes, and
+       its result is then read as after any run.
 
 After each reset the first access is served as usual. The first event transferred when ``evt_ready`` rises
 is taken, and dropped because tracking is off after a core reset. A register access in the first ``reg_clk``
-cycle after ``reg_rst_n`` is released is answered, after any crossing cut off by the reset has settled. A TAP
-access that starts in the first ``tck`` cycle after ``trst_n`` rises works, since no data register is
-captured sooner than three cycles after Test-Logic-Reset.
+cycle after the port leaves reset, two edges after ``reg_rst_n`` rises, is answered, after any crossing cut
+off by the reset has settled. A TAP access that starts at the first rising ``tck`` edge after ``trst_n`` rises
+works, when ``trst_n`` rises at least half a ``tck`` period before it, since no data register is captured
+sooner than three cycles after Test-Logic-Reset.
 
 
 Collisions
@@ -897,11 +910,10 @@ BIST start during traffic
   counted in ``EVENT_COUNT``, also when a ``CONTROL`` write of 1 reaches the core in the cycle of the acceptance
   or the next, after which ``CONTROL`` reads 1 and ``PHASE`` reads 1 with ``bist_busy`` set. Such a write has not
   yet been acknowledged, and section Phases and commands lets events transferred before the acknowledge be handled
-  under the old setting. Every event that ``EVENT_COUNT`` counts is shipped. ``CONTROL`` and ``COMMAND`` writes
-  during a run act as usual, but no event is taken and no harvest starts until the run ends, so a pass started
-  during a run finds every bit clear. The synchronizer of the start level is not reset by ``rst_n``, so a level
-  held high across a core reset makes no new request, and a rising edge that arrives while ``rst_n`` is low is
-  lost without a refusal.
+  under the old setting. ``CONTROL`` and ``COMMAND`` writes during a run act as usual, but no event is taken
+  and no harvest starts until the run ends, so a pass started during a run finds every bit clear. The
+  synchronizer of the start level is not reset by ``rst_n``, so a level held high across a core reset makes no
+  new request, and a rising edge that arrives while ``rst_n`` is low is lost without a refusal.
 
 Stop command during a pass
   The stop waits for the pass to end (phase stop pending), then takes effect. The pass ships everything it

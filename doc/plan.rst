@@ -379,7 +379,7 @@ The tail is held from the moment the stop marker leaves the slice input queue un
 whose append count is past 512 when the marker arrives has wrapped, because records of its window were
 overwritten, and its replay scans the whole bitmap. Events behind the stop marker set their bits without a
 record until replay ends. The append count is therefore set past 512 at replay end, so that a replay that
-follows a replay with no pass between also scans the whole bitmap of each slice.
+follows a replay with no pass or core reset between also scans the whole bitmap of each slice.
 
 Harvester
 ---------
@@ -538,7 +538,8 @@ Tracking
 
 Writing 1 to ``CONTROL.track_enable`` starts tracking. From then on, every accepted event sets its bit in the
 bitmap, writes its cache slot and appends a log record with the current epoch, unless the slice's tail is
-held. Events accepted while tracking is off are dropped. An accepted event reaches the harvester within 6
+held. An event accepted while tracking is off writes its cache slot alone, so a bit that was set earlier
+never harvests a word older than that event. An accepted event reaches the harvester within 6
 cycles when its bank is free (section Sizes and margins).
 
 Clearing ``track_enable`` stops recording at once. A pass or replay that is running completes, and the phase
@@ -550,11 +551,12 @@ Pre-copy passes
 ---------------
 
 ``COMMAND.start_pass`` in the tracking phase starts a pass. The epoch increments, each slice sets its window
-start to its log tail and restarts its append count, and every harvester scans every word of its slice once.
-A bit set before the pass started is harvested by the pass. A bit set during the pass is harvested by it if
-the scan reaches the word later, and otherwise stays set for the next pass. The pass ends when every slice has
+start to its log tail and restarts its append count, and every harvester scans every word of its slice once. A
+bit set before the pass started is harvested by the pass. A bit set during the pass is harvested by it if the
+scan reaches the word later, and otherwise stays set for the next pass. The pass ends when every slice has
 scanned all its words and shipped every entry it harvested, misses included, and the egress has closed the
-packet with ``eg_tlast``. The phase then returns to tracking and ``PASS_COUNT`` increments.
+packet with ``eg_tlast`` if the pass shipped anything. The phase then returns to tracking and ``PASS_COUNT``
+increments.
 
 Stop and replay
 ---------------
@@ -567,14 +569,16 @@ before the stop took effect is therefore in the log, even one still queued in a 
 When every slice holds its tail, replay starts. Each slice reads its log from the window start to the held
 tail. The window start is the log tail at the start of the last pass, or position 0 if no pass has run since
 the last core reset. For each record whose bit is still set, replay clears the bit and ships the entry, from
-the cache or else from flow-table memory. Replay ends when every slice is done and the egress has closed the
-packet. ``REPLAY_COUNT`` increments, the tails are released, and the phase returns to tracking, or to idle if
-``track_enable`` was cleared.
+the cache or else from flow-table memory. A slice reads one record a cycle and keeps up to eight records in
+flight between its bitmap banks and its cache lookup, and a bank takes a replay op ahead of an event (section
+Event and harvest rates). Replay ends when every slice is done and the egress has closed the packet, if the
+replay shipped anything. ``REPLAY_COUNT`` increments, the tails are released, and the phase returns to
+tracking, or to idle if ``track_enable`` was cleared.
 
 A slice scans its whole bitmap instead of reading its log, as in a pass, in two cases:
 
 * its log wrapped, with more than 512 appends in the window,
-* the replay follows an earlier replay with no pass between.
+* the replay follows an earlier replay with no pass or core reset between.
 
 The tails stay held until replay ends, so events accepted during stop drain and replay set their bits but
 append nothing. The next pass finds them, and so does the next replay if no pass comes first, because it
@@ -598,8 +602,9 @@ their own state with it. The log tail, window start and append count of every sl
 
 After release, ``evt_ready`` stays low while the BIST controller writes every bitmap and cache word to zero
 through the collars, four macros at a time: the bitmap macros of slice 0 and then of slice 1, then the cache
-macros of slice 0 and of slice 1, 256 cycles each and 1,024 in all. ``STATUS.core_ready`` rises when the zeroing ends. The change logs and the reorder buffer
-are not zeroed, because nothing reads them outside a window or a completed slot.
+macros of slice 0 and of slice 1, 256 cycles each and 1,024 in all. ``STATUS.core_ready`` rises when the
+zeroing ends. The change logs and the reorder buffer are not zeroed, because nothing reads them outside a
+window or a completed slot.
 
 Register-port reset
 -------------------
@@ -613,9 +618,10 @@ TAP reset
 ``trst_n`` resets the TAP alone. The controller enters Test-Logic-Reset and selects ``IDCODE`` at once. Two
 ``tck`` edges later the TAP's synchronized reset has also cleared ``MBIST_CTRL``, the TAP's copy of the last
 BIST result (fail, first failing macro and cycles), the synchronizers of busy, done and refused, and ``tdo``.
-The core, and a BIST run in progress in it, are not affected. While that run goes on, ``MBIST_STATUS`` reads
-busy 1 and zero in the result fields. When it ends, its result is read as after any run. The TAP can be
-accessed from the first ``tck`` rising edge after ``trst_n`` rises.
+The core, and a BIST run in progress in it, are not affected. ``MBIST_STATUS`` reads 0 until its synchronizers
+take the core's levels again, by the fifth rising ``tck`` edge after ``trst_n`` rises. A run in progress then
+reads busy 1, and a finished run's done and result read as before. The TAP can be accessed from the first
+``tck`` rising edge after ``trst_n`` rises, when ``trst_n`` rises at least half a ``tck`` period before it.
 
 
 Test
@@ -819,9 +825,10 @@ Clocking
      - ``fme_tap`` and its data registers
 
 The three clocks are asynchronous to one another. One ``clk`` tree is rooted at the south pin, and its skew is
-bounded to 25 ps in releases 1.0 and 1.1 (from release 1.2, see Clock trees from release 1.2). The macros' clock pins join the register tree behind their gates, so the macros are not
-clocked early against their flops. Each macro's clock is gated by its chip enable in its wrapper, and register
-groups with an enable get a gate of their own.
+bounded to 25 ps in releases 1.0 and 1.1 (from release 1.2, see Clock trees from release 1.2). The macros'
+clock pins join the register tree behind their gates, so the macros are not clocked early against their flops.
+Each macro's clock is gated by its chip enable in its wrapper, and register groups with an enable get a gate
+of their own.
 
 The ``reg_clk`` and ``tck`` trees are much shorter than the ``clk`` tree. Buffers at their roots delay them
 until their mean arrival at the fast corner lies within 8 ps of the ``clk`` mean. The paths between domains
@@ -1255,11 +1262,12 @@ the 10% macro derate, plus the 8 ps of hold uncertainty, so every picosecond of 
 delay for the registers' paths to cover. The setup side of the same paths gives up about 1.8 times the lead at
 the slow corner, 36 ps for a lead of 20 ps at the fast corner. A move that would lead by more than 30 ps is
 taken back, and after the clock tree stage's setup repair a gate whose macro inputs keep less than 10 ps of
-setup at SS goes back one level. The first bound was 35 ps. On the first tree of 1.5, which had the spare registers as sinks, one level was worth 40 to 70 ps at the
-macros and no gate could move under a bound of 35 ps. With a bound of 70 ps on the later tree, 15 of 24
-gates went up two levels, to leads of up to 50 ps, and the clock tree stage's setup repair of the gates'
-enables cost 0.38 mW at the workload against a bound of 30 ps, under which 20 gates went up one level and
-2 two (run record ``respin_01``), hence 30 ps. The read paths from the macro outputs gain the lead.
+setup at SS goes back one level. The first bound was 35 ps. On the first tree of 1.5, which had the spare
+registers as sinks, one level was worth 40 to 70 ps at the macros and no gate could move under a bound of 35
+ps. With a bound of 70 ps on the later tree, 15 of 24 gates went up two levels, to leads of up to 50 ps, and
+the clock tree stage's setup repair of the gates' enables cost 0.38 mW at the workload against a bound of 30
+ps, under which 20 gates went up one level and 2 two (run record ``respin_01``), hence 30 ps. The read paths
+from the macro outputs gain the lead.
 
 A gate taken up the tree brings its wire to a net of a higher level, whose buffer the tree builder sized for
 the loads that it gave it. On trial G of ``respin_01`` three gates on one level-2 net of 152 um took that net's
@@ -1420,25 +1428,25 @@ chains and the tree can serve them. Spares are placed fixed, so no later legaliz
 The spare registers keep their ties while the tree is built. Once it stands, the clock tree stage runs the
 spare check's leaf rule on the tree as built. A free-running ``clk`` leaf is a net that a tree buffer below no
 clock gate drives, whose loads are register clock pins alone, none of them a port register's. The spare
-registers of each cluster that the check finds with no such leaf within 40 um get a leaf of their own: a
-BUFx4 placed at the centre of the cluster's spare registers, driven from the lowest buffered net of the tree
-nearest to them, a net that a tree buffer drives and whose loads are no tree buffers, and driving those
-registers alone. Buffer and net are kept from later repair. The other clusters have a leaf within reach, as
-section Spare registers asks, and keep their registers tied, so that they draw no clock power. A first version
-measured the distance itself, with its own notion of a port register, and missed 3 of the 10 clusters that
-the check then failed. A second joined each far register to the nearest free-running leaf, with wires of up
-to 80 um that took 116 clock pins over the clock slew limit (trial G of ``respin_01``). On the leaf of its own
-the register's clock pin lies on a net of the tree through buffers alone, and the spare check takes such a
-register as free, since a fix only ties its data input to a new source. A joined register's data and scan inputs stay tied low and its scan enable
-high, so it loads 0 every cycle and its output stays still, and the spare list gives its arrival at both
-corners beside those of the cluster's other leaves. The first layouts of 1.5 gave every spare register to
-the tree builder as a sink instead. That tree had 126 more leaf buffers and one more level than the same
-placement's tree without the spares, latency of 295.7 to 348.5 ps against 283.8 to 318.8 ps and 52.8 ps of
-skew against 35.0 ps at SS, and the event bus, whose budget counts from the mean clock arrival, lost about
-20 ps of its margin. At the typical corner a spare SDFHx1 takes about 1 fJ a cycle in its clock pin, 1.6 uW
-at 1.5625 GHz, so a joined cluster costs about 3 uW and its leaf wire. The power goal leaves 0.39 mW over
-1.4's 87.01 mW. Each change is read at the clock tree stage and on
-the final layout against this table:
+registers of each cluster that the check finds with no such leaf within 40 um get a leaf of their own: a BUFx4
+placed at the centre of the cluster's spare registers, driven from the lowest buffered net of the tree nearest
+to them, a net that a tree buffer drives and whose loads are no tree buffers, and driving those registers
+alone. Buffer and net are kept from later repair. The other clusters have a leaf within reach, as section
+Spare registers asks, and keep their registers tied, so that they draw no clock power. A first version
+measured the distance itself, with its own notion of a port register, and missed 3 of the 10 clusters that the
+check then failed. A second joined each far register to the nearest free-running leaf, with wires of up to 80
+um that took 116 clock pins over the clock slew limit (trial G of ``respin_01``). On the leaf of its own the
+register's clock pin lies on a net of the tree through buffers alone, and the spare check takes such a
+register as free, since a fix only ties its data input to a new source. A joined register's data and scan
+inputs stay tied low and its scan enable high, so it loads 0 every cycle and its output stays still, and the
+spare list gives its arrival at both corners beside those of the cluster's other leaves. The first layouts of
+1.5 gave every spare register to the tree builder as a sink instead. That tree had 126 more leaf buffers and
+one more level than the same placement's tree without the spares, latency of 295.7 to 348.5 ps against 283.8
+to 318.8 ps and 52.8 ps of skew against 35.0 ps at SS, and the event bus, whose budget counts from the mean
+clock arrival, lost about 20 ps of its margin. At the typical corner a spare SDFHx1 takes about 1 fJ a cycle
+in its clock pin, 1.6 uW at 1.5625 GHz, so a joined cluster costs about 3 uW and its leaf wire. The power goal
+leaves 0.39 mW over 1.4's 87.01 mW. Each change is read at the clock tree stage and on the final layout
+against this table:
 
 .. list-table:: Power changes against release 1.4 at the workload
    :header-rows: 1
@@ -1512,6 +1520,48 @@ static IR, the layers and the outline. Ideas are judged at the clock tree stage 
 hold buffers, the macro clock arrivals and the credit are already measured, and only a layout that meets the
 global route rule of section Hold aims is routed. A goal that three different,
 well-founded attempts miss is listed as open with its best figure and its cause.
+
+
+Release 1.6
+===========
+
+Release 1.6 mends four faults of release 1.4 (design review R-1.6-1 to R-1.6-4) and lets a replay that reads
+its log take one record per slice per cycle, up from about one in three. The RTL is release 1.4's with a patch
+of its own, synthesized anew and laid out by the flow of release 1.5 (section Release 1.5) in 1.4's outline,
+ports, pins and pin order, so the LEF keeps 1.4's abstract.
+
+* The intake dropped an event taken while tracking was off before it reached a slice, so the event's cache
+  slot kept an older word. A bit set before tracking stopped then harvested that word and shipped it as the
+  last copy of the entry. Every event taken while events are enabled now reaches its slice with a tracking
+  flag, and one taken while tracking is off writes its cache slot alone (section Tracking).
+* The reorder buffer marked a tag outstanding when its request left the issue register, a cycle before the
+  request reached the pins, while it checks each response a cycle after the pins. A response one cycle ahead
+  of its request was taken as the answer. A tag now turns outstanding in the cycle after its request was at
+  the pins, from copies of the pin registers.
+* A credit is spent at the grant, two cycles before the request reaches the pins, and the cap of 16 applied to
+  that count, so credit pulses that arrived while requests were on their way were counted. The cap now adds
+  the requests on their way, so the count at the pins never exceeds 16.
+* The read data register of the core crossing loaded 0 for an access in a cycle of core reset. The reset
+  reaches flops at different times within its bound, so such an access could be acknowledged with 0 or a mix
+  of bits and no refusal. The register's enable and data no longer see the reset, so the access returns the
+  value read before it. The waiver of the core reset's crossings names the registers for which its reason
+  holds, and the register port's handshake registers have their own.
+
+A replay from the log sent one single-bit harvest per record through the two word slots that a pass uses, and
+a slot's credit came back about six cycles after its grant, so a slice took a record about every third cycle.
+Records now bypass the word slots. Each slice queues up to eight records between its bitmap banks and its
+cache lookup, a spare register behind the bank request lets a record leave every cycle, and a bank takes a
+replay op ahead of an event. The replay's rate in entries is bounded by the share of its records that find
+their bit set (section Event and harvest rates).
+
+The removal check of ``trst_n`` against ``tck`` stays cut. Its reason is the condition of the integration
+notes, that ``trst_n`` rises at least half a ``tck`` period before the first rising ``tck`` edge at which
+``tms`` is 0.
+
+The goals of release 1.6 are the sign-off's slack of +10 ps at SS and +5 ps at FF in every mode, the locked
+limits, and the locked goal ``bench_replay_entries_per_slice_cycle`` of at least 0.99, which the workload's
+replay does not meet. The power at the workload is measured over a replay that now runs faster than 1.4's,
+so it is not held to 1.4's figure, and the locked static IR limit at that power bounds it.
 
 
 Sizes and margins
@@ -1632,9 +1682,22 @@ rotate over the slice's four cache macros, a quarter of a read per cycle each, b
 event writes. If the macro were chosen by bits that are constant across a word, one macro would need a read
 every cycle plus the writes, which caps the rate at 1 - 1/8 = 0.875.
 
-Misses are not held to the rate. The flow-table channel takes one request per cycle, and with 16 credits it
-keeps that rate only while the memory's round trip is 16 cycles or less. Because each slice's misses return in
-allocation order, a slow response also holds the completed misses behind it in its slice.
+A replay that reads its log takes one record per slice per cycle. It ships an entry for each record whose bit
+is still set, so on cache hits it ships one entry per slice per cycle while every record finds its bit set,
+and fewer where records find their bit already cleared by the pass or by an earlier record of the same index.
+The bank takes a replay op ahead of a waiting event, so the events that arrive during the replay cost it no
+cycles. In the workload's replay 45% of the records find their bit clear, and it ships 0.56 entries per slice
+per cycle (section Measured figures). Reaching one entry per slice per cycle there would take two records a
+cycle, which the log's single read port per macro and the bank's single harvest request per slice do not
+give.
+
+Misses are not held to the rate. A slice takes back a completed miss from the reorder buffer at most once
+every six cycles, the round of the buffer's read and of the slice's return credit. Misses are therefore
+sustained at one request every six cycles per slice, a third of a request per cycle with both slices missing.
+At that rate 16 credits cover 16 x 3 = 48 cycles, of which the block's registers on the request and credit
+paths take 4, so the rate holds while the memory's round trip, from a request to its credit, is 44 cycles or
+less. Because each slice's misses return in allocation order, a slow response also holds the completed misses
+behind it in its slice.
 
 Reset to ready
 --------------
@@ -1686,6 +1749,10 @@ The workload run of the testbench prints the figures that the sign-off goals hol
    * - ``entries_per_slice_cycle``
      - the same window
      - at least 0.99
+   * - ``replay_entries_per_slice_cycle``
+     - the steady part of the stop-phase replay below, from 10% to 90% of its entries, a replay that reads its
+       log
+     - at least 0.99, not met (section Event and harvest rates)
    * - ``peak_start_ns``, ``peak_end_ns``
      - stop-phase replay with every slice busy and an event every cycle, the power window
      -
