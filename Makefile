@@ -75,6 +75,7 @@ include release13.mk
 include release14.mk
 include release15.mk
 include release16.mk
+include bench16.mk
 include bench14.mk
 include ci.mk
 include signoff.mk

@@ -1,7 +1,15 @@
 diff -ruN a/rtl/fme_bitmap_bank.sv b/rtl/fme_bitmap_bank.sv
 --- a/rtl/fme_bitmap_bank.sv
 +++ b/rtl/fme_bitmap_bank.sv
-@@ -20,6 +20,8 @@
+@@ -11,6 +11,7 @@
+   input  logic [7:0]            event_word,
+   input  logic [6:0]            event_bit,
+   output logic                  event_grant,
++  output logic                  event_new,
+ 
+   input  logic                  harvest_valid,
+   input  logic                  harvest_scan,
+@@ -20,6 +21,8 @@
  
    output logic                  result_valid,
    output logic                  result_any,
@@ -10,7 +18,7 @@ diff -ruN a/rtl/fme_bitmap_bank.sv b/rtl/fme_bitmap_bank.sv
    output logic [7:0]            result_word,
    output logic [127:0]          result_bits,
  
-@@ -115,6 +117,7 @@
+@@ -115,6 +118,7 @@
    logic       harvest_ok;
    logic       harvest_aged;
    logic       urgent;
@@ -18,7 +26,7 @@ diff -ruN a/rtl/fme_bitmap_bank.sv b/rtl/fme_bitmap_bank.sv
    logic [1:0] writeback_eligible;
    logic       writeback_any;
    logic       writeback_index;
-@@ -161,10 +164,13 @@
+@@ -161,10 +165,13 @@
    assign writeback_index = !writeback_eligible[0];
  
    // Event ops are held for as long as an urgent harvest op waits, also when admission refuses it.
@@ -35,19 +43,264 @@ diff -ruN a/rtl/fme_bitmap_bank.sv b/rtl/fme_bitmap_bank.sv
    assign port_read = (issue_event && !event_skip) || (issue_harvest && !harvest_skip);
    assign port_write = !port_read && writeback_any;
  
-@@ -311,6 +317,8 @@
+@@ -311,6 +318,9 @@
  
    assign result_valid = merge_valid && merge_kind != KIND_EVENT;
    assign result_any = |harvested;
 +  assign result_single = merge_kind == KIND_REPLAY;
++  assign event_new = merge_valid && merge_kind == KIND_EVENT && changed;
 +  assign result_bit = merge_bit;
    assign result_word = merge_word;
    assign result_bits = harvested;
  
+diff -ruN a/rtl/fme_change_log.sv b/rtl/fme_change_log.sv
+--- a/rtl/fme_change_log.sv
++++ b/rtl/fme_change_log.sv
+@@ -23,9 +23,9 @@
+   output logic                  held,
+   output logic                  wrapped,
+ 
+-  output logic                  record_valid,
+-  output logic [LI_W-1:0]       record_index,
+-  input  logic                  record_pop,
++  output logic [LOGS-1:0]       record_valid,
++  output logic [LOGS-1:0][LI_W-1:0] record_index,
++  input  logic [LOGS-1:0]       record_pop,
+   output logic                  reader_busy,
+ 
+   input  logic [BIST_BUS_W-1:0] bist_bus,
+@@ -35,11 +35,17 @@
+   localparam int RING = 256 * LOGS;
+   localparam int POSITION_W = (LOGS > 1) ? 9 : 8;
+   localparam int COUNT_W = POSITION_W + 1;
+-  localparam int FIFO_DEPTH = 4;
++  localparam int FIFO_DEPTH = 4 * LOGS;
++  localparam int FIFO_W = $clog2(FIFO_DEPTH);
+   localparam int RECORD_USED = INDEX_W + 2 + EPOCH_W;
+ 
++  // Positions alternate between the macros, so that a replay reads two neighbouring records in a cycle.
+   function automatic int macro_of(input logic [POSITION_W-1:0] position);
+-    macro_of = (LOGS > 1) ? int'(position[POSITION_W-1]) : 0;
++    macro_of = (LOGS > 1) ? int'(position[0]) : 0;
++  endfunction
++
++  function automatic logic [7:0] address_of(input logic [POSITION_W-1:0] position);
++    address_of = (LOGS > 1) ? position[POSITION_W-1 -: 8] : position[7:0];
+   endfunction
+ 
+   logic [POSITION_W-1:0] tail;
+@@ -52,7 +58,6 @@
+   logic [POSITION_W-1:0] read_position;
+   logic [COUNT_W-1:0]    read_left;
+   logic                  read_issue;
+-  logic [2:0]            credits;
+ 
+   assign append_now = append_valid && !held;
+   assign count_after = (append_count > COUNT_W'(RING)) ? append_count
+@@ -89,8 +94,13 @@
+     end
+   end
+ 
+-  // replay reader
+-  assign read_issue = reader_active && (credits < 3'(FIFO_DEPTH));
++  // replay reader, one record a macro a cycle
++  logic [1:0]            read_count;
++  logic [FIFO_W:0]       popped;
++  logic [FIFO_W:0]       credits_used;
++
++  assign read_count = (LOGS > 1 && read_left >= COUNT_W'(2)) ? 2'd2 : 2'd1;
++  assign read_issue = reader_active && (credits_used <= (FIFO_W + 1)'(FIFO_DEPTH - LOGS));
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -104,9 +114,9 @@
+     end else if (replay_end) begin
+       reader_active <= 1'b0;
+     end else if (read_issue) begin
+-      read_position <= read_position + POSITION_W'(1);
+-      read_left <= read_left - COUNT_W'(1);
+-      if (read_left == COUNT_W'(1)) begin
++      read_position <= read_position + POSITION_W'(read_count);
++      read_left <= read_left - COUNT_W'(read_count);
++      if (read_left == COUNT_W'(read_count)) begin
+         reader_active <= 1'b0;
+       end
+     end
+@@ -114,7 +124,11 @@
+ 
+   // macros
+   logic        access_valid;
++  logic [1:0]  access_count;
++  logic        access_first;
+   logic        read_valid;
++  logic [1:0]  read_stage_count;
++  logic        read_first;
+   logic [63:0] macro_rdata [LOGS];
+ 
+   for (genvar l = 0; l < LOGS; l++) begin : g_log
+@@ -124,9 +138,13 @@
+     logic [RECORD_USED-1:0] macro_wdata;
+     logic                   select_append;
+     logic                   select_read;
++    logic [7:0]             read_address;
+ 
++    // the record at the read position, or the one after it in the other macro
+     assign select_append = append_now && macro_of(tail) == l;
+-    assign select_read = read_issue && macro_of(read_position) == l;
++    assign select_read = read_issue && (macro_of(read_position) == l || read_count == 2'd2);
++    assign read_address = (macro_of(read_position) == l) ? address_of(read_position)
++                                                         : address_of(read_position + POSITION_W'(1));
+ 
+     always_ff @(posedge clk) begin
+       if (!rst_n) begin
+@@ -136,7 +154,7 @@
+       end else begin
+         macro_ce <= select_append || select_read;
+         macro_we <= select_append;
+-        macro_addr <= select_append ? tail[7:0] : read_position[7:0];
++        macro_addr <= select_append ? address_of(tail) : read_address;
+       end
+     end
+ 
+@@ -172,27 +190,38 @@
+     end
+   end
+ 
+-  // record queue, loaded straight from the macro output
+-  logic [LI_W-1:0] fifo_index [FIFO_DEPTH];
+-  logic [2:0]      fifo_count;
+-  logic [1:0]      fifo_write_pointer;
+-  logic [1:0]      fifo_read_pointer;
++  always_ff @(posedge clk) begin
++    access_count <= read_count;
++    access_first <= 1'(macro_of(read_position));
++    read_stage_count <= access_count;
++    read_first <= access_first;
++  end
++
++  // record queue, loaded straight from the macro outputs in position order
++  logic [LI_W-1:0]   fifo_index [FIFO_DEPTH];
++  logic [FIFO_W:0]   fifo_count;
++  logic [FIFO_W-1:0] fifo_write_pointer;
++  logic [FIFO_W-1:0] fifo_read_pointer;
++  logic [FIFO_W:0]   pushed;
+   /* verilator lint_off UNUSEDSIGNAL */
+-  logic [63:0]     record_word;
++  logic [63:0]       record_word [2];
+   /* verilator lint_on UNUSEDSIGNAL */
+ 
+-  if (LOGS > 1) begin : g_select
+-    logic access_macro;
+-    logic read_macro;
++  if (LOGS > 1) begin : g_pair
++    assign record_word[0] = read_first ? macro_rdata[1] : macro_rdata[0];
++    assign record_word[1] = read_first ? macro_rdata[0] : macro_rdata[1];
++  end else begin : g_single
++    assign record_word[0] = macro_rdata[0];
++    assign record_word[1] = macro_rdata[0];
++  end
++
++  assign pushed = read_valid ? (FIFO_W + 1)'(read_stage_count) : '0;
+ 
+-    always_ff @(posedge clk) begin
+-      access_macro <= read_position[POSITION_W-1];
+-      read_macro <= access_macro;
++  always_comb begin
++    popped = '0;
++    for (int k = 0; k < LOGS; k++) begin
++      popped = popped + (FIFO_W + 1)'(record_pop[k]);
+     end
+-
+-    assign record_word = read_macro ? macro_rdata[1] : macro_rdata[0];
+-  end else begin : g_single
+-    assign record_word = macro_rdata[0];
+   end
+ 
+   always_ff @(posedge clk) begin
+@@ -200,29 +229,40 @@
+       fifo_count <= '0;
+       fifo_write_pointer <= '0;
+       fifo_read_pointer <= '0;
+-      credits <= '0;
++      credits_used <= '0;
+     end else begin
+-      fifo_count <= fifo_count + 3'(read_valid) - 3'(record_pop);
+-      fifo_write_pointer <= fifo_write_pointer + 2'(read_valid);
+-      fifo_read_pointer <= fifo_read_pointer + 2'(record_pop);
+-      credits <= credits + 3'(read_issue) - 3'(record_pop);
++      fifo_count <= fifo_count + pushed - popped;
++      fifo_write_pointer <= fifo_write_pointer + FIFO_W'(pushed);
++      fifo_read_pointer <= fifo_read_pointer + FIFO_W'(popped);
++      credits_used <= credits_used + (read_issue ? (FIFO_W + 1)'(read_count) : '0) - popped;
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
+     if (read_valid) begin
+-      fifo_index[fifo_write_pointer] <= record_word[INDEX_W-1:SLICE_W];
++      fifo_index[fifo_write_pointer] <= record_word[0][INDEX_W-1:SLICE_W];
++      if (read_stage_count == 2'd2) begin
++        fifo_index[fifo_write_pointer + FIFO_W'(1)] <= record_word[1][INDEX_W-1:SLICE_W];
++      end
+     end
+   end
+ 
+-  assign record_valid = (fifo_count != 3'd0);
+-  assign record_index = fifo_index[fifo_read_pointer];
+-  assign reader_busy = reader_active || access_valid || read_valid || record_valid;
++  for (genvar k = 0; k < LOGS; k++) begin : g_head
++    assign record_valid[k] = (fifo_count > (FIFO_W + 1)'(k));
++    assign record_index[k] = fifo_index[fifo_read_pointer + FIFO_W'(k)];
++  end
++
++  assign reader_busy = reader_active || access_valid || read_valid || (fifo_count != '0);
+ 
+   always_ff @(posedge clk) begin
+     if (rst_n) begin
+       assert (!(append_now && read_issue));
+-      assert (!(record_pop && !record_valid));
++      for (int k = 0; k < LOGS; k++) begin
++        assert (!(record_pop[k] && !record_valid[k]));
++        if (k > 0) begin
++          assert (!(record_pop[k] && !record_pop[k - 1]));
++        end
++      end
+     end
+   end
+ 
 diff -ruN a/rtl/fme_harvester.sv b/rtl/fme_harvester.sv
 --- a/rtl/fme_harvester.sv
 +++ b/rtl/fme_harvester.sv
-@@ -28,6 +28,8 @@
+@@ -5,7 +5,8 @@
+   parameter int SLICE_ID = 0,
+   localparam int SLICE_W = (SLICES > 2) ? 2 : 1,
+   localparam int LI_W = INDEX_W - SLICE_W,
+-  localparam int BANKS = 8 / SLICES
++  localparam int BANKS = 8 / SLICES,
++  localparam int LOGS = 4 / SLICES
+ ) (
+   input  logic                          clk,
+   input  logic                          rst_n,
+@@ -15,19 +16,21 @@
+   input  logic                          wrapped,
+   input  logic                          bist_active,
+ 
+-  input  logic                          record_valid,
+-  input  logic [LI_W-1:0]               record_index,
+-  output logic                          record_pop,
++  input  logic [LOGS-1:0]               record_valid,
++  input  logic [LOGS-1:0][LI_W-1:0]     record_index,
++  output logic [LOGS-1:0]               record_pop,
+   input  logic                          reader_busy,
+ 
+   output logic [BANKS-1:0]              harvest_valid,
+-  output logic                          harvest_scan,
+-  output logic [7:0]                    harvest_word,
+-  output logic [6:0]                    harvest_bit,
++  output logic [BANKS-1:0]              harvest_scan,
++  output logic [BANKS-1:0][7:0]         harvest_word,
++  output logic [BANKS-1:0][6:0]         harvest_bit,
+   input  logic [BANKS-1:0]              harvest_grant,
  
    input  logic [BANKS-1:0]              bank_result_valid,
    input  logic [BANKS-1:0]              bank_result_any,
@@ -56,197 +309,311 @@ diff -ruN a/rtl/fme_harvester.sv b/rtl/fme_harvester.sv
    input  logic [BANKS-1:0][7:0]         bank_result_word,
    input  logic [BANKS-1:0][127:0]       bank_result_bits,
  
-@@ -60,6 +62,8 @@
+@@ -60,55 +63,147 @@
    localparam int BANK_W = (BANKS > 2) ? 2 : 1;
    localparam int WORD_ID_W = 8 + BANK_W;
    localparam int WORD_SLOTS = 2;
-+  localparam int RECORD_SLOTS = 8;
-+  localparam int RECORD_W = $clog2(RECORD_SLOTS);
++  localparam int FOUND_DEPTH = 8;
++  localparam int FOUND_W = $clog2(FOUND_DEPTH);
  
    // scan and replay sequencing
    logic                 scan_active;
-@@ -74,27 +78,47 @@
-   logic                 request_load;
-   logic                 request_from_scan;
-   logic                 request_from_log;
-+  logic                 request_to_head;
-+  logic                 request_credit;
-+  logic [RECORD_W:0]    record_credits;
-+
-+  // A scan request is loaded only into an empty head, so that the bank grant does not reach the
-+  // record queue in the same cycle. Records, one bit each, also fill a spare behind the head, and
-+  // the grant only steers the new record into the head or the spare, so one leaves every cycle.
-+  logic                 spare_valid;
-+  logic [BANK_W-1:0]    spare_bank;
-+  logic [7:0]           spare_word;
-+  logic [6:0]           spare_bit;
+   logic [WORD_ID_W-1:0] scan_pointer;
+   logic                 log_active;
+   logic [1:0]           word_credits;
+-  logic                 granted;
++  logic                 scan_load;
++  logic [BANKS-1:0]     granted;
  
+-  // bank request, held in registers until granted
+-  logic                 request_valid;
+-  logic [BANK_W-1:0]    request_bank;
+-  logic                 request_load;
+-  logic                 request_from_scan;
+-  logic                 request_from_log;
+-
 -  // A new request is loaded only into an empty register, so that the bank grant does not
 -  // reach the record queue in the same cycle.
-   assign granted = |(harvest_grant & harvest_valid);
+-  assign granted = |(harvest_grant & harvest_valid);
 -  assign request_load = !request_valid;
 -  assign request_from_scan = request_load && scan_active;
-+  assign request_load = !request_valid || (!spare_valid && !harvest_scan && !scan_active);
-+  assign request_from_scan = !request_valid && scan_active;
-   assign request_from_log = request_load && !scan_active && log_active && record_valid;
-+  assign request_to_head = !request_valid || (granted && !spare_valid);
-   assign record_pop = request_from_log;
- 
-+  assign request_credit = harvest_scan ? (word_credits < 2'(WORD_SLOTS))
-+                                       : (record_credits < (RECORD_W + 1)'(RECORD_SLOTS));
+-  assign request_from_log = request_load && !scan_active && log_active && record_valid;
+-  assign record_pop = request_from_log;
++  // A bank's request waits in its head register. A scan request is loaded only while no head is
++  // valid, as the pass takes one word at a time. Records, one bit each, queue behind the head of their
++  // own bank. A record is taken only where its queue had room at the start of the cycle, so the bank
++  // grant reaches no record queue, and each bank can take a record every cycle.
++  localparam int WAIT_DEPTH = 4;
++  localparam int WAIT_W = $clog2(WAIT_DEPTH);
 +
++  logic [BANKS-1:0]       head_valid;
++  logic [WAIT_W:0]        wait_count [BANKS];
++  logic [WAIT_W-1:0]      wait_read [BANKS];
++  logic [WAIT_W-1:0]      wait_write [BANKS];
++  logic [7:0]             wait_word [BANKS][WAIT_DEPTH];
++  logic [6:0]             wait_bit [BANKS][WAIT_DEPTH];
++  logic [BANKS-1:0]       room_one;
++  logic [BANKS-1:0]       room_two;
++  logic [BANKS-1:0][FOUND_W:0] bank_credits;
++
++  logic [LOGS-1:0]        record_take_in;
++  logic [BANK_W-1:0]      record_bank [LOGS];
++  logic [BANKS-1:0]       in_valid;
++  logic [7:0]             in_word [BANKS];
++  logic [6:0]             in_bit [BANKS];
++  logic [BANKS-1:0]       in_pair;
++  logic [7:0]             pair_word [BANKS];
++  logic [6:0]             pair_bit [BANKS];
++
++  assign scan_load = scan_active && !(|head_valid);
++
++  for (genvar k = 0; k < LOGS; k++) begin : g_record_bank
++    assign record_bank[k] = record_index[k][7 +: BANK_W];
++  end
++
++  for (genvar b = 0; b < BANKS; b++) begin : g_room
++    assign room_one[b] = !head_valid[b] || wait_count[b] < (WAIT_W + 1)'(WAIT_DEPTH);
++    assign room_two[b] = !head_valid[b] || wait_count[b] < (WAIT_W + 1)'(WAIT_DEPTH - 1);
++  end
++
++  always_comb begin
++    record_take_in = '0;
++    record_take_in[0] = log_active && !scan_active && record_valid[0] && room_one[record_bank[0]];
++    for (int k = 1; k < LOGS; k++) begin
++      record_take_in[k] = record_take_in[k - 1] && record_valid[k]
++                       && (record_bank[k] != record_bank[0] ? room_one[record_bank[k]]
++                                                            : room_two[record_bank[k]]);
++    end
++  end
++
++  assign record_pop = record_take_in;
++
++  // the first record taken for a bank, and a second one when both went to that empty bank
++  always_comb begin
++    for (int b = 0; b < BANKS; b++) begin
++      in_valid[b] = 1'b0;
++      in_pair[b] = 1'b0;
++      in_word[b] = record_index[0][LI_W-1 -: 8];
++      in_bit[b] = record_index[0][6:0];
++      pair_word[b] = record_index[LOGS - 1][LI_W-1 -: 8];
++      pair_bit[b] = record_index[LOGS - 1][6:0];
++      for (int k = LOGS - 1; k >= 0; k--) begin
++        if (record_take_in[k] && record_bank[k] == BANK_W'(b)) begin
++          in_pair[b] = in_valid[b];
++          in_valid[b] = 1'b1;
++          in_word[b] = record_index[k][LI_W-1 -: 8];
++          in_bit[b] = record_index[k][6:0];
++        end
++      end
++    end
++  end
++
++  logic [BANKS-1:0] to_head;
++  logic [BANKS-1:0] wait_pop;
++  logic [BANKS-1:0] load_scan;
+ 
    for (genvar b = 0; b < BANKS; b++) begin : g_request
 -    assign harvest_valid[b] = request_valid && !bist_active && (word_credits < 2'(WORD_SLOTS))
 -                           && request_bank == BANK_W'(b);
-+    assign harvest_valid[b] = request_valid && !bist_active && request_credit && request_bank == BANK_W'(b);
++    assign granted[b] = harvest_grant[b] && harvest_valid[b];
++    assign wait_pop[b] = granted[b] && wait_count[b] != '0;
++    assign to_head[b] = !head_valid[b] || (granted[b] && wait_count[b] == '0);
++    assign load_scan[b] = scan_load && scan_pointer[BANK_W-1:0] == BANK_W'(b);
++    assign harvest_valid[b] = head_valid[b] && !bist_active
++                           && (harvest_scan[b] ? (word_credits < 2'(WORD_SLOTS))
++                                               : (bank_credits[b] < (FOUND_W + 1)'(FOUND_DEPTH)));
    end
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-       request_valid <= 1'b0;
+-      request_valid <= 1'b0;
 -    end else if (request_load) begin
 -      request_valid <= request_from_scan || request_from_log;
 -    end else if (granted) begin
 -      request_valid <= 1'b0;
-+      spare_valid <= 1'b0;
-+    end else begin
-+      if (request_to_head) begin
-+        request_valid <= request_from_scan || request_from_log || (request_valid && spare_valid);
-+      end else if (granted) begin
-+        request_valid <= spare_valid;
++      head_valid <= '0;
++      for (int b = 0; b < BANKS; b++) begin
++        wait_count[b] <= '0;
++        wait_read[b] <= '0;
++        wait_write[b] <= '0;
 +      end
-+      if (request_valid && !request_to_head && !(granted && spare_valid)) begin
-+        spare_valid <= spare_valid || request_from_log;
-+      end else begin
-+        spare_valid <= 1'b0;
++    end else begin
++      for (int b = 0; b < BANKS; b++) begin
++        if (to_head[b]) begin
++          head_valid[b] <= in_valid[b] || load_scan[b];
++        end
++        wait_count[b] <= wait_count[b] - (WAIT_W + 1)'(wait_pop[b]) + (WAIT_W + 1)'(in_pair[b])
++                       + (WAIT_W + 1)'(in_valid[b] && !to_head[b]);
++        wait_read[b] <= wait_read[b] + WAIT_W'(wait_pop[b]);
++        wait_write[b] <= wait_write[b] + WAIT_W'(in_pair[b]) + WAIT_W'(in_valid[b] && !to_head[b]);
 +      end
      end
-   end
- 
-@@ -104,7 +128,12 @@
-       harvest_word <= scan_pointer[BANK_W +: 8];
-       harvest_bit <= '0;
-       harvest_scan <= 1'b1;
--    end else if (request_from_log) begin
-+    end else if (granted && spare_valid) begin
-+      request_bank <= spare_bank;
-+      harvest_word <= spare_word;
-+      harvest_bit <= spare_bit;
-+      harvest_scan <= 1'b0;
-+    end else if (request_from_log && request_to_head) begin
-       request_bank <= record_index[7 +: BANK_W];
-       harvest_word <= record_index[LI_W-1 -: 8];
-       harvest_bit <= record_index[6:0];
-@@ -113,6 +142,14 @@
    end
  
    always_ff @(posedge clk) begin
-+    if (request_from_log) begin
-+      spare_bank <= record_index[7 +: BANK_W];
-+      spare_word <= record_index[LI_W-1 -: 8];
-+      spare_bit <= record_index[6:0];
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-     if (!rst_n) begin
-       scan_active <= 1'b0;
-       scan_pointer <= '0;
-@@ -137,25 +174,64 @@
- 
-   // harvested words, one from one bank at a time
-   logic                 arrival;
-+  logic                 arrival_single;
-   logic [127:0]         arrival_bits;
-   logic [WORD_ID_W-1:0] arrival_id;
-+  logic [6:0]           arrival_bit;
-   logic                 arrival_nonzero;
- 
-   always_comb begin
-     arrival = 1'b0;
-+    arrival_single = 1'b0;
-     arrival_bits = '0;
-     arrival_id = '0;
-+    arrival_bit = '0;
-     for (int b = 0; b < BANKS; b++) begin
-       arrival_bits = arrival_bits | bank_result_bits[b];
-       if (bank_result_valid[b]) begin
-         arrival = 1'b1;
-+        arrival_single = arrival_single | bank_result_single[b];
-         arrival_id = arrival_id | {bank_result_word[b], BANK_W'(b)};
-+        arrival_bit = arrival_bit | bank_result_bit[b];
-       end
+-    if (request_from_scan) begin
+-      request_bank <= scan_pointer[BANK_W-1:0];
+-      harvest_word <= scan_pointer[BANK_W +: 8];
+-      harvest_bit <= '0;
+-      harvest_scan <= 1'b1;
+-    end else if (request_from_log) begin
+-      request_bank <= record_index[7 +: BANK_W];
+-      harvest_word <= record_index[LI_W-1 -: 8];
+-      harvest_bit <= record_index[6:0];
+-      harvest_scan <= 1'b0;
++    for (int b = 0; b < BANKS; b++) begin
++      if (load_scan[b]) begin
++        harvest_word[b] <= scan_pointer[BANK_W +: 8];
++        harvest_bit[b] <= '0;
++        harvest_scan[b] <= 1'b1;
++      end else if (wait_pop[b]) begin
++        harvest_word[b] <= wait_word[b][wait_read[b]];
++        harvest_bit[b] <= wait_bit[b][wait_read[b]];
++        harvest_scan[b] <= 1'b0;
++      end else if (in_valid[b] && to_head[b]) begin
++        harvest_word[b] <= in_word[b];
++        harvest_bit[b] <= in_bit[b];
++        harvest_scan[b] <= 1'b0;
++      end
++      if (in_valid[b] && !to_head[b]) begin
++        wait_word[b][wait_write[b]] <= in_word[b];
++        wait_bit[b][wait_write[b]] <= in_bit[b];
++        if (in_pair[b]) begin
++          wait_word[b][wait_write[b] + WAIT_W'(1)] <= pair_word[b];
++          wait_bit[b][wait_write[b] + WAIT_W'(1)] <= pair_bit[b];
++        end
++      end else if (in_pair[b]) begin
++        wait_word[b][wait_write[b]] <= pair_word[b];
++        wait_bit[b][wait_write[b]] <= pair_bit[b];
++      end
      end
    end
  
+@@ -121,7 +216,7 @@
+       if (pass_start || (replay_start && wrapped)) begin
+         scan_active <= 1'b1;
+         scan_pointer <= '0;
+-      end else if (request_from_scan) begin
++      end else if (scan_load) begin
+         scan_pointer <= scan_pointer + WORD_ID_W'(1);
+         if (&scan_pointer) begin
+           scan_active <= 1'b0;
+@@ -135,7 +230,7 @@
+     end
+   end
+ 
+-  // harvested words, one from one bank at a time
++  // harvested words of a scan, one from one bank at a time
+   logic                 arrival;
+   logic [127:0]         arrival_bits;
+   logic [WORD_ID_W-1:0] arrival_id;
+@@ -147,7 +242,7 @@
+     arrival_id = '0;
+     for (int b = 0; b < BANKS; b++) begin
+       arrival_bits = arrival_bits | bank_result_bits[b];
+-      if (bank_result_valid[b]) begin
++      if (bank_result_valid[b] && !bank_result_single[b]) begin
+         arrival = 1'b1;
+         arrival_id = arrival_id | {bank_result_word[b], BANK_W'(b)};
+       end
+@@ -156,6 +251,79 @@
+ 
    assign arrival_nonzero = |bank_result_any;
  
-+  // A record's bit goes straight to a queue of candidates, and its credit returns as it leaves the
-+  // queue, or at once when the bit was already clear.
-+  logic                    record_push;
-+  logic                    record_take;
-+  logic [LI_W-1:0]         record_queue [RECORD_SLOTS];
-+  logic [RECORD_W:0]       record_count;
-+  logic [RECORD_W-1:0]     record_write_pointer;
-+  logic [RECORD_W-1:0]     record_read_pointer;
++  // A record whose bit was set waits in its bank's queue of found bits, and its credit returns as it
++  // leaves for the cache lookup, or at once when the bit was already clear. The queues take turns.
++  logic [BANKS-1:0]            found_push;
++  logic [BANKS-1:0]            found_drop;
++  logic [BANKS-1:0]            found_ready;
++  logic [BANKS-1:0]            found_pop;
++  logic [BANK_W-1:0]           found_select;
++  logic [BANK_W-1:0]           found_last;
++  logic                        found_any;
++  logic                        record_take;
++  logic [7:0]                  found_word [BANKS];
++  logic [6:0]                  found_bit [BANKS];
 +
-+  assign record_push = arrival && arrival_single && arrival_nonzero;
++  for (genvar b = 0; b < BANKS; b++) begin : g_found
++    logic [7:0]           queue_word [FOUND_DEPTH];
++    logic [6:0]           queue_bit [FOUND_DEPTH];
++    logic [FOUND_W:0]     count;
++    logic [FOUND_W-1:0]   write_pointer;
++    logic [FOUND_W-1:0]   read_pointer;
 +
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      record_credits <= '0;
-+      record_count <= '0;
-+      record_write_pointer <= '0;
-+      record_read_pointer <= '0;
-+    end else begin
-+      record_credits <= record_credits + (RECORD_W + 1)'(granted && !harvest_scan)
-+                      - (RECORD_W + 1)'(arrival && arrival_single && !arrival_nonzero)
-+                      - (RECORD_W + 1)'(record_take);
-+      record_count <= record_count + (RECORD_W + 1)'(record_push) - (RECORD_W + 1)'(record_take);
-+      record_write_pointer <= record_write_pointer + RECORD_W'(record_push);
-+      record_read_pointer <= record_read_pointer + RECORD_W'(record_take);
++    assign found_push[b] = bank_result_valid[b] && bank_result_single[b] && bank_result_any[b];
++    assign found_drop[b] = bank_result_valid[b] && bank_result_single[b] && !bank_result_any[b];
++    assign found_ready[b] = (count != '0);
++    assign found_pop[b] = record_take && found_select == BANK_W'(b);
++    assign found_word[b] = queue_word[read_pointer];
++    assign found_bit[b] = queue_bit[read_pointer];
++
++    always_ff @(posedge clk) begin
++      if (!rst_n) begin
++        count <= '0;
++        write_pointer <= '0;
++        read_pointer <= '0;
++      end else begin
++        count <= count + (FOUND_W + 1)'(found_push[b]) - (FOUND_W + 1)'(found_pop[b]);
++        write_pointer <= write_pointer + FOUND_W'(found_push[b]);
++        read_pointer <= read_pointer + FOUND_W'(found_pop[b]);
++      end
++    end
++
++    always_ff @(posedge clk) begin
++      if (found_push[b]) begin
++        queue_word[write_pointer] <= bank_result_word[b];
++        queue_bit[write_pointer] <= bank_result_bit[b];
++      end
++    end
++  end
++
++  always_comb begin
++    found_any = 1'b0;
++    found_select = found_last;
++    for (int offset = BANKS; offset >= 1; offset--) begin
++      if (found_ready[found_last + BANK_W'(offset)]) begin
++        found_any = 1'b1;
++        found_select = found_last + BANK_W'(offset);
++      end
 +    end
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    if (record_push) begin
-+      record_queue[record_write_pointer] <= {arrival_id, arrival_bit};
++    if (!rst_n) begin
++      found_last <= '0;
++      bank_credits <= '0;
++    end else begin
++      if (record_take) begin
++        found_last <= found_select;
++      end
++      for (int b = 0; b < BANKS; b++) begin
++        bank_credits[b] <= bank_credits[b] + (FOUND_W + 1)'(granted[b] && !harvest_scan[b])
++                         - (FOUND_W + 1)'(found_drop[b]) - (FOUND_W + 1)'(found_pop[b]);
++      end
 +    end
 +  end
 +
    // word slots, iterated in place from the lowest set bit
    logic [127:0]          slot_bits [WORD_SLOTS];
    logic [WORD_ID_W-1:0]  slot_id [WORD_SLOTS];
-@@ -212,8 +288,9 @@
+@@ -212,6 +380,7 @@
    assign lookup_index = candidate_index;
    assign candidate_ready = !candidate_valid || (lookup_valid && lookup_ready);
    assign take = slot_live[slot_read_pointer] && candidate_ready;
-+  assign record_take = (record_count != '0) && candidate_ready && !slot_live[slot_read_pointer];
++  assign record_take = found_any && candidate_ready && !slot_live[slot_read_pointer];
    assign release_slot = take && !more_bits;
--  assign stored = arrival && arrival_nonzero;
-+  assign stored = arrival && !arrival_single && arrival_nonzero;
+   assign stored = arrival && arrival_nonzero;
  
-   // The credit of a released slot returns a cycle late, which keeps the last-bit
-   // decision off the counter.
-@@ -235,14 +312,14 @@
+@@ -235,7 +404,7 @@
        slot_write_pointer <= slot_write_pointer ^ stored;
        slot_read_pointer <= slot_read_pointer ^ release_slot;
        released <= release_slot;
 -      word_credits <= word_credits + 2'(granted)
--                    - 2'(arrival && !arrival_nonzero) - 2'(released);
-+      word_credits <= word_credits + 2'(granted && harvest_scan)
-+                    - 2'(arrival && !arrival_single && !arrival_nonzero) - 2'(released);
++      word_credits <= word_credits + 2'(|(granted & harvest_scan))
+                     - 2'(arrival && !arrival_nonzero) - 2'(released);
      end
    end
- 
-   always_ff @(posedge clk) begin
-     for (int i = 0; i < WORD_SLOTS; i++) begin
--      if (arrival && slot_write_pointer == 1'(i)) begin
-+      if (arrival && !arrival_single && slot_write_pointer == 1'(i)) begin
-         slot_bits[i] <= arrival_bits;
-         slot_id[i] <= arrival_id;
-       end else if (take && slot_read_pointer == 1'(i)) begin
-@@ -255,7 +332,7 @@
+@@ -255,7 +424,7 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        candidate_valid <= 1'b0;
@@ -255,30 +622,39 @@ diff -ruN a/rtl/fme_harvester.sv b/rtl/fme_harvester.sv
        candidate_valid <= 1'b1;
      end else if (candidate_ready) begin
        candidate_valid <= 1'b0;
-@@ -265,6 +342,8 @@
+@@ -265,6 +434,8 @@
    always_ff @(posedge clk) begin
      if (take) begin
        candidate_index <= {slot_id[slot_read_pointer], lowest_bit};
 +    end else if (record_take) begin
-+      candidate_index <= record_queue[record_read_pointer];
++      candidate_index <= {found_word[found_select], found_select, found_bit[found_select]};
      end
    end
  
-@@ -299,7 +378,7 @@
+@@ -298,17 +469,22 @@
+     if (!rst_n) begin
        busy <= 1'b0;
      end else begin
-       busy <= pass_start || replay_start || scan_active || log_active || request_valid
+-      busy <= pass_start || replay_start || scan_active || log_active || request_valid
 -           || (word_credits != 2'd0) || candidate_valid || cache_busy || ship_busy;
-+           || (word_credits != 2'd0) || (record_credits != '0) || candidate_valid || cache_busy || ship_busy;
++      busy <= pass_start || replay_start || scan_active || log_active || (|head_valid)
++           || (word_credits != 2'd0) || (|bank_credits) || candidate_valid || cache_busy || ship_busy;
      end
    end
  
-@@ -309,6 +388,8 @@
+   always_ff @(posedge clk) begin
+     if (rst_n) begin
+-      assert ($onehot0(bank_result_valid));
++      assert ($onehot0(bank_result_valid & ~bank_result_single));
        assert (!(stored && slot_live[slot_write_pointer]));
-       assert (!(!arrival && arrival_nonzero));
+-      assert (!(!arrival && arrival_nonzero));
++      assert (!(!arrival && (|(bank_result_any & ~bank_result_single))));
        assert (arrival_nonzero == (|arrival_bits));
-+      assert (record_credits <= (RECORD_W + 1)'(RECORD_SLOTS));
-+      assert (!(spare_valid && !request_valid));
++      for (int b = 0; b < BANKS; b++) begin
++        assert (head_valid[b] || wait_count[b] == '0);
++        assert (wait_count[b] <= (WAIT_W + 1)'(WAIT_DEPTH));
++      end
++      assert ($onehot0(head_valid & harvest_scan));
      end
    end
  
@@ -491,7 +867,7 @@ diff -ruN a/rtl/fme_slice.sv b/rtl/fme_slice.sv
      .head_stop  (head_stop),
      .head_index (head_index),
      .head_op    (head_op),
-@@ -74,24 +78,27 @@
+@@ -74,35 +78,41 @@
      .pop        (head_pop)
    );
  
@@ -503,6 +879,7 @@ diff -ruN a/rtl/fme_slice.sv b/rtl/fme_slice.sv
    logic [CMACROS-1:0]  write_room;
    logic [BANKS-1:0]    event_valid;
    logic [BANKS-1:0]    event_grant;
++  logic [BANKS-1:0]    event_new;
    logic                dispatched;
 +  logic                untracked;
    logic                marker;
@@ -522,7 +899,14 @@ diff -ruN a/rtl/fme_slice.sv b/rtl/fme_slice.sv
    assign head_pop = head_valid && (!head_event || dispatched);
    assign marker = head_pop && head_stop;
  
-@@ -103,6 +110,8 @@
+   // bitmap banks
+   logic [BANKS-1:0]         harvest_valid;
+-  logic                     harvest_scan;
+-  logic [7:0]               harvest_word;
+-  logic [6:0]               harvest_bit;
++  logic [BANKS-1:0]         harvest_scan;
++  logic [BANKS-1:0][7:0]    harvest_word;
++  logic [BANKS-1:0][6:0]    harvest_bit;
    logic [BANKS-1:0]         harvest_grant;
    logic [BANKS-1:0]         bank_result_valid;
    logic [BANKS-1:0]         bank_result_any;
@@ -531,7 +915,18 @@ diff -ruN a/rtl/fme_slice.sv b/rtl/fme_slice.sv
    logic [BANKS-1:0][7:0]    bank_result_word;
    logic [BANKS-1:0][127:0]  bank_result_bits;
  
-@@ -124,6 +133,8 @@
+@@ -117,13 +127,16 @@
+       .event_word    (head_index[LI_W-1 -: 8]),
+       .event_bit     (head_index[6:0]),
+       .event_grant   (event_grant[b]),
++      .event_new     (event_new[b]),
+       .harvest_valid (harvest_valid[b]),
+-      .harvest_scan  (harvest_scan),
+-      .harvest_word  (harvest_word),
+-      .harvest_bit   (harvest_bit),
++      .harvest_scan  (harvest_scan[b]),
++      .harvest_word  (harvest_word[b]),
++      .harvest_bit   (harvest_bit[b]),
        .harvest_grant (harvest_grant[b]),
        .result_valid  (bank_result_valid[b]),
        .result_any    (bank_result_any[b]),
@@ -540,16 +935,68 @@ diff -ruN a/rtl/fme_slice.sv b/rtl/fme_slice.sv
        .result_word   (bank_result_word[b]),
        .result_bits   (bank_result_bits[b]),
        .bist_bus      (bist_bus),
-@@ -178,7 +189,7 @@
+@@ -165,10 +178,41 @@
+     .bist_fail     (bist_fail[BANKS +: CMACROS])
+   );
+ 
++  // An event appends its record when its bank has merged it, three cycles after dispatch, and only if it
++  // set a clear bit: an event on a set bit adds nothing that the bit's earlier record or the running
++  // pass does not ship. The stop marker takes the same three cycles, so the held tail still follows
++  // every event dispatched before it.
++  logic [2:0]        append_q;
++  logic [2:0]        marker_q;
++  logic [LI_W-1:0]   append_index_q [3];
++  logic [1:0]        append_op_q [3];
++  logic [BANK_W-1:0] append_bank_q [3];
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      append_q <= '0;
++      marker_q <= '0;
++    end else begin
++      append_q <= {append_q[1:0], dispatched && head_track};
++      marker_q <= {marker_q[1:0], marker};
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    append_index_q[0] <= head_index;
++    append_op_q[0] <= head_op;
++    append_bank_q[0] <= head_bank;
++    for (int k = 1; k < 3; k++) begin
++      append_index_q[k] <= append_index_q[k - 1];
++      append_op_q[k] <= append_op_q[k - 1];
++      append_bank_q[k] <= append_bank_q[k - 1];
++    end
++  end
++
+   // change log
+-  logic            record_valid;
+-  logic [LI_W-1:0] record_index;
+-  logic            record_pop;
++  logic [LOGS-1:0]           record_valid;
++  logic [LOGS-1:0][LI_W-1:0] record_index;
++  logic [LOGS-1:0]           record_pop;
+   logic            reader_busy;
+ 
+   fme_change_log #(
+@@ -178,11 +222,11 @@
      .clk          (clk),
      .rst_n        (rst_n),
      .scan_en      (scan_en),
 -    .append_valid (dispatched),
-+    .append_valid (dispatched && head_track),
-     .append_index ({head_index, SLICE_BITS}),
-     .append_op    (head_op),
+-    .append_index ({head_index, SLICE_BITS}),
+-    .append_op    (head_op),
++    .append_valid (append_q[2] && event_new[append_bank_q[2]]),
++    .append_index ({append_index_q[2], SLICE_BITS}),
++    .append_op    (append_op_q[2]),
      .epoch        (epoch),
-@@ -218,6 +229,8 @@
+-    .marker       (marker),
++    .marker       (marker_q[2]),
+     .pass_start   (pass_start),
+     .replay_start (replay_start),
+     .replay_end   (replay_end),
+@@ -218,6 +262,8 @@
      .harvest_grant     (harvest_grant),
      .bank_result_valid (bank_result_valid),
      .bank_result_any   (bank_result_any),
