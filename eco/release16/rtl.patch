@@ -1087,6 +1087,29 @@ diff -ruN a/rtl/fme_slice_queue.sv b/rtl/fme_slice_queue.sv
        head_stop <= follow_stop;
      end
    end
+diff -ruN a/rtl/fme_tap.sv b/rtl/fme_tap.sv
+--- a/rtl/fme_tap.sv
++++ b/rtl/fme_tap.sv
+@@ -115,7 +115,9 @@
+ 
+   // the core holds these while done is high
+   // The status bits take one more stage, so that done reads 1 from the same
+-  // edge on which the result fields are loaded.
++  // edge on which the result fields are loaded. The fields load once, as
++  // done rises: a core reset clears done and the result together, and a
++  // later load could take a cleared or mixed result while done still reads 1.
+   logic        held_busy;
+   logic        held_done;
+   logic        held_refused;
+@@ -140,7 +142,7 @@
+       held_fail <= 1'b0;
+       held_first_fail <= 5'd0;
+       held_cycles <= 16'd0;
+-    end else if (done_sync) begin
++    end else if (done_sync && !held_done) begin
+       held_fail <= fail;
+       held_first_fail <= first_fail;
+       held_cycles <= cycles;
 diff -ruN a/rtl/myeik_fme.sv b/rtl/myeik_fme.sv
 --- a/rtl/myeik_fme.sv
 +++ b/rtl/myeik_fme.sv
