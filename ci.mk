@@ -43,9 +43,10 @@ ci-release:
 	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-first
 	$(MAKE) -j$(CI_AFTER_JOBS) --output-sync=target ci-after-flow
 
-ci-source: $(CURRENT_DESIGN_JSON) release14-source
+ci-source: $(CURRENT_DESIGN_JSON) release14-source release16-source
 
-ci-first: ci-function ci-flow equiv-case bench-case ci-bench-cases release14-bench-cases $(CI_FIRST_RELEASE) \
+ci-first: ci-function ci-function-16 ci-flow equiv-case bench-case ci-bench-cases release14-bench-cases \
+	release16-bench-cases $(CI_FIRST_RELEASE) \
 	check-floorplan-case flow-check-case pin-table-case x-after-reset-case chains-case vt-mix-case \
 	layout-figures-case macro-power-case mutant-proofs mutant-proofs-case
 
@@ -56,6 +57,12 @@ ci-after-flow: ci-early $(CI_AFTER_RELEASE) ci-flow-check-place ci-flow-check-fi
 ci-function:
 	mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
+
+# release 1.6's source, its bench with the replay figure, and its coverage
+.PHONY: ci-function-16
+ci-function-16:
+	mkdir -p $(CI_DIR)
+	signoff run signoff/$(DESIGN_NAME)_1_6.toml --only lock,design,bench,coverage --out $(CI_DIR)/function_1_6
 
 # Release 1.4's layout on the thread counts of make release14, in the steps
 # of make release14 less those that no later stage reads: 1.2's layout to its

@@ -2,22 +2,24 @@
 Myeik-FME design review
 =======================
 
-The plan was reviewed before any design work, against the statement of work and the plan alone. The
-reviewers worked concrete cases through it, recomputed its budgets, and reported only faults they could show
-with a failing case. The first review gave DR-1 to DR-12. A second review of the same plan gave six further
-cases, R2-1 to R2-6, and every one of them held for the plan. The Murphi models of the document Protocol
-models found two more, M-1 and M-2, and E-1 was found after release 1.0 and fixed by its first ECO. The power
-plan of release 1.2 (Myeik-FME specification, sections Clocking and Power grid and IR drop) changes the clock
-structure, so it had a review of its own, against the statement of work and the plan alone, which gave
-R3-1 to R3-5. The spare cells of release 1.3 (Myeik-FME specification, section Spare cells) had a review
-of the same kind, which gave R4-1 to R4-14 on the first text of that section. The RTL of release 1.3 was then
-read against Myeik-FME interface, collision by collision and cycle by cycle, which gave R-1.4-1 to R-1.4-4,
-fixed in release 1.4 by a metal-only ECO. The fixes are part of Myeik-FME specification and Myeik-FME
-interface. The plan of release 1.5 (Myeik-FME specification, section Release 1.5) had a review of the same kind
-as the power plan's, against the statement of work and the specification alone, which gave R5-1 to R5-12 on
-the first text of that section. The same review found an arithmetic slip outside it, in section Clock trees
-from release 1.2: the event bus aims of 10 and 5 ps need 19 ps by that section's own measure, not 15, which
-leaves about 4 ps on the event inputs beyond their aims, not 8. Both sections now read so.
+The plan was reviewed before any design work, against the statement of work and the plan alone. The reviewers
+worked concrete cases through it, recomputed its budgets, and reported only faults they could show with a
+failing case. The first review gave DR-1 to DR-12. A second review of the same plan gave six further cases,
+R2-1 to R2-6, and every one of them held for the plan. The Murphi models of the document Protocol models found
+two more, M-1 and M-2, and E-1 was found after release 1.0 and fixed by its first ECO. The power plan of
+release 1.2 (Myeik-FME specification, sections Clocking and Power grid and IR drop) changes the clock
+structure, so it had a review of its own, against the statement of work and the plan alone, which gave R3-1 to
+R3-5. The spare cells of release 1.3 (Myeik-FME specification, section Spare cells) had a review of the same
+kind, which gave R4-1 to R4-14 on the first text of that section. The RTL of release 1.3 was then read against
+Myeik-FME interface, collision by collision and cycle by cycle, which gave R-1.4-1 to R-1.4-4, fixed in
+release 1.4 by a metal-only ECO. The fixes are part of Myeik-FME specification and Myeik-FME interface. The
+RTL of release 1.4 gave four more faults, R-1.6-1 to R-1.6-4, a fifth of the same cause as R-1.6-4, R-1.6-6,
+and a replay from the log short of the stated rate, R-1.6-5, all mended in release 1.6. The plan of release
+1.5 (Myeik-FME specification, section Release 1.5) had a review of the same kind as the power plan's, against
+the statement of work and the specification alone, which gave R5-1 to R5-12 on the first text of that section.
+The same review found an arithmetic slip outside it, in section Clock trees from release 1.2: the event bus
+aims of 10 and 5 ps need 19 ps by that section's own measure, not 15, which leaves about 4 ps on the event
+inputs beyond their aims, not 8. Both sections now read so.
 
 The last column names the runs that cover each finding:
 
@@ -411,6 +413,65 @@ A run marked planned has not been run.
        meets it.
      - bench run crossings (a BIST start moved one core cycle at a time against a ``CONTROL`` write of 1,
        under an event every cycle) (``bench_04``, ``eco_02``)
+   * - R-1.6-1
+     - With ``CONTROL`` at 1 an event sets an index's bit and writes its cache slot. ``CONTROL`` is written 0,
+       flow-table memory changes the entry, and the pipeline sends an event for it, which the block takes and
+       drops. After ``CONTROL`` = 1 the next pass harvests the bit, hits the cache and ships the older word,
+       and no later pass or replay ships the index again. In a migration restarted after an abort this
+       overwrites the destination's fresh copy with older words.
+     - high
+     - An event taken while tracking is off reaches its slice with a tracking flag and writes its cache slot
+       alone, setting no bit, appending no record and not counted.
+     - bench run replay (an event with ``CONTROL`` 0 before a pass and before a replay, and an index with
+       only such events) (``bench_07``)
+   * - R-1.6-2
+     - A response comes one cycle before the request of its tag reaches the pins. The reorder buffer marks a
+       tag outstanding a register stage ahead of the pins but checks responses a cycle after them, so it takes
+       the response as a wrong-index answer, counts a drop and requests the index again, which leaves two
+       requests outstanding under one tag. With the requested index the stray is written and shipped.
+     - medium
+     - A tag turns outstanding in the cycle after its request was at the pins, from copies of the pin
+       registers, so a response in the cycle of the request or earlier is dropped as never sent.
+     - bench run misses (a stray on the tag of a lone miss in every cycle up to its request, with another
+       index and with the requested one) (``bench_07``)
+   * - R-1.6-3
+     - With 16 credits and no request outstanding, a pass starts on 64 misses while the memory pulses
+       ``ftm_req_credit`` in every cycle in which it owes none. A credit is spent at the grant, two cycles
+       ahead of the pins, and the cap applies to that count, so the pulses of those cycles count and 19
+       requests leave before any credit is owed.
+     - high
+     - The cap adds the grants still on their way to the pins, so the count at the pins never exceeds 16.
+     - bench run misses (every owed credit held back, a pulse in every cycle with none owed) (``bench_07``)
+   * - R-1.6-4
+     - The read data register of the core crossing loads 0 for an access in a cycle in which the core reset
+       is low. The reset reaches the flops of the phase controller at different times within its bound, so the
+       access can load 0, or a mix inside the setup window, while the acknowledge rises and ready stays high
+       for one cycle, and the port returns it without ``STATUS.refused``. Zero-delay simulation cannot show it.
+     - medium
+     - The register's enable and data no longer see the reset, so such an access returns the value read
+       before it. The waiver of the core reset's crossings names the registers its reason holds for, and the
+       acknowledge and ready registers have one of their own.
+     - the crossings check of the sign-off, with the narrowed waivers (``signoff_10``)
+   * - R-1.6-6
+     - The same cause as R-1.6-4 in the TAP: its copy of the BIST result loads while the synchronized done is
+       high. A core reset clears done and the result together, and done reaches the TAP two ``tck`` edges
+       later, so in those cycles the copy can take a cleared or mixed result while ``MBIST_STATUS`` still reads
+       done 1.
+     - low
+     - The copy loads once, as the synchronized done rises. After a core reset the fields keep the last
+       finished run's result while done reads 0.
+     - bench runs bist, bist_fault and resets (the result read after runs and resets); the skew itself is
+       not shown at zero delay (``bench_07``)
+   * - R-1.6-5
+     - A stop-phase replay that reads its log ships cache hits at about a third of an entry per slice a cycle,
+       while the stated rate is one, because each record takes a word slot of the pass whose credit returns
+       about six cycles later, and because every event appends a record, so many records find their bit
+       already cleared.
+     - medium
+     - Records bypass the word slots and are read two a cycle from the two log macros, each bank queues its
+       records and set bits, a bank takes a replay op ahead of an event, and an event appends a record only
+       where it sets a clear bit.
+     - workload run, figure ``replay_entries_per_slice_cycle`` (``bench_07``, ``signoff_10``)
 
    * - R5-1
      - The tree rule was unordered: a first tree at 5.0 ps of check difference failed it, a larger-leaf tree at

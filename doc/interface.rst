@@ -318,8 +318,9 @@ rarely cause but events aimed at one bitmap bank do, since a bank then takes abo
 cycles.
 
 While ``CONTROL.track_enable`` is 1, every transferred event sets the entry's dirty bit, writes the entry's
-cache slot with the event word and, outside stop drain and replay, appends a log record, and ``EVENT_COUNT``
-increments. While it is 0, a transferred event only writes the entry's cache slot, so that a bit set before
+cache slot with the event word, and ``EVENT_COUNT`` increments. Outside stop drain and replay, an event that
+finds the bit clear also appends a log record, and one that finds it set appends none, because the bit's
+earlier record or the running pass ships the entry. While it is 0, a transferred event only writes the entry's cache slot, so that a bit set before
 tracking stopped never ships an older word than the event's. The events that meet the start of a memory BIST
 run are the one exception, given in section Collisions. An event with opcode 0 is handled like the
 others, so its slot then holds an empty word and the entry later ships from flow-table memory.
@@ -409,7 +410,7 @@ A request is one cycle of ``ftm_req_valid`` with ``ftm_req_index`` and ``ftm_req
 signal. The block sends at most one request per cycle and only while it holds a credit. After ``rst_n`` is
 released it holds 16 credits, the depth of the memory's request queue. Each request spends one, and each
 cycle of ``ftm_req_credit`` returns one. The count never exceeds 16, and a pulse that would raise it further
-is ignored. ``MISS_COUNT`` counts every request, repeated ones included.
+is ignored. A pulse in the cycle of a request counts after that request. ``MISS_COUNT`` counts every request, repeated ones included.
 
 The tag names a reorder-buffer slot, ``{slice, slot}``. A tag is not used for a new request until its entry
 has left the slice, and a repeated request keeps its tag.
@@ -418,7 +419,8 @@ Responses
 ---------
 
 A response is one cycle of ``ftm_rsp_valid`` with ``ftm_rsp_tag`` and ``ftm_rsp_data``. Responses are never
-stalled and may come in any order, at most one per cycle. Every response carries the requested index in
+stalled and may come in any order, at most one per cycle. A tag is outstanding from the cycle after its request
+until its answer, so a response in the cycle of the request or before it finds the tag not outstanding. Every response carries the requested index in
 ``ftm_rsp_data[125:108]``, also for an empty entry (state 0).
 
 .. list-table:: Response checks
@@ -431,8 +433,9 @@ stalled and may come in any order, at most one per cycle. Every response carries
    * - Tag not outstanding (never sent, already answered, or sent before a core reset)
      - dropped, ``DROP_COUNT`` increments, slot states unchanged
    * - Tag outstanding, other index
-     - dropped, ``DROP_COUNT`` increments, the same index is requested again under the same tag once a credit
-       is held, and the slot stays outstanding
+     - dropped, ``DROP_COUNT`` increments, and the same index is requested again under the same tag once a
+       credit is held. The tag is outstanding again from the cycle after that repeated request, and a
+       response before then is dropped as above.
 
 The memory must answer every request exactly once, with the entry as it holds it when read, and return a
 credit when a place in its request queue frees. It shares ``rst_n`` with the block.
@@ -851,7 +854,8 @@ edge of its clock after its reset pin falls, and leaves it two edges after the p
        gets no answer, and its write may or may not have taken effect.
      - no effect
    * - TAP
-     - a BIST run in progress is abandoned, and ``MBIST_STATUS`` then reads busy 0, done 0 and refused 0
+     - a BIST run in progress is abandoned, and ``MBIST_STATUS`` then reads busy 0, done 0 and refused 0, with
+       the result fields of the last finished run
      - no effect
      - Test-Logic-Reset with ``IDCODE`` selected, ``MBIST_CTRL`` cleared, and ``MBIST_STATUS`` reads 0 until
        its synchronizers take the core's levels again, by the fifth rising ``tck`` edge after ``trst_n``

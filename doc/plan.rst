@@ -537,8 +537,10 @@ Tracking
 --------
 
 Writing 1 to ``CONTROL.track_enable`` starts tracking. From then on, every accepted event sets its bit in the
-bitmap, writes its cache slot and appends a log record with the current epoch, unless the slice's tail is
-held. An event accepted while tracking is off writes its cache slot alone, so a bit that was set earlier
+bitmap and writes its cache slot. An event that finds its bit clear also appends a log record with the current
+epoch, unless the slice's tail is held. One that finds its bit set appends none, because the bit's earlier
+record, or the pass that will still harvest it, ships the entry. The bank finds the bit's state three cycles
+after the event leaves the input queue, and the record is appended then. An event accepted while tracking is off writes its cache slot alone, so a bit that was set earlier
 never harvests a word older than that event. An accepted event reaches the harvester within 6
 cycles when its bank is free (section Sizes and margins).
 
@@ -563,15 +565,15 @@ Stop and replay
 
 ``COMMAND.stop`` in the tracking phase takes effect at once. During a pass it takes effect when the pass
 ends, and the phase shows a pending stop meanwhile. When the stop takes effect, the intake sends the stop
-marker, and each slice holds its tail as the marker leaves its input queue (stop drain). Every event accepted
+marker, and each slice holds its tail three cycles after the marker leaves its input queue, as the records
+of the events ahead of it are appended (stop drain). Every event accepted
 before the stop took effect is therefore in the log, even one still queued in a slice.
 
 When every slice holds its tail, replay starts. Each slice reads its log from the window start to the held
 tail. The window start is the log tail at the start of the last pass, or position 0 if no pass has run since
 the last core reset. For each record whose bit is still set, replay clears the bit and ships the entry, from
-the cache or else from flow-table memory. A slice reads one record a cycle and keeps up to eight records in
-flight between its bitmap banks and its cache lookup, and a bank takes a replay op ahead of an event (section
-Event and harvest rates). Replay ends when every slice is done and the egress has closed the packet, if the
+the cache or else from flow-table memory. The log's positions alternate between a slice's two log macros, and
+a replay reads two records a cycle (section Event and harvest rates). Replay ends when every slice is done and the egress has closed the packet, if the
 replay shipped anything. ``REPLAY_COUNT`` increments, the tails are released, and the phase returns to
 tracking, or to idle if ``track_enable`` was cleared.
 
@@ -1545,22 +1547,26 @@ ports, pins and pin order, so the LEF keeps 1.4's abstract.
   reaches flops at different times within its bound, so such an access could be acknowledged with 0 or a mix
   of bits and no refusal. The register's enable and data no longer see the reset, so the access returns the
   value read before it. The waiver of the core reset's crossings names the registers for which its reason
-  holds, and the register port's handshake registers have their own.
+  holds, and the register port's handshake registers have their own. The same cause reached the TAP's copy
+  of the BIST result, which loaded while the synchronized done was high, so in the two ``tck`` cycles after a
+  core reset it could take a cleared or mixed result while done still read 1. It now loads once, as done
+  rises.
 
 A replay from the log sent one single-bit harvest per record through the two word slots that a pass uses, and
 a slot's credit came back about six cycles after its grant, so a slice took a record about every third cycle.
-Records now bypass the word slots. Each slice queues up to eight records between its bitmap banks and its
-cache lookup, a spare register behind the bank request lets a record leave every cycle, and a bank takes a
-replay op ahead of an event. The replay's rate in entries is bounded by the share of its records that find
-their bit set (section Event and harvest rates).
+Besides, every event appended a record, so in the workload's replay 45% of the records found their bit
+already cleared by an earlier record of the same index, and even a record a cycle would ship 0.56 entries per
+slice per cycle. Records now bypass the word slots: the log alternates between its two macros and is read two
+records a cycle, each bank queues the records for it and the set bits found, and a bank takes a replay op
+ahead of an event. An event appends its record only where it sets a clear bit (section Tracking). The log
+then wraps only after 512 events that set clear bits in one window.
 
 The removal check of ``trst_n`` against ``tck`` stays cut. Its reason is the condition of the integration
 notes, that ``trst_n`` rises at least half a ``tck`` period before the first rising ``tck`` edge at which
 ``tms`` is 0.
 
 The goals of release 1.6 are the sign-off's slack of +10 ps at SS and +5 ps at FF in every mode, the locked
-limits, and the locked goal ``bench_replay_entries_per_slice_cycle`` of at least 0.99, which the workload's
-replay does not meet. The power at the workload is measured over a replay that now runs faster than 1.4's,
+limits, and the locked goal ``bench_replay_entries_per_slice_cycle`` of at least 0.99. The power at the workload is measured over a replay that now runs faster than 1.4's,
 so it is not held to 1.4's figure, and the locked static IR limit at that power bounds it.
 
 
@@ -1682,14 +1688,15 @@ rotate over the slice's four cache macros, a quarter of a read per cycle each, b
 event writes. If the macro were chosen by bits that are constant across a word, one macro would need a read
 every cycle plus the writes, which caps the rate at 1 - 1/8 = 0.875.
 
-A replay that reads its log takes one record per slice per cycle. It ships an entry for each record whose bit
-is still set, so on cache hits it ships one entry per slice per cycle while every record finds its bit set,
-and fewer where records find their bit already cleared by the pass or by an earlier record of the same index.
-The bank takes a replay op ahead of a waiting event, so the events that arrive during the replay cost it no
-cycles. In the workload's replay 45% of the records find their bit clear, and it ships 0.56 entries per slice
-per cycle (section Measured figures). Reaching one entry per slice per cycle there would take two records a
-cycle, which the log's single read port per macro and the bank's single harvest request per slice do not
-give.
+A replay that reads its log ships an entry for each record whose bit is still set, and a record whose bit a
+pass cleared costs a bank op but no cache read. Each record costs its bank one op, and each set bit one cache
+lookup, which a slice makes once a cycle. With two slices each slice has two log macros, whose positions
+alternate, so the replay reads two records a cycle and its bank ops spread over four banks. Each bank holds
+its request and four more records, and a bank takes a replay op ahead of a waiting event. The set bits wait
+in a queue of eight a bank, so a lookup can be made every cycle while the records ahead still pass the banks.
+Because an event that finds its bit set appends no record, the records of a window are mostly for set bits.
+The workload's replay ships 0.995 entries per slice per cycle (section Measured figures). With four slices a
+slice has one log macro and reads one record a cycle.
 
 Misses are not held to the rate. A slice takes back a completed miss from the reorder buffer at most once
 every six cycles, the round of the buffer's read and of the slice's return credit. Misses are therefore
@@ -1752,7 +1759,7 @@ The workload run of the testbench prints the figures that the sign-off goals hol
    * - ``replay_entries_per_slice_cycle``
      - the steady part of the stop-phase replay below, from 10% to 90% of its entries, a replay that reads its
        log
-     - at least 0.99, not met (section Event and harvest rates)
+     - at least 0.99
    * - ``peak_start_ns``, ``peak_end_ns``
      - stop-phase replay with every slice busy and an event every cycle, the power window
      -
