@@ -29,9 +29,10 @@ release15-synth: $(R15_DESIGN_JSON)
 	$(MAKE) synth DESIGN_JSON=$(R15_DESIGN_JSON) SYNTH_DIR=$(R15_SYNTH_DIR)
 
 # the workload's activity on the synthesized netlist, as for 1.2, run again
-# only when the netlist's content changes
+# only when the content of the netlist or of the bench changes
 $(R15_DIR)/synth.sum: release15-synth
-	@sha256sum $(R15_SYNTH_NETLIST) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+	@sha256sum $(R15_SYNTH_NETLIST) $$(find $(R15_SOURCE)/tb $(R15_SOURCE)/model -type f | sort) > $@.$$$$; \
+		if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(R15_ACTIVITY): $(R15_DIR)/synth.sum
 	$(MAKE) $(R15_ACTIVITY_DIR)/power/workload.saif RECORDS_DIR=$(R15_ACTIVITY_DIR) OWN_DIR=$(R15_ACTIVITY_DIR)/own \

@@ -95,7 +95,8 @@ include its 1,300 spare and tie cells. For release 1.5, `spares_02`_ adds the cl
 check and `respin_01`_ records the trial layouts, whose slack and hold are the flow's final report, both
 corners in one session, and whose cells include the spares; `ci_06`_ gives the wall time of ``make ci``
 after 1.5's first flow, still on release 1.4; `records_06`_ holds the test records and `handoff_06`_ the
-hand-off views and the spare list of trial H's layout.
+hand-off views and the spare list of trial H's layout. For release 1.6, `bench_07`_ records the bench runs of
+its faults, the rate of a replay and the bench brought to 1.6's rule on log records.
 
 .. _signoff_01: signoff_01.rst
 .. _signoff_02: signoff_02.rst
@@ -154,3 +155,4 @@ hand-off views and the spare list of trial H's layout.
 .. _ci_06: ci_06.rst
 .. _records_06: records_06.rst
 .. _handoff_06: handoff_06.rst
+.. _bench_07: bench_07.rst

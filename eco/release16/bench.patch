@@ -1,7 +1,19 @@
 diff -ruN a/model/fme_ref_pkg.sv b/model/fme_ref_pkg.sv
 --- a/model/fme_ref_pkg.sv
 +++ b/model/fme_ref_pkg.sv
-@@ -102,9 +102,16 @@
+@@ -55,6 +55,11 @@
+     longint last;
+   } span_t;
+ 
++  typedef struct {
++    longint cycle;
++    bit     sure;
++  } mark_t;
++
+   function automatic int entry_index(entry_t word);
+     return int'(word[125:108]);
+   endfunction
+@@ -102,15 +107,27 @@
      entry_t slot_word[int];
      longint slot_cycle[int];
  
@@ -19,11 +31,23 @@ diff -ruN a/model/fme_ref_pkg.sv b/model/fme_ref_pkg.sv
  
      // changes recorded since the last core reset or bist
      change_t changes[$];
-@@ -231,19 +238,21 @@
+     int      tracked_serial[int];
+     span_t   held[$];
+ 
++    // bits set by tracked events, each with the cycle of its last event. a bit missing here is clear, and one
++    // that a pass or replay may or may not have cleared is not sure
++    mark_t   marks[int];
++    bit      scanning;
++
+     // log window, opened by a core reset or a pass start and by nothing else
+     int      window_appends[MAX_SLICES];
+     int      window_uncertain[MAX_SLICES];
+@@ -231,26 +248,41 @@
        return latest.exists(index) ? history[latest[index]] : '0;
      endfunction
  
-+    // an event taken with track_enable 0 writes its cache slot and does nothing else
++    // an event taken with track_enable 0 writes its cache slot and does nothing else. a tracked one appends a
++    // record only if it sets a clear bit, and logged 0 means that the tail may be held by then
      function void event_accepted(entry_t word, longint cycle, bit tracked, bit logged);
        change_t change;
        int index;
@@ -44,8 +68,29 @@ diff -ruN a/model/fme_ref_pkg.sv b/model/fme_ref_pkg.sv
 +      count_events++;
        changes.push_back(change);
        tracked_serial[index] = change.serial;
-       if (logged) begin
-@@ -273,6 +282,7 @@
+-      if (logged) begin
++      if (!marks.exists(index) && logged) begin
+         window_appends[slice_of(index)]++;
+-      end else begin
++      end else if (!marks.exists(index) || !marks[index].sure) begin
+         window_uncertain[slice_of(index)]++;
+       end
++      marks[index] = '{cycle, !scanning};
++    endfunction
++
++    // a harvest clears every bit set well before it began, and may or may not reach later ones
++    function void bits_harvested(longint started);
++      mark_t kept[int];
++      foreach (marks[index]) begin
++        if (marks[index].cycle >= started - SETTLE_CYCLES) begin
++          kept[index] = '{marks[index].cycle, 1'b0};
++        end
++      end
++      marks = kept;
+     endfunction
+ 
+     function int slot_key(int index);
+@@ -273,6 +305,7 @@
        int serial;
        index = entry_index(word);
        serial = entry_serial(word);
@@ -53,7 +98,7 @@ diff -ruN a/model/fme_ref_pkg.sv b/model/fme_ref_pkg.sv
        if (entry_state(word) == OP_EMPTY) begin
          error($sformatf("cycle %0d: entry %0d shipped with state 0 (word %h)", cycle, index, word));
        end
-@@ -287,6 +297,10 @@
+@@ -287,6 +320,10 @@
          error($sformatf("cycle %0d: entry %0d shipped stale serial %0d after serial %0d", cycle, index, serial,
                          shipped_serial[index]));
        end
@@ -64,7 +109,7 @@ diff -ruN a/model/fme_ref_pkg.sv b/model/fme_ref_pkg.sv
        if (replay_open) begin
          replay_shipped.push_back(index);
        end
-@@ -302,6 +316,18 @@
+@@ -302,6 +339,18 @@
        end
      endfunction
  
@@ -83,15 +128,36 @@ diff -ruN a/model/fme_ref_pkg.sv b/model/fme_ref_pkg.sv
      function int delivered(int index);
        return shipped_serial.exists(index) ? shipped_serial[index] : -1;
      endfunction
-@@ -324,6 +350,7 @@
+@@ -324,6 +373,11 @@
            early[slice_of(changes[i].index)]++;
          end
        end
 +      harvest_started(issued);
++      foreach (marks[index]) begin
++        marks[index].sure = 1'b0;
++      end
++      scanning = 1'b1;
        window_start = issued;
        replayed_in_window = 1'b0;
        held.delete();
-@@ -467,6 +494,9 @@
+@@ -341,6 +395,8 @@
+       int missing;
+       count_passes++;
+       pass_open = 1'b0;
++      scanning = 1'b0;
++      bits_harvested(issued);
+       missing = 0;
+       foreach (changes[i]) begin
+         if (changes[i].cycle < issued - SETTLE_CYCLES && delivered(changes[i].index) < changes[i].serial) begin
+@@ -422,6 +478,7 @@
+       end
+       replay_open = 1'b0;
+       replayed_in_window = 1'b1;
++      bits_harvested(stop_issued);
+       add_held(stop_issued, cycle);
+       if (stop_acked > 0) begin
+         unlogged.push_back('{stop_acked + 1, cycle});
+@@ -467,9 +524,14 @@
        unlogged.delete();
        slot_word.delete();
        slot_cycle.delete();
@@ -101,8 +167,16 @@ diff -ruN a/model/fme_ref_pkg.sv b/model/fme_ref_pkg.sv
        changes.delete();
        tracked_serial.delete();
        held.delete();
-@@ -489,6 +519,9 @@
++      marks.delete();
++      scanning = 1'b0;
+       window_appends = '{default: 0};
+       window_uncertain = '{default: 0};
+       window_start = cycle;
+@@ -487,8 +549,12 @@
+     // bist leaves every bitmap bit clear, so recorded changes lapse, but the log window stays where it was
+     function void bist_ran();
        unlogged.delete();
++      marks.delete();
        slot_word.delete();
        slot_cycle.delete();
 +      unsettled.delete();
@@ -131,7 +205,7 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
    endtask
  
    task automatic read_phase(output bit [31:0] value);
-@@ -507,8 +512,12 @@
+@@ -507,22 +512,28 @@
      longint first_events;
      longint last_events;
      longint base;
@@ -144,7 +218,37 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
      real    peak_start_ns;
      real    peak_end_ns;
  
-@@ -567,14 +576,42 @@
+     set_tracking(1'b1);
+-    for (int li = 0; li < model.cache_slots; li++) begin
++
++    // 45 more records a slice leave the log tail off the ring boundary at the pass start. an event on a set bit
++    // appends no record, so these go to indices past the dense ones, ahead of the fill that takes their cache
++    // slots, and the pass fetches them from flow-table memory after the last dense word
++    for (int li = model.cache_slots; li < model.cache_slots + 45; li++) begin
+       for (int s = 0; s < SLICES; s++) begin
+         events.send(li * SLICES + s);
+       end
+     end
+-
+-    // 45 more records a slice leave the log tail off the ring boundary at the pass start
+-    for (int i = 0; i < 45; i++) begin
++    for (int li = 0; li < model.cache_slots; li++) begin
+       for (int s = 0; s < SLICES; s++) begin
+-        events.send($urandom_range(model.cache_slots - 1) * SLICES + s);
++        events.send(li * SLICES + s);
+       end
+     end
+     events.idle_script();
+@@ -557,7 +568,7 @@
+                             entries_per_slice_cycle));
+     end
+ 
+-    // about 225 records a slice for the replay, short of a wrapped log
++    // about 280 records a slice for the replay, short of a wrapped log
+     while (events.accepted - logged_from < 900) begin
+       @(negedge clk);
+     end
+@@ -567,14 +578,42 @@
      // stop-phase replay with every slice busy and an event every cycle
      events.pause = 1'b0;
      base = egress.entries;
@@ -187,7 +291,7 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
      events.drain();
  
      final_sequence();
-@@ -795,9 +832,137 @@
+@@ -795,9 +834,137 @@
      if (memory.strays_sent != 2) begin
        model.error("stray responses were not sent");
      end
@@ -325,7 +429,50 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
    // replay under back-pressure, stop in a pass, stop with a full slice queue, wrapped log
  
    task automatic run_replay();
-@@ -881,10 +1046,86 @@
+@@ -805,6 +972,7 @@
+     longint stop_issued;
+     bit [31:0] value;
+     int waited;
++    int fresh[$];
+ 
+     set_tracking(1'b1);
+     evicting_pool();
+@@ -856,17 +1024,28 @@
+     events.sweep_slice = -1;
+ 
+     // more records than the ring holds in one slice's window, split by tracking off and on, which leave the
+-    // window where the pass put it
++    // window where the pass put it. each event takes an index of its own, because an event on a bit that is
++    // still set appends no record
+     start_pass(issued);
+     finish_pass(issued);
+-    events.clear_pool();
+-    for (int b = 0; b < model.banks; b++) begin
+-      events.add_words(SLICES - 1, b, 0, 1);
++    for (int w = 0; fresh.size() < model.log_records + 60; w++) begin
++      for (int b = 0; b < model.banks; b++) begin
++        for (int i = 0; i < 128; i++) begin
++          fresh.push_back(model.make_index(SLICES - 1, b, w, i));
++        end
++      end
+     end
+-    run_events(300, 100);
++    fresh.shuffle();
++    for (int i = 0; i < 300; i++) begin
++      events.send(fresh[i], events.pick_op());
++    end
++    events.idle_script();
+     set_tracking(1'b0);
+     set_tracking(1'b1);
+-    run_events(model.log_records - 240, 100);
++    for (int i = 300; i < model.log_records + 60; i++) begin
++      events.send(fresh[i], events.pick_op());
++    end
++    events.idle_script();
+     stop(stop_issued);
+     evicting_pool();
+     events.rate = 40;
+@@ -881,10 +1060,86 @@
      finish_replay(stop_issued);
      expect_reg("PHASE after a replay that follows a replay", REG_PHASE, ((1 << SLICES) - 1) << 8 | PHASE_TRACKING);
  
@@ -412,6 +559,67 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
    // a stream of events to distinct words of one bank during a pass with a stop pending
  
    task automatic run_starvation();
+@@ -2211,7 +2466,7 @@
+   // The write leaves at the launch phase, tck is held low until step core cycles past a base, and the start
+   // level rises at the update-dr edge that follows, so each step moves the start one core cycle later. Steps 4
+   // to 6 put the start from the core cycle before the write's arrival to the one after it.
+-  task automatic bist_control_try(input int step, output bit accepted);
++  task automatic bist_control_try(input int step, output bit accepted, output bit [31:0] result);
+     string what;
+     int indices[$];
+     longint first;
+@@ -2263,8 +2518,10 @@
+       model.tracked_serial[indices[k]] = model.latest[indices[k]];
+     end
+ 
++    result = '0;
+     if (accepted) begin
+       bist_status_wait(status);
++      result = status;
+       if (status[3:2] != 2'b00) begin
+         model.error($sformatf("%s: MBIST_STATUS %h", what, status));
+       end
+@@ -2302,14 +2559,20 @@
+   // tracking, so the steps must give accepted runs and then refusals.
+   task automatic bist_control_sequence();
+     bit [31:0] status;
++    bit [31:0] result;
++    bit [31:0] finished;
+     bit accepted;
+     int accepted_steps;
+     int refused_steps;
+ 
+     accepted_steps = 0;
+     refused_steps = 0;
++    finished = '0;
+     for (int step = BIST_FIRST_STEP; step <= BIST_LAST_STEP; step++) begin
+-      bist_control_try(step, accepted);
++      bist_control_try(step, accepted, result);
++      if (accepted) begin
++        finished = result;
++      end
+       if (accepted && refused_steps > 0) begin
+         model.error($sformatf("bist start at step %0d accepted after a refusal at an earlier step", step));
+       end
+@@ -2321,7 +2584,8 @@
+                             BIST_FIRST_STEP, BIST_LAST_STEP, accepted_steps, refused_steps));
+     end
+ 
+-    // a start edge while rst_n is low is lost without a refusal
++    // a start edge while rst_n is low is lost without a refusal. the tap keeps fail, first failing macro and
++    // cycles of the last finished run through a core reset
+     restart_core();
+     tap.write_start(1'b0);
+     @(negedge clk);
+@@ -2333,7 +2597,7 @@
+     wait_core_ready();
+     wait_cycles(400);
+     tap.read_status(status);
+-    model.check_register("MBIST_STATUS after a start edge in core reset", status, 32'h0);
++    model.check_register("MBIST_STATUS after a start edge in core reset", status, finished & 32'hFFFF_01F4);
+     expect_reg("PHASE after a start edge in core reset", REG_PHASE, 32'h0);
+     tap.write_start(1'b0);
+     write_reg(REG_STATUS, 32'h6);
 diff -ruN a/tb/fme_tb_egress.sv b/tb/fme_tb_egress.sv
 --- a/tb/fme_tb_egress.sv
 +++ b/tb/fme_tb_egress.sv
