@@ -889,8 +889,8 @@ Event and harvest read on one cached entry in one cycle
   another index is a miss and goes to flow-table memory.
 
 Two events to one word on consecutive cycles
-  Both bits are set, and both records are appended in the order of the events. Two events on one index leave
-  the slot holding the second event's word.
+  Both bits are set, and the record of each event that found its bit clear is appended in the order of the
+  events. Two events on one index leave the slot holding the second event's word.
 
 A hit and an outstanding or completed miss of one index
   The hit is shipped after the earlier miss, however long its response takes. Two misses of one index are

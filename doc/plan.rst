@@ -9,7 +9,8 @@ two engines, one beside each match-action pipeline. The block is one flat level 
 (1.5625 GHz), with 22 SRAM macros and about 90,000 placed cells.
 
 The match-action pipeline sends one learn, age or delete event per cycle. Every event marks its entry dirty
-in a bitmap, stores the entry in a direct-mapped cache and appends a record to a change log. Software then
+in a bitmap and stores the entry in a direct-mapped cache, and an event that marks a clean entry appends a
+record to a change log. Software then
 runs pre-copy passes, in which harvesters read and clear the dirty bits and ship the marked entries, and
 finally gives a stop command, after which the change logs are replayed to ship what changed since the last
 pass. An entry that has left the cache is fetched from flow-table memory. Shipped entries leave in 512-bit
@@ -280,10 +281,11 @@ Slice input
 
 Each slice takes every broadcast beat that carries its own event or a stop marker into its input queue of 16
 entries. An event leaves the queue when its bank accepts its set op and its cache macro's write queue has
-room. In that cycle its cache write enters the write queue, and its record is appended to the change log
-unless the slice's log tail is held. A record is therefore never appended before its set op is in the bank,
-so every record that lies before a pass's window start belongs to a set that the pass will see. When the stop
-marker leaves the queue, the slice holds its log tail.
+room. In that cycle its cache write enters the write queue. Three cycles later the bank merges the set op,
+and if it found the bit clear, the event's record is appended to the change log unless the slice's log tail
+is held. A record is therefore never appended before its set op is in the bank, so every record that lies
+before a pass's window start belongs to a set that the pass will see. Three cycles after the stop marker
+leaves the queue, the slice holds its log tail.
 
 Bitmap bank
 -----------
@@ -343,9 +345,9 @@ index costs a miss.
 Change log
 ----------
 
-Each slice has two ``fakeram_256x64`` macros, used as one ring of 512 records: positions 0 to 255 lie in the
-first macro and 256 to 511 in the second. The slice keeps a tail pointer, a window start, an append count and
-a held flag.
+Each slice has two ``fakeram_256x64`` macros, used as one ring of 512 records: even positions lie in the first
+macro and odd ones in the second, so that a replay reads two neighbouring records a cycle. The slice keeps a
+tail pointer, a window start, an append count and a held flag.
 
 .. list-table:: Change-log pointers
    :header-rows: 1
@@ -540,8 +542,9 @@ Writing 1 to ``CONTROL.track_enable`` starts tracking. From then on, every accep
 bitmap and writes its cache slot. An event that finds its bit clear also appends a log record with the current
 epoch, unless the slice's tail is held. One that finds its bit set appends none, because the bit's earlier
 record, or the pass that will still harvest it, ships the entry. The bank finds the bit's state three cycles
-after the event leaves the input queue, and the record is appended then. An event accepted while tracking is off writes its cache slot alone, so a bit that was set earlier
-never harvests a word older than that event. An accepted event reaches the harvester within 6
+after the event leaves the input queue, and the record is appended then. An event accepted while tracking
+is off writes its cache slot alone, so a bit that was set earlier never harvests a word older than that
+event. An accepted event reaches the harvester within 6
 cycles when its bank is free (section Sizes and margins).
 
 Clearing ``track_enable`` stops recording at once. A pass or replay that is running completes, and the phase
@@ -566,16 +569,16 @@ Stop and replay
 ``COMMAND.stop`` in the tracking phase takes effect at once. During a pass it takes effect when the pass
 ends, and the phase shows a pending stop meanwhile. When the stop takes effect, the intake sends the stop
 marker, and each slice holds its tail three cycles after the marker leaves its input queue, as the records
-of the events ahead of it are appended (stop drain). Every event accepted
-before the stop took effect is therefore in the log, even one still queued in a slice.
+of the events ahead of it are appended (stop drain). Every event accepted before the stop took effect that
+set a clear bit is therefore in the log, even one still queued in a slice.
 
 When every slice holds its tail, replay starts. Each slice reads its log from the window start to the held
 tail. The window start is the log tail at the start of the last pass, or position 0 if no pass has run since
 the last core reset. For each record whose bit is still set, replay clears the bit and ships the entry, from
 the cache or else from flow-table memory. The log's positions alternate between a slice's two log macros, and
-a replay reads two records a cycle (section Event and harvest rates). Replay ends when every slice is done and the egress has closed the packet, if the
-replay shipped anything. ``REPLAY_COUNT`` increments, the tails are released, and the phase returns to
-tracking, or to idle if ``track_enable`` was cleared.
+a replay reads two records a cycle (section Event and harvest rates). Replay ends when every slice is done and
+the egress has closed the packet, if the replay shipped anything. ``REPLAY_COUNT`` increments, the tails are
+released, and the phase returns to tracking, or to idle if ``track_enable`` was cleared.
 
 A slice scans its whole bitmap instead of reading its log, as in a pass, in two cases:
 
@@ -1559,15 +1562,16 @@ already cleared by an earlier record of the same index, and even a record a cycl
 slice per cycle. Records now bypass the word slots: the log alternates between its two macros and is read two
 records a cycle, each bank queues the records for it and the set bits found, and a bank takes a replay op
 ahead of an event. An event appends its record only where it sets a clear bit (section Tracking). The log
-then wraps only after 512 events that set clear bits in one window.
+then wraps only after more than 512 events that set clear bits in one window.
 
 The removal check of ``trst_n`` against ``tck`` stays cut. Its reason is the condition of the integration
 notes, that ``trst_n`` rises at least half a ``tck`` period before the first rising ``tck`` edge at which
 ``tms`` is 0.
 
 The goals of release 1.6 are the sign-off's slack of +10 ps at SS and +5 ps at FF in every mode, the locked
-limits, and the locked goal ``bench_replay_entries_per_slice_cycle`` of at least 0.99. The power at the workload is measured over a replay that now runs faster than 1.4's,
-so it is not held to 1.4's figure, and the locked static IR limit at that power bounds it.
+limits, and the locked goal ``bench_replay_entries_per_slice_cycle`` of at least 0.99. The power at the
+workload is measured over a replay that now runs faster than 1.4's, so it is not held to 1.4's figure, and the
+locked static IR limit at that power bounds it.
 
 
 Sizes and margins
