@@ -935,27 +935,30 @@ diff -ruN a/rtl/fme_slice.sv b/rtl/fme_slice.sv
        .result_word   (bank_result_word[b]),
        .result_bits   (bank_result_bits[b]),
        .bist_bus      (bist_bus),
-@@ -165,10 +178,41 @@
+@@ -165,10 +178,46 @@
      .bist_fail     (bist_fail[BANKS +: CMACROS])
    );
  
-+  // An event appends its record when its bank has merged it, three cycles after dispatch, and only if it
++  // An event appends its record once its bank has merged it, four cycles after dispatch, and only if it
 +  // set a clear bit: an event on a set bit adds nothing that the bit's earlier record or the running
-+  // pass does not ship. The stop marker takes the same three cycles, so the held tail still follows
-+  // every event dispatched before it.
++  // pass does not ship. The bank's answer is registered before it reaches the log. The stop marker
++  // takes the same four cycles, so the held tail still follows every event dispatched before it.
 +  logic [2:0]        append_q;
-+  logic [2:0]        marker_q;
-+  logic [LI_W-1:0]   append_index_q [3];
-+  logic [1:0]        append_op_q [3];
++  logic              append_new;
++  logic [3:0]        marker_q;
++  logic [LI_W-1:0]   append_index_q [4];
++  logic [1:0]        append_op_q [4];
 +  logic [BANK_W-1:0] append_bank_q [3];
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      append_q <= '0;
++      append_new <= 1'b0;
 +      marker_q <= '0;
 +    end else begin
 +      append_q <= {append_q[1:0], dispatched && head_track};
-+      marker_q <= {marker_q[1:0], marker};
++      append_new <= append_q[2] && event_new[append_bank_q[2]];
++      marker_q <= {marker_q[2:0], marker};
 +    end
 +  end
 +
@@ -963,9 +966,11 @@ diff -ruN a/rtl/fme_slice.sv b/rtl/fme_slice.sv
 +    append_index_q[0] <= head_index;
 +    append_op_q[0] <= head_op;
 +    append_bank_q[0] <= head_bank;
-+    for (int k = 1; k < 3; k++) begin
++    for (int k = 1; k < 4; k++) begin
 +      append_index_q[k] <= append_index_q[k - 1];
 +      append_op_q[k] <= append_op_q[k - 1];
++    end
++    for (int k = 1; k < 3; k++) begin
 +      append_bank_q[k] <= append_bank_q[k - 1];
 +    end
 +  end
@@ -980,23 +985,23 @@ diff -ruN a/rtl/fme_slice.sv b/rtl/fme_slice.sv
    logic            reader_busy;
  
    fme_change_log #(
-@@ -178,11 +222,11 @@
+@@ -178,11 +227,11 @@
      .clk          (clk),
      .rst_n        (rst_n),
      .scan_en      (scan_en),
 -    .append_valid (dispatched),
 -    .append_index ({head_index, SLICE_BITS}),
 -    .append_op    (head_op),
-+    .append_valid (append_q[2] && event_new[append_bank_q[2]]),
-+    .append_index ({append_index_q[2], SLICE_BITS}),
-+    .append_op    (append_op_q[2]),
++    .append_valid (append_new),
++    .append_index ({append_index_q[3], SLICE_BITS}),
++    .append_op    (append_op_q[3]),
      .epoch        (epoch),
 -    .marker       (marker),
-+    .marker       (marker_q[2]),
++    .marker       (marker_q[3]),
      .pass_start   (pass_start),
      .replay_start (replay_start),
      .replay_end   (replay_end),
-@@ -218,6 +262,8 @@
+@@ -218,6 +267,8 @@
      .harvest_grant     (harvest_grant),
      .bank_result_valid (bank_result_valid),
      .bank_result_any   (bank_result_any),
