@@ -282,10 +282,10 @@ Slice input
 Each slice takes every broadcast beat that carries its own event or a stop marker into its input queue of 16
 entries. An event leaves the queue when its bank accepts its set op and its cache macro's write queue has
 room. In that cycle its cache write enters the write queue. Three cycles later the bank merges the set op,
-and if it found the bit clear, the event's record is appended to the change log unless the slice's log tail
-is held. A record is therefore never appended before its set op is in the bank, so every record that lies
-before a pass's window start belongs to a set that the pass will see. Three cycles after the stop marker
-leaves the queue, the slice holds its log tail.
+and a register takes whether it found the bit clear. If it did, the event's record is appended to the change
+log in the next cycle, unless the slice's log tail is held. A record is therefore never appended before its
+set op is in the bank, so every record that lies before a pass's window start belongs to a set that the pass
+will see. Four cycles after the stop marker leaves the queue, the slice holds its log tail.
 
 Bitmap bank
 -----------
@@ -542,7 +542,7 @@ Writing 1 to ``CONTROL.track_enable`` starts tracking. From then on, every accep
 bitmap and writes its cache slot. An event that finds its bit clear also appends a log record with the current
 epoch, unless the slice's tail is held. One that finds its bit set appends none, because the bit's earlier
 record, or the pass that will still harvest it, ships the entry. The bank finds the bit's state three cycles
-after the event leaves the input queue, and the record is appended then. An event accepted while tracking
+after the event leaves the input queue, and the record is appended a cycle later. An event accepted while tracking
 is off writes its cache slot alone, so a bit that was set earlier never harvests a word older than that
 event. An accepted event reaches the harvester within 6
 cycles when its bank is free (section Sizes and margins).
@@ -568,7 +568,7 @@ Stop and replay
 
 ``COMMAND.stop`` in the tracking phase takes effect at once. During a pass it takes effect when the pass
 ends, and the phase shows a pending stop meanwhile. When the stop takes effect, the intake sends the stop
-marker, and each slice holds its tail three cycles after the marker leaves its input queue, as the records
+marker, and each slice holds its tail four cycles after the marker leaves its input queue, as the records
 of the events ahead of it are appended (stop drain). Every event accepted before the stop took effect that
 set a clear bit is therefore in the log, even one still queued in a slice.
 
