@@ -473,6 +473,55 @@ be started again.
 Release 1.4 corrects all four cases by a metal-only ECO on the routed layout of release 1.3. The outcomes are
 specified in Myeik-FME interface, sections Phases and commands, Protocol and Collisions.
 
+Releases 1.0 to 1.5: stale entries after tracking is cleared, and four more cases
+----------------------------------------------------------------------------------
+
+Blocks of releases 1.0 to 1.5 depart from Myeik-FME interface in the cases below. The first arises in an
+ordinary restart of a migration. The second and third need a memory that breaks the channel's rules, and the
+fourth and fifth a read in the few cycles around a core reset.
+
+.. list-table:: Releases 1.0 to 1.5, departures from the interface
+   :header-rows: 1
+   :widths: 16 30 28 26
+
+   * - Case
+     - Reached when
+     - The host reads
+     - Effect
+   * - Event with tracking off
+     - an entry's bit is set while ``CONTROL`` is 1, ``CONTROL`` is written 0, and an event for the entry is
+       taken before ``CONTROL`` is written 1 again
+     - nothing unusual
+     - the next pass or replay ships the entry's older word and clears its bit, so no later harvest ships the
+       entry
+   * - Early response
+     - the memory answers a tag in the cycle before the block's request for it reaches the pins
+     - ``DROP_COUNT`` and ``MISS_COUNT`` one higher
+     - the response is taken as a wrong-index answer, or as the answer if it carries the requested index
+   * - Unowed credits
+     - the memory pulses ``ftm_req_credit`` while it owes no credit, in the cycles before requests reach the
+       pins
+     - nothing unusual
+     - up to three requests more than 16 leave before a credit is owed
+   * - Read at a core reset
+     - a core register read is taken in the core cycle in which ``rst_n`` falls
+     - ``reg_rdata`` 0, or a mix of the register's bits and 0, with ``STATUS.refused`` clear
+     - the read returns a value that the register never held
+   * - BIST result at a core reset
+     - ``MBIST_STATUS`` is read within five ``tck`` cycles after ``rst_n`` falls, after a finished run
+     - done 1 with the result fields 0 or a mix of the run's result and 0
+     - the result read is wrong
+
+A host avoids the first case by never writing ``CONTROL`` to 1 after it was cleared without a core reset or a
+memory BIST run between, each of which clears every bit and cache slot. A migration that is aborted or that
+completes is therefore followed by one of the two before the next one starts. A memory that answers each
+request exactly once after it and returns only the credits it owes never meets the second and third cases.
+For the fourth, the host keeps to the check of ``STATUS`` after each core register read that is given above
+for the read across a core reset. For the fifth, it reads ``MBIST_STATUS`` again after a core reset, and
+takes the result only when two reads agree.
+
+Release 1.6 corrects all five cases in its RTL (Myeik-FME specification, section Release 1.6).
+
 
 Status
 ======
