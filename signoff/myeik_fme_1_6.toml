@@ -102,7 +102,22 @@ reason = "1149.1 clears the TAP state and instruction registers asynchronously; 
 scheme = "other"
 modes = ["func", "mbist"]
 from = ["rst_n"]
-reason = "the core reset asserted at its pin clears its synchronizer at once, which drives the synchronous resets of every core flop; a flop that samples the edge settles in reset, because the reset stays asserted for at least two more clock edges, and the release is synchronous"
+to = ["u_phase_ctrl.cross_ack"]
+reason = "the core reset clears the acknowledge through its synchronizer, which the register port reads through two stages; an access taken in the clk cycle in which the reset arrives can still raise it for one cycle while core_ready reads 1, and the port then returns cross_rdata, whose enable and data the reset does not reach, so the answer is the value read before the reset"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["rst_n"]
+to = ["u_mbist_ctrl.busy", "u_mbist_ctrl.done", "u_mbist_ctrl.refused", "u_mbist_ctrl.fail", "u_mbist_ctrl.first_fail", "u_mbist_ctrl.cycles"]
+reason = "the core reset clears the BIST status and result together; the TAP reads the levels through its synchronizers and loads the result once, as the synchronized done rises, so until the synchronizers take the cleared levels it shows the last finished run, and then busy, done and refused 0"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["rst_n"]
+to = ["g_slice*", "u_egress.*", "u_intake.*", "u_rob.*", "u_phase_ctrl.bist_active_q", "u_phase_ctrl.drop_count", "u_phase_ctrl.epoch", "u_phase_ctrl.event_count", "u_phase_ctrl.flush_req", "u_phase_ctrl.held_armed", "u_phase_ctrl.held_q", "u_phase_ctrl.miss_count", "u_phase_ctrl.pass_count", "u_phase_ctrl.pass_start", "u_phase_ctrl.phase", "u_phase_ctrl.replay_count", "u_phase_ctrl.replay_end", "u_phase_ctrl.replay_start", "u_phase_ctrl.settle", "u_phase_ctrl.ship_count", "u_phase_ctrl.step", "u_phase_ctrl.stop_mark", "u_phase_ctrl.track_enable", "u_phase_ctrl.u_req_sync.meta", "u_phase_ctrl.wrapped_last", "u_mbist_ctrl.active", "u_mbist_ctrl.address", "u_mbist_ctrl.bist_bus", "u_mbist_ctrl.drain", "u_mbist_ctrl.element", "u_mbist_ctrl.group_select", "u_mbist_ctrl.run_cycles", "u_mbist_ctrl.run_fail", "u_mbist_ctrl.run_first_fail", "u_mbist_ctrl.second", "u_mbist_ctrl.state", "u_mbist_ctrl.zeroing"]
+reason = "the core reset asserted at its pin clears its synchronizer at once, which drives the synchronous resets of these core flops; a flop that samples the edge settles in reset, because the reset stays asserted for at least two more clock edges, and the release is synchronous; no other clock reads these flops"
 
 [[crossing]]
 scheme = "synchroniser"
