@@ -94,6 +94,26 @@ myeik_fme_1_5,setup_slack_ns,0.017804
 myeik_fme_1_5,synth_cells,82321
 myeik_fme_1_5,timed_endpoints,223818
 myeik_fme_1_5,wire_length_um,1.0224e+06
+myeik_fme_1_6,bench_cycles,9571
+myeik_fme_1_6,bench_entries_per_slice_cycle,1
+myeik_fme_1_6,bench_events_per_cycle,1
+myeik_fme_1_6,bench_mbist_cycles,12806
+myeik_fme_1_6,bench_peak_end_ns,4398.08
+myeik_fme_1_6,bench_peak_start_ns,4222.72
+myeik_fme_1_6,bench_replay_entries_per_slice_cycle,1
+myeik_fme_1_6,cell_area_um2,18206
+myeik_fme_1_6,core_area_um2,65960.4
+myeik_fme_1_6,die_area_um2,68259.6
+myeik_fme_1_6,excepted_endpoints,6794
+myeik_fme_1_6,exceptions,27
+myeik_fme_1_6,hold_slack_ns,0.000665
+myeik_fme_1_6,max_delays_ns,24.64
+myeik_fme_1_6,period_ns,0.64
+myeik_fme_1_6,power_mw,119.991
+myeik_fme_1_6,setup_slack_ns,0.003783
+myeik_fme_1_6,synth_cells,92206
+myeik_fme_1_6,timed_endpoints,240618
+myeik_fme_1_6,wire_length_um,1.14031e+06
 myeik_fme_eco1,bench_cycles,10777
 myeik_fme_eco1,bench_entries_per_slice_cycle,1
 myeik_fme_eco1,bench_events_per_cycle,1
