@@ -60,6 +60,8 @@ Run                        Stage reached  WNS   TNS     Hold  Overflow  DRC  Are
 `respin_01`_, trial E      GDS            +12   0       +5    0         0    42,527      94,860
 `respin_01`_, trial F      GDS            +3    0       +4    0         0    42,429      94,365
 `respin_01`_, trial H      GDS            +10   0       +6    0         0    42,473      94,580
+`release16_01`_, layout B  5_4 area       +7    0       +7    0         -    -           107,085
+`signoff_10`_              SIGNOFF OPEN   +4    0       +1    0         0    44,260      107,970
 =========================  =============  ====  ======  ====  ========  ===  ==========  =======
 
 Area is the cells' and the macros' area by Liberty. The worst slack of synthesis is
@@ -96,7 +98,10 @@ check and `respin_01`_ records the trial layouts, whose slack and hold are the f
 corners in one session, and whose cells include the spares; `ci_06`_ gives the wall time of ``make ci``
 after 1.5's first flow, still on release 1.4; `records_06`_ holds the test records and `handoff_06`_ the
 hand-off views and the spare list of trial H's layout. For release 1.6, `bench_07`_ records the bench runs of
-its faults, the rate of a replay and the bench brought to 1.6's rule on log records.
+its faults, the rate of a replay and the bench brought to 1.6's rule on log records, and `release16_01`_ the
+versions of the replay from the log and the layout whose timing led to its last RTL change; layout B's slack
+and hold are the flow's after its routed repair, and its cells those of global route. `signoff_10`_ is 1.6's
+whole sign-off, whose slack and hold are the sign-off's.
 
 .. _signoff_01: signoff_01.rst
 .. _signoff_02: signoff_02.rst
@@ -156,3 +161,5 @@ its faults, the rate of a replay and the bench brought to 1.6's rule on log reco
 .. _records_06: records_06.rst
 .. _handoff_06: handoff_06.rst
 .. _bench_07: bench_07.rst
+.. _release16_01: release16_01.rst
+.. _signoff_10: signoff_10.rst

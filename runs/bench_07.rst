@@ -218,15 +218,23 @@ same. Further seeds on 1.6 (``replay`` 2, 3, 5 and 7, ``workload`` 2 and 3, seed
 ``starvation``, ``resets``, ``registers``, ``phase_end``, ``bist`` and ``crossings``, and seed 3 of
 ``collisions``) passed, each ``replay`` with ``PHASE`` 00000201 after its wrapped log.
 
+Results on the release's RTL
+----------------------------
+
+The RTL patch of acb5db9, which registers the bank's answer and appends a record four cycles after dispatch,
+is the release's. With it and this bench patch every run passed in the simulator, ``make
+release16-bench-cases`` gave the two lines above, and the workload's replay figure was 0.9952. The sign-off's
+own bench run of the same source, in ``make ci-function-16`` and in the whole sign-off run ``signoff_10``,
+passed 17 of 17 items and read ``bench_replay_entries_per_slice_cycle`` 1.0000 (432 entries in a window of
+216 cycles); its coverage check passed 3 of 3 items and its mutant check 29 of 30 and 18 of 20.
+
 Not checked
 -----------
 
-* The sign-off's design, bench and coverage checks were not run, so the 40 s limit was not judged by the
-  sign-off's own measurement. The bench still has 12 plusargs entries and reads no net inside the design.
-* The runs were made on the RTL only, not on a netlist, with two slices as built. The mutant check was not run.
-* The activity and power of 1.6's layout were not made again with this patch's workload, whose pass fetches
-  90 more entries and whose peak window starts 112 ns later. Its replay figure in the sign-off's own bench run
-  was not measured again.
+* Before the release's RTL the sign-off's design, bench and coverage checks were not run. The bench still has
+  12 plusargs entries and reads no net inside the design.
+* The runs of this record were made on the RTL only, with two slices as built; the netlist runs are those of
+  ``signoff_10``.
 * The model cannot place a pass's scan in time, so events during a pass on bits set before it, or set earlier
   in it, count as uncertain. The wrapped flag of ``workload``'s replay is therefore not judged, as it was not
   before.
