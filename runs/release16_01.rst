@@ -65,7 +65,16 @@ came from the bank's merge stage through the OR of the merged word into the log'
 enables, while the macro clocks lead their registers by about 20 ps. Step 4 registers the bank's answer, so
 the append starts from a flop, and the layout was stopped at the area recovery.
 
-The layout of step 4 is the one that the whole sign-off builds from a clean checkout (``signoff_10``).
+Layout C, on step 4's RTL, is the one that the whole sign-off built (``signoff_10``, ``6_final.def``
+``c9d0073fbd679616``). The flow read +0.1 ps at SS at the clock tree stage and -0.2 ps at global route, and the
+routed repair ended at +3.6 ps at SS and +1.4 ps at FF, against the aims of +10 ps and +6 ps; area recovery
+left +3.0 ps. Its final port check a corner a session (``make release16-port-check``) read the event bus at
++3.6 ps of setup at ``pin_data[2]`` and +1.9 ps of hold at ``pin_data[13]``, the only class under its aims of
+10 ps and 5 ps; 1.5's trial H kept 16.2 ps and 8.9 ps there. The layout holds 107,970 cells and 18,206.0 um2
+of cells. The cause is traced in ``signoff_10``: the bus's pin registers sit on a cascaded clock leaf, early
+at SS and late at FF against the mean of the port registers, and the hold buffers of the worst bits take
+their setup. A second run of the same layout in the working tree was stopped in its routed repair when the
+machine's memory ran short beside the clone's build.
 
 Not run: layouts of steps 1 and 2 to the end, the four-slice build beyond synthesis (step 3's RTL
 synthesized with ``SLICES=4``), and the power of any layout before the sign-off's.
