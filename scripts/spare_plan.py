@@ -385,6 +385,11 @@ def main():
     edits = []
     clusters = []
 
+    def spread_of(placed):
+        cx = sum(p[2] + p[6] / 2 for p in placed) / len(placed)
+        cy = sum(p[3] + rows.height / 2 for p in placed) / len(placed)
+        return max(abs(p[2] + p[6] / 2 - cx) + abs(p[3] + rows.height / 2 - cy) for p in placed)
+
     def place_cluster(number, unit, centre):
         prefix = f'spare_c{number:02d}'
         cells = []
@@ -435,7 +440,11 @@ def main():
                     break
                 x, y, orient, covered = spot
                 placed.append((name, master, x, y, orient, covered, width))
-            if len(placed) == len(order):
+            # The spare check measures each cell from the centroid of the
+            # cells as placed, which can lie farther from a cell than the
+            # goal does; a cluster that spreads past the radius from it goes
+            # to a point with more room.
+            if len(placed) == len(order) and spread_of(placed) <= reach:
                 break
             rows.free.update(saved)
             rows.taken = taken
