@@ -54,7 +54,11 @@ R15_CTS_SCRIPT = flow/release15/cts.tcl flow/release15/macro_clock.tcl flow/rele
 R15_LAYOUT = $(MAKE) LAYOUT_DIR=$(R15_LAYOUT_DIR) DESIGN_JSON=$(R15_DESIGN_JSON) SYNTH_DIR=$(R15_SYNTH_DIR) \
 	FLOW_SETTINGS="$(R15_SETTINGS)" FLOW_HOOKS=$(R15_HOOKS) FLOW_DATA="$(R15_DATA)" \
 	CTS_SCRIPT="$(R15_CTS_SCRIPT)" CTS_INPUT=4_1_spares TIMING_ECO_SCRIPT="$(R12_ECO_SCRIPT)" \
-	FINISH_INPUT=5_5_hold R12_ACTIVITY=$(R15_ACTIVITY) SPARE_LEAF_CHECK="$(R15_LEAF_CHECK)"
+	FINISH_INPUT=$(R15_FINISH_INPUT) R12_ACTIVITY=$(R15_ACTIVITY) SPARE_LEAF_CHECK="$(R15_LEAF_CHECK)"
+# a later release may add a stage of its own after hold buffer removal,
+# ahead of the finishing stage (release16.mk)
+R15_PORT_TRIM ?=
+R15_FINISH_INPUT = $(if $(R15_PORT_TRIM),5_6_ports,5_5_hold)
 R15_STAGE ?= gds
 R15_PICTURE ?= doc/layout_1_5.png
 R15_LEAF_CHECK = $(PYTHON) scripts/check_spares.py --table $(R13_TABLE) --lef $(SC_LEFS) --clock-leaves clk \
@@ -98,6 +102,15 @@ $(R15_LAYOUT_DIR)/5_4_area.odb: $(R15_LAYOUT_DIR)/area.sum $(R15_LAYOUT_DIR)/5_3
 $(R15_LAYOUT_DIR)/5_5_hold.odb: override THREADS = $(ROUTE_THREADS)
 $(R15_LAYOUT_DIR)/5_5_hold.odb: $(R15_LAYOUT_DIR)/hold.sum $(R15_LAYOUT_DIR)/5_4_area.odb
 	$(LAYOUT) -log $(R15_LAYOUT_DIR)/5_5_hold.log flow/release15/hold.tcl
+
+ifneq ($(R15_PORT_TRIM),)
+$(eval $(call content_sum,ports,$(LAYOUT_LATE) $(R15_PORT_TRIM) flow/release15/routed_edits.tcl \
+	flow/release15/ports.tcl flow/release12/port_balance.tcl flow/release12/port_check.tcl $(call hooks,ports)))
+
+$(R15_LAYOUT_DIR)/5_6_ports.odb: override THREADS = $(ROUTE_THREADS)
+$(R15_LAYOUT_DIR)/5_6_ports.odb: $(R15_LAYOUT_DIR)/ports.sum $(R15_LAYOUT_DIR)/5_5_hold.odb
+	$(LAYOUT) -log $(R15_LAYOUT_DIR)/5_6_ports.log $(R15_PORT_TRIM)
+endif
 
 # the hold buffers that global route foretells (section Release 1.5, Hold
 # aims)
