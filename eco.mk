@@ -70,8 +70,9 @@ else ifeq ($(RELEASE),1.6)
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_1_6.toml
 FINAL_DIR := build/release16/layout
 CURRENT_DESIGN_JSON = build/release16/source/design.json
-# release 1.4's layout is the start of the frozen table
-RELEASE_TARGET = release14 release16
+# the frozen table starts from release 1.4's floorplan in signoff/frozen, so
+# that 1.6 lays out no earlier release
+RELEASE_TARGET = release16
 SCAN_LISTING = doc/scan_chains_1_6.rst
 SCAN_SPARES = --spares spare_
 else

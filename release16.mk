@@ -63,3 +63,12 @@ release16 release16-stage release16-activity release16-all release16-spares rele
 release16-equiv release16-picture release16-hold-buffers release16-tree release16-power release16-projection:
 	$(MAKE) $(patsubst release16%,release15%,$@) $(R16_AS_R15)
 
+# 1.6 keeps 1.4's outline, ports, pins and pin order, against the floorplan of
+# 1.4's final layout in signoff/frozen (scripts/abstract_def.py), which this
+# target writes again from that layout (make release14 builds it). The
+# layout of 1.6 does not build 1.4's.
+.PHONY: abstract-1-4
+abstract-1-4:
+	@$(call require,$(R14_LAYOUT_DIR)/6_final.def)
+	$(PYTHON) scripts/abstract_def.py $(R14_LAYOUT_DIR)/6_final.def signoff/frozen/release_1_4.def \
+		--name "release 1.4's final layout" --macro fakeram --macro fakeregfile

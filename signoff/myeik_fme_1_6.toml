@@ -11,9 +11,11 @@ synth = "build/release16/synth/myeik_fme.v"
 def = "build/release16/layout/6_final.def"
 gds = "build/release16/layout/6_final.gds"
 
-# The abstract of release 1.4 stands. The base layers are new.
+# The abstract of release 1.4 stands: its floorplan, written from 1.4's final
+# layout by scripts/abstract_def.py (make abstract-1-4). The base layers are
+# new.
 [frozen]
-start = "build/release14/layout/6_final.def"
+start = "signoff/frozen/release_1_4.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # the release's own goals, set before its sign-off run
