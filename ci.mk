@@ -8,13 +8,15 @@ EQUIV_LAYOUT_STAGES = 3_place 6_final
 .PHONY: ci ci-release ci-function ci-flow ci-floorplan ci-equiv ci-early flow-check flow-check-case \
 	ci-source ci-first ci-after-flow ci-flow-checks ci-flow-check-place ci-flow-check-final
 
-# CI serves a release: 1.4, release 1.2's flow at full size to GDS, the
-# spare cells of 1.3 in its routed layout, then 1.4's metal-only ECO on 1.3's
-# routed layout; or 1.5 (CI_RELEASE=1.5), its new base layout to GDS. The
-# flows of 1.0 and of the ECO of release 1.1 are left to make gds and make
-# eco.
-CI_RELEASE ?= 1.4
-ifeq ($(CI_RELEASE),1.5)
+# CI serves a release: 1.6, the default, its layout by release 1.5's flow to
+# GDS, which runs as 1.5's with 1.6's variables (release16.mk); 1.5
+# (CI_RELEASE=1.5), its own layout to GDS; or 1.4, release 1.2's flow at full
+# size to GDS, the spare cells of 1.3 in its routed layout, then 1.4's
+# metal-only ECO on 1.3's routed layout. The flows of 1.0 and of the ECO of
+# release 1.1 are left to make gds and make eco.
+CI_RELEASE ?= 1.6
+CI_RELEASE_VARS = $(if $(filter 1.6,$(CI_RELEASE)),$(R16_AS_R15))
+ifneq ($(filter 1.5 1.6,$(CI_RELEASE)),)
 CI_FIRST_RELEASE =
 CI_AFTER_RELEASE = release15-spares release15-port-check ci-spare-check-case ci-spare-clock-case
 CI_LAYOUT = $(R15_LAYOUT)
@@ -27,7 +29,7 @@ CI_FINAL_DIR = $(R14_LAYOUT_DIR)
 endif
 
 ci:
-	$(MAKE) ci-release RELEASE=$(CI_RELEASE)
+	$(MAKE) ci-release RELEASE=$(CI_RELEASE) $(CI_RELEASE_VARS)
 	@echo "ci: every check passed"
 
 # Three steps. The patched source comes first, since every later step reads
@@ -45,8 +47,8 @@ ci-release:
 
 ci-source: $(CURRENT_DESIGN_JSON) release14-source release16-source
 
-ci-first: ci-function ci-function-16 ci-flow equiv-case bench-case ci-bench-cases release14-bench-cases \
-	release16-bench-cases $(CI_FIRST_RELEASE) \
+ci-first: ci-function $(if $(filter 1.6,$(CI_RELEASE)),,ci-function-16) ci-flow equiv-case bench-case \
+	ci-bench-cases release14-bench-cases release16-bench-cases $(CI_FIRST_RELEASE) \
 	check-floorplan-case flow-check-case pin-table-case x-after-reset-case chains-case vt-mix-case \
 	layout-figures-case macro-power-case mutant-proofs mutant-proofs-case
 
@@ -58,7 +60,8 @@ ci-function:
 	mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
 
-# release 1.6's source, its bench with the replay figure, and its coverage
+# release 1.6's source, its bench with the replay figure, and its coverage,
+# where CI serves an earlier release
 .PHONY: ci-function-16
 ci-function-16:
 	mkdir -p $(CI_DIR)
@@ -70,10 +73,10 @@ ci-function-16:
 # 1.3, its finishing stage and GDS, and 1.4's ECO and finishing stage. 1.4's
 # GDS, spare list and check and port check run after this, beside the checks
 # of the layout.
-# Release 1.5's layout to GDS on the thread counts of make release15; its
-# spare check and port check run after this.
+# Release 1.5's or 1.6's layout to GDS on the thread counts of make
+# release15; its spare check and port check run after this.
 ci-flow:
-ifeq ($(CI_RELEASE),1.5)
+ifneq ($(filter 1.5 1.6,$(CI_RELEASE)),)
 	$(MAKE) -j1 release15-stage R15_STAGE=gds
 else
 	$(MAKE) -j1 release12-stage R12_STAGE=finish
@@ -81,8 +84,8 @@ else
 		$(R13_LAYOUT_DIR)/6_final.gds $(R14_LAYOUT_DIR)/6_final.odb
 endif
 
-# The spare check must fail on a layout without spares: 1.5's stitched
-# placement, before the spare stage.
+# The spare check must fail on a layout without spares: 1.5's or 1.6's
+# stitched placement, before the spare stage.
 .PHONY: ci-spare-check-case
 ci-spare-check-case:
 	mkdir -p $(CI_DIR)
@@ -91,7 +94,8 @@ ci-spare-check-case:
 	cat $(CI_DIR)/spare_check_case.log
 
 # The spare check must fail on a spare register clocked behind a gate
-# (release15.mk), after the spare check of 1.5, which reads the same DEF.
+# (release15.mk), after the spare check of 1.5 or 1.6, which reads the same
+# DEF.
 .PHONY: ci-spare-clock-case
 ci-spare-clock-case: release15-spares
 	$(MAKE) -j1 spare-clock-case
@@ -119,11 +123,12 @@ ci-flow-check-final:
 ci-floorplan:
 	$(CI_LAYOUT) -j1 check-floorplan
 
-# Proofs: 1.2's synthesized and placed netlists against 1.1's patched RTL,
-# and 1.4's synthesis and final netlist against 1.4's. The layout is built by
-# then, so the proofs name no layout target.
+# Proofs: for 1.5 and 1.6 the release's placed and final netlists against
+# its patched RTL; for 1.4, 1.2's synthesized and placed netlists against
+# 1.1's patched RTL, and 1.4's synthesis and final netlist against 1.4's. The
+# layout is built by then, so the proofs name no layout target.
 ci-equiv:
-ifeq ($(CI_RELEASE),1.5)
+ifneq ($(filter 1.5 1.6,$(CI_RELEASE)),)
 	$(MAKE) -j1 release15-equiv
 else
 	rm -rf $(R12_DIR)/equiv/3_place
@@ -175,9 +180,11 @@ flow-check-case:
 # of the current RTL file, and the run named beside it must end in a fail.
 # The cases run on the source of the current release. From 1.1 on one case
 # takes the phase controller back to 1.0's ends, where the run control_end
-# must fail; 1.4's controller takes a patch of its own.
-BENCH_CASES = bench_tap_status_early:bist bench_harvest_urgent_late:starvation
-ifneq ($(filter 1.4 1.5,$(RELEASE)),)
+# must fail; 1.4's controller takes a patch of its own, and 1.6's TAP, whose
+# result fields load as done rises, one of its own for the early status.
+BENCH_CASES = $(if $(filter 1.6,$(RELEASE)),bench_tap_status_early_1_6,bench_tap_status_early):bist \
+	bench_harvest_urgent_late:starvation
+ifneq ($(filter 1.4 1.5 1.6,$(RELEASE)),)
 BENCH_CASES += bench_control_at_end_1_0_on_1_4:control_end
 else ifneq ($(RELEASE),1.0)
 BENCH_CASES += bench_control_at_end_1_0:control_end
