@@ -48,13 +48,14 @@ release16-bench-old: $(R16_OLD_DESIGN_JSON)
 	$(MAKE) bench DESIGN_JSON=$(R16_OLD_DESIGN_JSON) BENCH_DIR=$(R16_DIR)/bench_1_4
 
 # The layout of 1.6 is release 1.5's: the same stages, settings and hooks,
-# run on 1.6's source in build/release16, with one stage more, the event bus
-# trim (flow/release16/ports.tcl), between hold buffer removal and the
-# finishing stage. Every release15-* target serves 1.6 as release16-*, for
+# run on 1.6's source in build/release16, with two stages more between hold
+# buffer removal and the finishing stage: the event bus trim
+# (flow/release16/ports.tcl) and the hold margin (flow/release16/margin.tcl). Every release15-* target serves 1.6 as release16-*, for
 # example release16-spares or release16-power.
 R16_LAYOUT_DIR = $(R16_DIR)/layout
 R16_AS_R15 = R15_DIR=$(R16_DIR) R15_PATCHES="$(R16_PATCHES)" R15_PICTURE=doc/layout_1_6.png \
-	R15_SETTINGS="$(R15_SETTINGS) flow/release16/settings.tcl" R15_PORT_TRIM=flow/release16/ports.tcl
+	R15_SETTINGS="$(R15_SETTINGS) flow/release16/settings.tcl" R15_PORT_TRIM=flow/release16/ports.tcl \
+	R15_HOLD_MARGIN="flow/release16/margin.tcl flow/release16/hold_reading.tcl"
 
 .PHONY: release16 release16-stage release16-activity release16-all release16-spares release16-port-check \
 	release16-equiv release16-picture release16-hold-buffers release16-tree release16-power release16-projection
