@@ -133,7 +133,9 @@ for {set round 1} {$round <= $margin_rounds} {incr round} {
         set name [get_full_name $clock_pin]
         # the raise of an earlier round stands, and this round's adds to it
         set gap [expr {$session - $slack + $margin_aim}]
-        dict incr raise $name 0
+        if {![dict exists $raise $name]} {
+            dict set raise $name 0.0
+        }
         dict set raise $name [expr {max([dict get $raise $name] + $gap, 0.0)}]
         foreach mode $reading_modes {
             set uncertainty [dict get $port_clock_uncertainty_ps $mode hold]
