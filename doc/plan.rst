@@ -1564,6 +1564,26 @@ records a cycle, each bank queues the records for it and the set bits found, and
 ahead of an event. An event appends its record only where it sets a clear bit (section Tracking). The log
 then wraps only after more than 512 events that set clear bits in one window.
 
+The layout adds one stage to release 1.5's flow, after hold buffer removal: the event bus trim. The event bus's
+pin registers stand at the west edge, far from the clock root, and their clock arrives early at SS and late at
+FF against the mean arrival that the port budgets count from, so each bit needs hold delay at FF whose delay
+at SS takes its setup. An RVT cell is about 2.5 times as slow at SS as at FF, an LVT cell 2.25 times and an
+SLVT buffer 2.15 times, derates included, so a bit whose cells are RVT pays the most setup for its hold. The
+stage gives each bit under the port check's aims of 10 ps of setup and 5 ps of hold, plus a guard of 1.5 ps,
+the buffers and delay cells of any drive and flavour that the flow allows that best raise the lesser margin,
+one or two cells at a time, timed in a session calibrated to the readings of one corner a session, and routes
+the changed nets again, in up to three rounds. The cell at each port stays a buffer, and delay cells stay out
+of SLVT.
+
+A second stage after it holds the release's hold goal as the sign-off reads it. The router's timer and the
+sign-off's part by a few picoseconds of hold on some ends, among them port paths whose budget counts from
+another reference register in a session of both corners, so OpenROAD's timer reads hold at FF on its own
+extraction of the layout, one mode a session, and each end under 6 ps gets a hold uncertainty at its clock
+pin that brings the router's reading to it; a hold repair at a margin of 0 then pads those ends alone.
+
+The frozen table compares the final layout with 1.4's floorplan (die, rows, tracks, macros and pins), written
+from 1.4's final layout and committed, so that 1.6's build lays out no earlier release.
+
 The removal check of ``trst_n`` against ``tck`` stays cut. Its reason is the condition of the integration
 notes, that ``trst_n`` rises at least half a ``tck`` period before the first rising ``tck`` edge at which
 ``tms`` is 0.
