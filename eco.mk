@@ -14,10 +14,10 @@ ECO_BASE = $(LAYOUT_DIR)/6_final.odb
 # release, the newest whose release run passed: RELEASE=1.0 points them at the
 # base layout and its configuration, RELEASE=1.2 at the new layout of
 # release12.mk, RELEASE=1.3 at 1.2's layout with spare cells (release13.mk),
-# RELEASE=1.4, the default, at the metal-only ECO on 1.3's layout
-# (release14.mk), RELEASE=1.5 at the new base layout of release15.mk, and
-# RELEASE=1.6 at the same flow's layout of 1.6's source (release16.mk).
-RELEASE ?= 1.4
+# RELEASE=1.4 at the metal-only ECO on 1.3's layout (release14.mk),
+# RELEASE=1.5 at the new base layout of release15.mk, and RELEASE=1.6, the
+# default, at the same flow's layout of 1.6's source (release16.mk).
+RELEASE ?= 1.6
 SCAN_SPARES =
 SPARES_USED =
 ifeq ($(RELEASE),1.0)

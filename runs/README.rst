@@ -62,6 +62,11 @@ Run                        Stage reached  WNS   TNS     Hold  Overflow  DRC  Are
 `respin_01`_, trial H      GDS            +10   0       +6    0         0    42,473      94,580
 `release16_01`_, layout B  5_4 area       +7    0       +7    0         -    -           107,085
 `signoff_10`_              SIGNOFF OPEN   +4    0       +1    0         0    44,260      107,970
+`release16_02`_, trim      5_6 trial      +11   0       +6    -         0    -           -
+`release16_02`_, release   GDS            +12   0       +7    0         0    -           107,988
+`signoff_11`_              SIGNOFF FAIL   +12   0       +3    0         0    44,262      107,988
+`release16_02`_, margin    GDS            +12   0       +8    0         0    -           107,990
+`release_1_6`_, release    SIGNOFF PASS   +12   0       +6    0         0    44,262      107,990
 =========================  =============  ====  ======  ====  ========  ===  ==========  =======
 
 Area is the cells' and the macros' area by Liberty. The worst slack of synthesis is
@@ -101,7 +106,12 @@ hand-off views and the spare list of trial H's layout. For release 1.6, `bench_0
 its faults, the rate of a replay and the bench brought to 1.6's rule on log records, and `release16_01`_ the
 versions of the replay from the log and the layout whose timing led to its last RTL change; layout B's slack
 and hold are the flow's after its routed repair, and its cells those of global route. `signoff_10`_ is 1.6's
-whole sign-off, whose slack and hold are the sign-off's.
+whole sign-off, whose slack and hold are the sign-off's. `release16_02`_ traces the event bus window and
+records the trim stage, its trial on `signoff_10`_'s hold-stage database (the port check's figures), and the
+layouts of the release runs with the trim and then the hold margin stage (the flow's final readings, both
+corners in one session); `signoff_11`_ is the release run that failed on the hold goal, and `release_1_6`_
+the release run that passed, both with the sign-off's slack and hold; `records_07`_ and `handoff_07`_ hold
+the test records and the hand-off views of that layout.
 
 .. _signoff_01: signoff_01.rst
 .. _signoff_02: signoff_02.rst
@@ -163,3 +173,8 @@ whole sign-off, whose slack and hold are the sign-off's.
 .. _bench_07: bench_07.rst
 .. _release16_01: release16_01.rst
 .. _signoff_10: signoff_10.rst
+.. _release16_02: release16_02.rst
+.. _signoff_11: signoff_11.rst
+.. _release_1_6: release_1_6.rst
+.. _records_07: records_07.rst
+.. _handoff_07: handoff_07.rst
