@@ -11,9 +11,11 @@
 # Draw 105 (fme_phase_ctrl): the equivalence checker on the controller of the
 # patched source (tools/mutant_equiv.mk). The case is release 1.0's
 # controller, where the mutant must differ.
-# Draw 28 (fme_harvester): the mutant's lookup_valid is never 1 during a BIST
-# run or the zeroing, proved by PDR on the harvester of slice 1 with the phase
-# controller, the BIST controller and the slice's banks of the current source.
+# Draw 28 (fme_harvester), a survivor of release 1.4's draw, which 1.5 shares
+# (1.6's draw holds no mutant of that term): the mutant's lookup_valid is
+# never 1 during a BIST run or the zeroing, proved by PDR on the harvester of
+# slice 1 with the phase controller, the BIST controller and the slice's banks
+# of 1.4's source, whatever the release.
 # The original's term then equals the mutant's in every state that the core
 # reaches, so both cores run alike. The equivalence checker, given the same
 # units with the original and the mutant harvester, gave no answer after
@@ -67,7 +69,7 @@ mutant-97-case:
 	test "$$(cut -d' ' -f1 $(MUTANT_DIR)/97/case/ship_miter/status)" = FAIL
 	grep -q 'failed assertion' $(MUTANT_DIR)/97/case/checker.log
 
-MUTANT28_SOURCE = $(dir $(CURRENT_DESIGN_JSON))rtl
+MUTANT28_SOURCE = $(R14_SOURCE)/rtl
 MUTANT28_UNITS = fme_pkg.sv fme_sync.sv fme_phase_ctrl.sv fme_mbist_ctrl.sv fme_bitmap_bank.sv fme_harvester_ship.sv
 
 # $(1) folder, $(2) patch on the mutant for the case or empty
@@ -82,12 +84,12 @@ define mutant_28
 	grep -h 'failed assertion\|returned\|DONE' $(1)/checker.log | sed 's/^SBY *[0-9:]* //'
 endef
 
-mutant-28: $(CURRENT_DESIGN_JSON)
+mutant-28: $(R14_DESIGN_JSON)
 	$(call mutant_28,$(MUTANT28_DIR)/proof,)
 	test "$$(cat $(MUTANT28_DIR)/proof/status)" -eq 0
 	test "$$(cut -d' ' -f1 $(MUTANT28_DIR)/proof/draw28_core/status)" = PASS
 
-mutant-28-case: $(CURRENT_DESIGN_JSON)
+mutant-28-case: $(R14_DESIGN_JSON)
 	$(call mutant_28,$(MUTANT28_DIR)/case,tests/mutants/draw28_case.patch)
 	test "$$(cat $(MUTANT28_DIR)/case/status)" -ne 0
 	test "$$(cut -d' ' -f1 $(MUTANT28_DIR)/case/draw28_core/status)" = FAIL
