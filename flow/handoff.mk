@@ -77,3 +77,30 @@ handoff-case:
 		> $(HANDOFF_DIR)/check/case.log; test $$? -eq 1
 	cat $(HANDOFF_DIR)/check/case.log
 	grep -q '^FAIL evt_valid .* setup  rise' $(HANDOFF_DIR)/check/case.log
+
+# A probe of one input port's setup in the models against the layout
+# (flow/handoff_probe.tcl), in sessions of one corner: the layout's worst ends
+# from the port as the read-back times them, then without the block's
+# derates and without its case analysis, and the model written again with
+# every end from the port but the worst falling one cut by a false path, with
+# that one cut too, and with no cut but that end's setup check taken out, each
+# compared as the read-back compares. It prints what it finds and checks
+# nothing; it fails only where a session or the comparison does not run.
+PROBE_PORT ?= eg_tready
+PROBE_CORNER ?= slow
+.PHONY: handoff-probe
+handoff-probe: override THREADS = $(HANDOFF_THREADS)
+handoff-probe: LAYOUT_DIR = $(FINAL_DIR)
+handoff-probe:
+	@$(call require,$(FINAL_DIR)/6_final.odb $(HANDOFF_DIR)/$(DESIGN_NAME)_$(PROBE_CORNER).spef \
+		$(HANDOFF_DIR)/model_sdc/func.sdc $(HANDOFF_DIR)/check/timing_$(PROBE_CORNER).figures)
+	for variant in ends noderate nocase model; do \
+		HANDOFF_CORNER=$(PROBE_CORNER) PROBE_PORT=$(PROBE_PORT) PROBE_VARIANT=$$variant \
+			$(LAYOUT) -log $(HANDOFF_DIR)/check/probe_$$variant.log flow/handoff_probe.tcl || exit 1; \
+	done
+	for model in probe probe_all probe_disabled; do \
+		$(PYTHON) scripts/handoff_compare.py timing $(HANDOFF_DIR)/check/$${model}_$(PROBE_CORNER).lib \
+			$(HANDOFF_DIR)/check/timing_$(PROBE_CORNER).figures > $(HANDOFF_DIR)/check/$${model}_compare.log; \
+		grep -q '^[0-9]* figures, ' $(HANDOFF_DIR)/check/$${model}_compare.log || exit 1; \
+		echo "$$model:"; grep -E ' $(PROBE_PORT) |^[0-9]* figures' $(HANDOFF_DIR)/check/$${model}_compare.log; \
+	done
