@@ -111,7 +111,8 @@ records the trim stage, its trial on `signoff_10`_'s hold-stage database (the po
 layouts of the release runs with the trim and then the hold margin stage (the flow's final readings, both
 corners in one session); `signoff_11`_ is the release run that failed on the hold goal, and `release_1_6`_
 the release run that passed, both with the sign-off's slack and hold; `records_07`_ and `handoff_07`_ hold
-the test records and the hand-off views of that layout.
+the test records and the hand-off views of that layout. `handoff_08`_ traces the hand-off check's miss on
+``eg_tready`` to one scan flop's check in the model, and `ci_07`_ gives the wall time of ``make ci`` on 1.6.
 
 .. _signoff_01: signoff_01.rst
 .. _signoff_02: signoff_02.rst
@@ -178,3 +179,5 @@ the test records and the hand-off views of that layout.
 .. _release_1_6: release_1_6.rst
 .. _records_07: records_07.rst
 .. _handoff_07: handoff_07.rst
+.. _handoff_08: handoff_08.rst
+.. _ci_07: ci_07.rst
