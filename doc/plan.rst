@@ -1572,14 +1572,15 @@ SLVT buffer 2.15 times, derates included, so a bit whose cells are RVT pays the 
 stage gives each bit under the port check's aims of 10 ps of setup and 5 ps of hold, plus a guard of 1.5 ps,
 the buffers and delay cells of any drive and flavour that the flow allows that best raise the lesser margin,
 one or two cells at a time, timed in a session calibrated to the readings of one corner a session, and routes
-the changed nets again, in up to three rounds. The cell at each port stays a buffer, and delay cells stay out
-of SLVT.
+the changed nets again, in up to three rounds, ending at the first round that changes no cell. The cell at each
+port stays a buffer, and delay cells stay out of SLVT.
 
 A second stage after it holds the release's hold goal as the sign-off reads it. The router's timer and the
 sign-off's part by a few picoseconds of hold on some ends, among them port paths whose budget counts from
 another reference register in a session of both corners, so OpenROAD's timer reads hold at FF on its own
 extraction of the layout, one mode a session, and each end under 6 ps gets a hold uncertainty at its clock
-pin that brings the router's reading to it; a hold repair at a margin of 0 then pads those ends alone.
+pin that brings the router's reading to it; a hold repair at a margin of 0 then pads those ends alone, in up
+to three rounds, ending at the first round that adds no cell.
 
 The frozen table compares the final layout with 1.4's floorplan (die, rows, tracks, macros and pins), written
 from 1.4's final layout and committed, so that 1.6's build lays out no earlier release.

@@ -10,7 +10,9 @@
 # gets a hold uncertainty at its clock pin that brings this session's
 # reading to OpenROAD's less the aim, so that the hold repair, at a margin of
 # 0, pads those ends alone; the changed nets are routed again and the ends
-# read again, up to three rounds.
+# read again, up to three rounds. A round that adds, changes or moves no
+# cell leaves the layout as it was, so a reading after it would give the
+# same and ends the stage.
 set ::clock_tree_built 1
 set stage_input $::env(LAYOUT_DIR)/5_6_ports.odb
 source [file join [file dirname [file normalize [info script]]] .. setup.tcl]
@@ -154,9 +156,13 @@ for {set round 1} {$round <= $margin_rounds} {incr round} {
     set before [cell_snapshot]
     repair_hold 0.0
     set added 0
+    set changed 0
     foreach inst [$block getInsts] {
-        if {![dict exists $before [$inst getName]]} {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
             incr added
+        } elseif {[lrange [dict get $before $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            incr changed
         }
     }
     incr padded $added
@@ -164,6 +170,12 @@ for {set round 1} {$round <= $margin_rounds} {incr round} {
     puts $log "round $round: $raised clock pins raised, $added hold cells added and their nets routed"
     puts "margin: round $round, [dict size $short] ends under $margin_aim ps, $added hold cells added"
     file delete $base.spef
+    if {!$added && !$changed} {
+        dict for {end slack} $short {
+            puts $log "round $round: $end stays at $slack ps"
+        }
+        break
+    }
 }
 puts $log "hold margin: $padded hold cells added"
 close $log

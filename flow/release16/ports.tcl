@@ -13,7 +13,9 @@
 # raise the lesser of its two margins, one or two cells at a time, timed
 # exactly in a session whose event bus registers are calibrated to the
 # readings of a corner a session. Cells of other widths are legalized and
-# their nets are routed again, and the round is repeated on the new wires.
+# their nets are routed again, and the round is repeated on the new wires,
+# up to three rounds. A round that changes no cell leaves the layout as it
+# was, so a round after it would read the same and ends the trim.
 set ::clock_tree_built 1
 set stage_input $::env(LAYOUT_DIR)/5_5_hold.odb
 source [file join [file dirname [file normalize [info script]]] .. setup.tcl]
@@ -105,7 +107,8 @@ proc swap_to {inst master} {
 }
 
 # A round: the calibration on the wires as they stand, the trim of each end
-# under the aims, and the routing of the changed cells' nets.
+# under the aims, and the routing of the changed cells' nets. It returns the
+# number of cells changed.
 proc trim_round {round log} {
     set base $::layout_dir/5_6_ports_$round
     extract_layout
@@ -193,7 +196,7 @@ proc trim_round {round log} {
     set rerouted [route_edits $before {} $::layout_dir/5_6_ports_drc.rpt]
     puts $log "round $round: $rerouted nets routed again"
     file delete $base.spef
-    return $trimmed
+    return $swaps
 }
 
 # the change of one cell, or of two at once, that best raises the margin of
