@@ -112,7 +112,8 @@ layouts of the release runs with the trim and then the hold margin stage (the fl
 corners in one session); `signoff_11`_ is the release run that failed on the hold goal, and `release_1_6`_
 the release run that passed, both with the sign-off's slack and hold; `records_07`_ and `handoff_07`_ hold
 the test records and the hand-off views of that layout. `handoff_08`_ traces the hand-off check's miss on
-``eg_tready`` to one scan flop's check in the model, and `ci_07`_ gives the wall time of ``make ci`` on 1.6.
+``eg_tready`` to one scan flop's check in the model, `ci_07`_ gives the wall time of ``make ci`` on 1.6, and
+`rebuild_01`_ rebuilds releases 1.2 to 1.5 and 1.6's stages from the trim bit for bit after 1.6's release.
 
 .. _signoff_01: signoff_01.rst
 .. _signoff_02: signoff_02.rst
@@ -181,3 +182,4 @@ the test records and the hand-off views of that layout. `handoff_08`_ traces the
 .. _handoff_07: handoff_07.rst
 .. _handoff_08: handoff_08.rst
 .. _ci_07: ci_07.rst
+.. _rebuild_01: rebuild_01.rst
