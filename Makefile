@@ -76,6 +76,7 @@ include release14.mk
 include release15.mk
 include release16.mk
 include bench16.mk
+include release17.mk
 include bench14.mk
 include ci.mk
 include signoff.mk

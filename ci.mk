@@ -8,15 +8,16 @@ EQUIV_LAYOUT_STAGES = 3_place 6_final
 .PHONY: ci ci-release ci-function ci-flow ci-floorplan ci-equiv ci-early flow-check flow-check-case \
 	ci-source ci-first ci-after-flow ci-flow-checks ci-flow-check-place ci-flow-check-final
 
-# CI serves a release: 1.6, the default, its layout by release 1.5's flow to
-# GDS, which runs as 1.5's with 1.6's variables (release16.mk); 1.5
+# CI serves a release: 1.7, the default, or 1.6, its layout by release 1.5's
+# flow to GDS, which runs as 1.5's with the release's variables
+# (release17.mk, release16.mk); 1.5
 # (CI_RELEASE=1.5), its own layout to GDS; or 1.4, release 1.2's flow at full
 # size to GDS, the spare cells of 1.3 in its routed layout, then 1.4's
 # metal-only ECO on 1.3's routed layout. The flows of 1.0 and of the ECO of
 # release 1.1 are left to make gds and make eco.
-CI_RELEASE ?= 1.6
-CI_RELEASE_VARS = $(if $(filter 1.6,$(CI_RELEASE)),$(R16_AS_R15))
-ifneq ($(filter 1.5 1.6,$(CI_RELEASE)),)
+CI_RELEASE ?= 1.7
+CI_RELEASE_VARS = $(if $(filter 1.6,$(CI_RELEASE)),$(R16_AS_R15))$(if $(filter 1.7,$(CI_RELEASE)),$(R17_AS_R15))
+ifneq ($(filter 1.5 1.6 1.7,$(CI_RELEASE)),)
 CI_FIRST_RELEASE =
 CI_AFTER_RELEASE = release15-spares release15-port-check ci-spare-check-case ci-spare-clock-case
 CI_LAYOUT = $(R15_LAYOUT)
@@ -45,10 +46,10 @@ ci-release:
 	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-first
 	$(MAKE) -j$(CI_AFTER_JOBS) --output-sync=target ci-after-flow
 
-ci-source: $(CURRENT_DESIGN_JSON) release14-source release16-source
+ci-source: $(CURRENT_DESIGN_JSON) release14-source release16-source release17-source
 
-ci-first: ci-function $(if $(filter 1.6,$(CI_RELEASE)),,ci-function-16) ci-flow equiv-case bench-case \
-	ci-bench-cases release14-bench-cases release16-bench-cases $(CI_FIRST_RELEASE) \
+ci-first: ci-function $(if $(filter 1.7,$(CI_RELEASE)),,ci-function-17) ci-flow equiv-case bench-case \
+	ci-bench-cases release14-bench-cases release16-bench-cases release17-bench-cases $(CI_FIRST_RELEASE) \
 	check-floorplan-case flow-check-case pin-table-case x-after-reset-case chains-case vt-mix-case \
 	layout-figures-case macro-power-case mutant-proofs mutant-proofs-case
 
@@ -60,12 +61,12 @@ ci-function:
 	mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
 
-# release 1.6's source, its bench with the replay figure, and its coverage,
-# where CI serves an earlier release
-.PHONY: ci-function-16
-ci-function-16:
+# release 1.7's source, its bench and its coverage, where CI serves an
+# earlier release
+.PHONY: ci-function-17
+ci-function-17:
 	mkdir -p $(CI_DIR)
-	signoff run signoff/$(DESIGN_NAME)_1_6.toml --only lock,design,bench,coverage --out $(CI_DIR)/function_1_6
+	signoff run signoff/$(DESIGN_NAME)_1_7.toml --only lock,design,bench,coverage --out $(CI_DIR)/function_1_7
 
 # Release 1.4's layout on the thread counts of make release14, in the steps
 # of make release14 less those that no later stage reads: 1.2's layout to its
@@ -73,10 +74,10 @@ ci-function-16:
 # 1.3, its finishing stage and GDS, and 1.4's ECO and finishing stage. 1.4's
 # GDS, spare list and check and port check run after this, beside the checks
 # of the layout.
-# Release 1.5's or 1.6's layout to GDS on the thread counts of make
+# Release 1.5's, 1.6's or 1.7's layout to GDS on the thread counts of make
 # release15; its spare check and port check run after this.
 ci-flow:
-ifneq ($(filter 1.5 1.6,$(CI_RELEASE)),)
+ifneq ($(filter 1.5 1.6 1.7,$(CI_RELEASE)),)
 	$(MAKE) -j1 release15-stage R15_STAGE=gds
 else
 	$(MAKE) -j1 release12-stage R12_STAGE=finish
@@ -84,8 +85,8 @@ else
 		$(R13_LAYOUT_DIR)/6_final.gds $(R14_LAYOUT_DIR)/6_final.odb
 endif
 
-# The spare check must fail on a layout without spares: 1.5's or 1.6's
-# stitched placement, before the spare stage.
+# The spare check must fail on a layout without spares: the stitched
+# placement of 1.5, 1.6 or 1.7, before the spare stage.
 .PHONY: ci-spare-check-case
 ci-spare-check-case:
 	mkdir -p $(CI_DIR)
@@ -94,7 +95,7 @@ ci-spare-check-case:
 	cat $(CI_DIR)/spare_check_case.log
 
 # The spare check must fail on a spare register clocked behind a gate
-# (release15.mk), after the spare check of 1.5 or 1.6, which reads the same
+# (release15.mk), after the spare check of 1.5, 1.6 or 1.7, which reads the same
 # DEF.
 .PHONY: ci-spare-clock-case
 ci-spare-clock-case: release15-spares
@@ -123,12 +124,12 @@ ci-flow-check-final:
 ci-floorplan:
 	$(CI_LAYOUT) -j1 check-floorplan
 
-# Proofs: for 1.5 and 1.6 the release's placed and final netlists against
+# Proofs: for 1.5, 1.6 and 1.7 the release's placed and final netlists against
 # its patched RTL; for 1.4, 1.2's synthesized and placed netlists against
 # 1.1's patched RTL, and 1.4's synthesis and final netlist against 1.4's. The
 # layout is built by then, so the proofs name no layout target.
 ci-equiv:
-ifneq ($(filter 1.5 1.6,$(CI_RELEASE)),)
+ifneq ($(filter 1.5 1.6 1.7,$(CI_RELEASE)),)
 	$(MAKE) -j1 release15-equiv
 else
 	rm -rf $(R12_DIR)/equiv/3_place
@@ -180,11 +181,12 @@ flow-check-case:
 # of the current RTL file, and the run named beside it must end in a fail.
 # The cases run on the source of the current release. From 1.1 on one case
 # takes the phase controller back to 1.0's ends, where the run control_end
-# must fail; 1.4's controller takes a patch of its own, and 1.6's TAP, whose
-# result fields load as done rises, one of its own for the early status.
-BENCH_CASES = $(if $(filter 1.6,$(RELEASE)),bench_tap_status_early_1_6,bench_tap_status_early):bist \
-	bench_harvest_urgent_late:starvation
-ifneq ($(filter 1.4 1.5 1.6,$(RELEASE)),)
+# must fail; 1.4's controller takes a patch of its own, 1.6's TAP, whose
+# result fields load as done rises, one of its own for the early status, and
+# 1.7's bitmap bank one of its own for the late urgent harvest.
+BENCH_CASES = $(if $(filter 1.6 1.7,$(RELEASE)),bench_tap_status_early_1_6,bench_tap_status_early):bist \
+	$(if $(filter 1.7,$(RELEASE)),bench_harvest_urgent_late_1_7,bench_harvest_urgent_late):starvation
+ifneq ($(filter 1.4 1.5 1.6 1.7,$(RELEASE)),)
 BENCH_CASES += bench_control_at_end_1_0_on_1_4:control_end
 else ifneq ($(RELEASE),1.0)
 BENCH_CASES += bench_control_at_end_1_0:control_end

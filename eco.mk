@@ -15,8 +15,9 @@ ECO_BASE = $(LAYOUT_DIR)/6_final.odb
 # base layout and its configuration, RELEASE=1.2 at the new layout of
 # release12.mk, RELEASE=1.3 at 1.2's layout with spare cells (release13.mk),
 # RELEASE=1.4 at the metal-only ECO on 1.3's layout (release14.mk),
-# RELEASE=1.5 at the new base layout of release15.mk, and RELEASE=1.6, the
-# default, at the same flow's layout of 1.6's source (release16.mk).
+# RELEASE=1.5 at the new base layout of release15.mk, RELEASE=1.6, the
+# default, at the same flow's layout of 1.6's source (release16.mk), and
+# RELEASE=1.7 at 1.6's flow on 1.7's source (release17.mk).
 RELEASE ?= 1.6
 SCAN_SPARES =
 SPARES_USED =
@@ -75,8 +76,15 @@ CURRENT_DESIGN_JSON = build/release16/source/design.json
 RELEASE_TARGET = release16
 SCAN_LISTING = doc/scan_chains_1_6.rst
 SCAN_SPARES = --spares spare_
+else ifeq ($(RELEASE),1.7)
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_1_7.toml
+FINAL_DIR := build/release17/layout
+CURRENT_DESIGN_JSON = build/release17/source/design.json
+RELEASE_TARGET = release17
+SCAN_LISTING = doc/scan_chains_1_7.rst
+SCAN_SPARES = --spares spare_
 else
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6 or 1.7, not $(RELEASE))
 endif
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 
