@@ -1,8 +1,8 @@
 diff --git a/rtl/fme_bitmap_bank.sv b/rtl/fme_bitmap_bank.sv
-index 95b1f45..0c90a1c 100644
+index 95b1f45..73a6b44 100644
 --- a/rtl/fme_bitmap_bank.sv
 +++ b/rtl/fme_bitmap_bank.sv
-@@ -35,13 +35,12 @@ module fme_bitmap_bank
+@@ -35,13 +35,13 @@ module fme_bitmap_bank
    localparam logic [1:0] KIND_REPLAY = 2'd2;
  
    // one-hot forwarding sources: macro, write stage, buffer entries
@@ -10,26 +10,27 @@ index 95b1f45..0c90a1c 100644
 -  localparam logic [3:0] SOURCE_WRITE = 4'b0010;
 -  localparam logic [3:0] SOURCE_BUFFER0 = 4'b0100;
 -  localparam logic [3:0] SOURCE_BUFFER1 = 4'b1000;
-+  localparam int BUFFERS = 3;
-+  localparam logic [4:0] SOURCE_MACRO = 5'b00001;
-+  localparam logic [4:0] SOURCE_WRITE = 5'b00010;
++  localparam int BUFFERS = 4;
++  localparam int HARVEST_BUFFERS = 2;
++  localparam logic [BUFFERS+1:0] SOURCE_MACRO = (BUFFERS + 2)'(1);
++  localparam logic [BUFFERS+1:0] SOURCE_WRITE = (BUFFERS + 2)'(2);
  
    localparam int AGED = 16;
 -  localparam int WAIT_BOUND = 21;
-+  localparam int WAIT_BOUND = 22;
++  localparam int WAIT_BOUND = 23;
  
    // registers at the macro pins
    logic         macro_ce;
-@@ -69,7 +68,7 @@ module fme_bitmap_bank
+@@ -69,7 +69,7 @@ module fme_bitmap_bank
    logic [7:0]   merge_word;
    logic [6:0]   merge_bit;
    logic         merge_fresh;
 -  logic [3:0]   merge_source;
-+  logic [4:0]   merge_source;
++  logic [BUFFERS+1:0] merge_source;
  
    logic         write_valid;
    logic [7:0]   write_word;
-@@ -78,9 +77,9 @@ module fme_bitmap_bank
+@@ -78,11 +78,11 @@ module fme_bitmap_bank
    logic         write_fresh;
  
    // write-back buffer
@@ -40,9 +41,12 @@ index 95b1f45..0c90a1c 100644
 +  logic [7:0]         buffer_word [BUFFERS];
 +  logic [127:0]       buffer_data [BUFFERS];
  
-   logic [1:0]   reserved;
+-  logic [1:0]   reserved;
++  logic [2:0]   reserved;
    logic [4:0]   harvest_wait;
-@@ -113,15 +112,19 @@ module fme_bitmap_bank
+ 
+   fme_sram_256x128 #(
+@@ -113,15 +113,19 @@ module fme_bitmap_bank
    // issue
    logic       event_skip;
    logic       harvest_skip;
@@ -66,7 +70,7 @@ index 95b1f45..0c90a1c 100644
    logic       issue_event;
    logic       issue_harvest;
    logic       port_read;
-@@ -134,22 +137,25 @@ module fme_bitmap_bank
+@@ -134,22 +138,26 @@ module fme_bitmap_bank
        event_skip = event_skip || (stage_valid[k] && stage_word[k] == event_word);
        harvest_skip = harvest_skip || (stage_valid[k] && stage_word[k] == harvest_word);
      end
@@ -80,10 +84,11 @@ index 95b1f45..0c90a1c 100644
 -  assign room = (reserved < 2'd2);
 -  assign event_ok = event_valid && (event_skip || room);
 -  assign harvest_ok = harvest_valid && (harvest_skip || room);
-+  // The last buffer entry is kept for events. Replay ops on two words can otherwise hold both other
-+  // entries for as long as the replay lasts, since a buffered word stays while an op on it is in flight.
-+  assign event_room = (reserved < 2'(BUFFERS));
-+  assign harvest_room = (reserved < 2'(BUFFERS - 1));
++  // Harvest ops take at most two buffer entries, and the others are kept for events. Replay ops on two
++  // words can hold two entries for as long as the replay lasts, since a buffered word stays while an op on
++  // it is in flight.
++  assign event_room = (reserved < 3'(BUFFERS));
++  assign harvest_room = (reserved < 3'(HARVEST_BUFFERS));
 +  assign event_ok = event_valid && (event_skip || event_room);
 +  assign harvest_ok = harvest_valid && (harvest_skip || harvest_room);
    assign harvest_aged = (harvest_wait >= 5'(AGED));
@@ -97,7 +102,7 @@ index 95b1f45..0c90a1c 100644
        writeback_eligible[i] = buffer_valid[i]
                             && !(event_valid && event_word == buffer_word[i])
                             && !(harvest_valid && harvest_word == buffer_word[i]);
-@@ -162,16 +168,25 @@ module fme_bitmap_bank
+@@ -162,16 +170,25 @@ module fme_bitmap_bank
    end
  
    assign writeback_any = |writeback_eligible;
@@ -131,7 +136,7 @@ index 95b1f45..0c90a1c 100644
    assign port_read = (issue_event && !event_skip) || (issue_harvest && !harvest_skip);
    assign port_write = !port_read && writeback_any;
  
-@@ -202,6 +217,14 @@ module fme_bitmap_bank
+@@ -202,6 +219,14 @@ module fme_bitmap_bank
      end
    end
  
@@ -146,7 +151,7 @@ index 95b1f45..0c90a1c 100644
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        harvest_wait <= '0;
-@@ -247,13 +270,25 @@ module fme_bitmap_bank
+@@ -247,13 +272,25 @@ module fme_bitmap_bank
    end
  
    // forwarding source, chosen a stage early
@@ -155,7 +160,7 @@ index 95b1f45..0c90a1c 100644
 -  logic [3:0] read_source;
 +  logic [BUFFERS-1:0] write_match;
 +  logic [1:0]         write_target;
-+  logic [4:0]         read_source;
++  logic [BUFFERS+1:0] read_source;
  
 -  assign write_match[0] = buffer_valid[0] && buffer_word[0] == write_word;
 -  assign write_match[1] = buffer_valid[1] && buffer_word[1] == write_word;
@@ -178,7 +183,7 @@ index 95b1f45..0c90a1c 100644
  
    always_comb begin
      read_source = SOURCE_MACRO;
-@@ -261,11 +296,13 @@ module fme_bitmap_bank
+@@ -261,11 +298,13 @@ module fme_bitmap_bank
        if (merge_valid && merge_word == read_word) begin
          read_source = SOURCE_WRITE;
        end else if (write_valid && write_word == read_word) begin
@@ -187,17 +192,17 @@ index 95b1f45..0c90a1c 100644
 -        read_source = SOURCE_BUFFER0;
 -      end else if (buffer_valid[1] && buffer_word[1] == read_word) begin
 -        read_source = SOURCE_BUFFER1;
-+        read_source = 5'b00100 << write_target;
++        read_source = SOURCE_MACRO << (write_target + 3'd2);
 +      end else begin
 +        for (int i = BUFFERS - 1; i >= 0; i--) begin
 +          if (buffer_valid[i] && buffer_word[i] == read_word) begin
-+            read_source = 5'b00100 << i;
++            read_source = SOURCE_MACRO << (i + 2);
 +          end
 +        end
        end
      end
    end
-@@ -295,10 +332,12 @@ module fme_bitmap_bank
+@@ -295,10 +334,12 @@ module fme_bitmap_bank
    logic [127:0] harvested;
    logic         changed;
  
@@ -214,7 +219,7 @@ index 95b1f45..0c90a1c 100644
  
    assign bit_mask = 128'd1 << merge_bit;
    assign set_mask = (merge_valid && merge_kind == KIND_EVENT) ? bit_mask : '0;
-@@ -359,10 +398,10 @@ module fme_bitmap_bank
+@@ -359,20 +400,20 @@ module fme_bitmap_bank
        buffer_valid <= '0;
        reserved <= '0;
      end else begin
@@ -228,7 +233,9 @@ index 95b1f45..0c90a1c 100644
            buffer_valid[i] <= 1'b0;
          end
        end
-@@ -371,8 +410,8 @@ module fme_bitmap_bank
+-      reserved <= reserved + 2'(port_read) - 2'(write_drop) - 2'(port_write);
++      reserved <= reserved + 3'(port_read) - 3'(write_drop) - 3'(port_write);
+     end
    end
  
    always_ff @(posedge clk) begin
@@ -239,19 +246,20 @@ index 95b1f45..0c90a1c 100644
          buffer_word[i] <= write_word;
          buffer_data[i] <= write_data;
        end
-@@ -385,12 +424,12 @@ module fme_bitmap_bank
+@@ -385,12 +426,13 @@ module fme_bitmap_bank
        assert (!(merge_valid && !merge_fresh && merge_source == SOURCE_MACRO));
        assert (!(write_valid && !write_fresh && !(|write_match)));
        assert (!(write_store && !(|write_match) && (&buffer_valid)));
 -      assert (reserved <= 2'd2);
-+      assert (!(harvest_grant && !harvest_skip && reserved >= 2'(BUFFERS - 1)));
++      assert (!(harvest_grant && !harvest_skip && reserved >= 3'(HARVEST_BUFFERS)));
++      assert (reserved <= 3'(BUFFERS));
      end
    end
  
 -  // An urgent op that admission refuses issues once the last event op has left W and a buffer entry
 -  // has been written back, at most 5 cycles after it turned urgent.
-+  // An urgent op that admission refuses issues once the last event op has left W and two buffer
-+  // entries have been written back, at most 6 cycles after it turned urgent.
++  // An urgent op that admission refuses issues once the last event op has left W and three buffer
++  // entries have been written back, at most 7 cycles after it turned urgent.
    always_ff @(posedge clk) begin
      if (rst_n) begin
        assert (harvest_wait <= 5'(WAIT_BOUND));
