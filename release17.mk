@@ -45,7 +45,7 @@ release17-bench-old: $(R17_OLD_DESIGN_JSON)
 
 # The runs that hold the tests of release 1.7's mend. Each must end in BENCH
 # FAIL on 1.6's RTL and pass on 1.7's.
-R17_NEW_RUNS ?= replay_events
+R17_NEW_RUNS ?= replay
 R17_CASES_DIR = $(R17_DIR)/bench_cases
 
 release17-bench-cases: $(R17_DESIGN_JSON) $(R17_OLD_DESIGN_JSON)

@@ -1,17 +1,5 @@
-diff --git a/design.json b/design.json
-index c07b846..09aa083 100644
---- a/design.json
-+++ b/design.json
-@@ -84,6 +84,7 @@
-       "+test=collisions",
-       "+test=misses",
-       "+test=replay",
-+      "+test=replay_events",
-       "+test=starvation",
-       "+test=resets",
-       "+test=registers",
 diff --git a/tb/fme_tb.sv b/tb/fme_tb.sv
-index 4ce29cd..42c1c4d 100644
+index 4ce29cd..6671db8 100644
 --- a/tb/fme_tb.sv
 +++ b/tb/fme_tb.sv
 @@ -2610,6 +2610,226 @@ module fme_tb;
@@ -241,7 +229,20 @@ index 4ce29cd..42c1c4d 100644
    // run
  
    function automatic void finish_run();
-@@ -2661,6 +2881,7 @@ module fme_tb;
+@@ -2638,7 +2858,11 @@ module fme_tb;
+       "workload": run_workload();
+       "collisions": run_collisions();
+       "misses": run_misses();
+-      "replay": run_replay();
++      "replay": begin
++        run_replay();
++        restart_core();
++        run_replay_events();
++      end
+       "starvation": begin
+         run_starvation();
+         restart_core();
+@@ -2661,6 +2885,7 @@ module fme_tb;
        "control_end": run_control_end();
        "phase_end": run_phase_end();
        "crossings": run_crossings();
