@@ -1,5 +1,5 @@
 diff --git a/rtl/fme_bitmap_bank.sv b/rtl/fme_bitmap_bank.sv
-index 95b1f45..73a6b44 100644
+index 95b1f45..9961a14 100644
 --- a/rtl/fme_bitmap_bank.sv
 +++ b/rtl/fme_bitmap_bank.sv
 @@ -35,13 +35,13 @@ module fme_bitmap_bank
@@ -60,7 +60,7 @@ index 95b1f45..73a6b44 100644
 -  logic       record_first;
 -  logic [1:0] writeback_eligible;
 +  logic       harvest_ready;
-+  logic       record_ready;
++  logic       record_waits;
 +  logic       record_turn;
 +  logic       record_wins;
 +  logic [BUFFERS-1:0] writeback_eligible;
@@ -102,7 +102,7 @@ index 95b1f45..73a6b44 100644
        writeback_eligible[i] = buffer_valid[i]
                             && !(event_valid && event_word == buffer_word[i])
                             && !(harvest_valid && harvest_word == buffer_word[i]);
-@@ -162,16 +170,25 @@ module fme_bitmap_bank
+@@ -162,16 +170,28 @@ module fme_bitmap_bank
    end
  
    assign writeback_any = |writeback_eligible;
@@ -127,23 +127,26 @@ index 95b1f45..73a6b44 100644
 -  assign issue_event = event_ok && !urgent && !record_first;
 +  // Events on the buffered words would otherwise keep the entries from being written back. A replay
 +  // op and an event that both wait take turns, so that neither the replay nor the slice's event
-+  // queue stalls behind the other.
++  // queue stalls behind the other. The turn leaves out whether a write-back is owed, which depends on
++  // the event word, to keep it off the path from the slice's queue head through the event grant back
++  // to the queue. A replay op that must read then leaves the port to the write-back, and the event
++  // goes in the next cycle.
 +  assign harvest_ready = harvest_ok && (harvest_skip || !writeback_any);
-+  assign record_ready = harvest_ready && !harvest_scan;
-+  assign record_wins = record_ready && record_turn;
++  assign record_waits = harvest_ok && !harvest_scan;
++  assign record_wins = record_waits && record_turn;
 +  assign issue_harvest = (urgent && harvest_ok) || (harvest_ready && (!event_ok || record_wins));
 +  assign issue_event = event_ok && !urgent && !record_wins;
    assign port_read = (issue_event && !event_skip) || (issue_harvest && !harvest_skip);
    assign port_write = !port_read && writeback_any;
  
-@@ -202,6 +219,14 @@ module fme_bitmap_bank
+@@ -202,6 +222,14 @@ module fme_bitmap_bank
      end
    end
  
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      record_turn <= 1'b0;
-+    end else if (event_ok && record_ready && !urgent) begin
++    end else if (event_ok && record_waits && !urgent) begin
 +      record_turn <= !record_turn;
 +    end
 +  end
@@ -151,7 +154,7 @@ index 95b1f45..73a6b44 100644
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        harvest_wait <= '0;
-@@ -247,13 +272,25 @@ module fme_bitmap_bank
+@@ -247,13 +275,25 @@ module fme_bitmap_bank
    end
  
    // forwarding source, chosen a stage early
@@ -183,7 +186,7 @@ index 95b1f45..73a6b44 100644
  
    always_comb begin
      read_source = SOURCE_MACRO;
-@@ -261,11 +298,13 @@ module fme_bitmap_bank
+@@ -261,11 +301,13 @@ module fme_bitmap_bank
        if (merge_valid && merge_word == read_word) begin
          read_source = SOURCE_WRITE;
        end else if (write_valid && write_word == read_word) begin
@@ -202,7 +205,7 @@ index 95b1f45..73a6b44 100644
        end
      end
    end
-@@ -295,10 +334,12 @@ module fme_bitmap_bank
+@@ -295,10 +337,12 @@ module fme_bitmap_bank
    logic [127:0] harvested;
    logic         changed;
  
@@ -219,7 +222,7 @@ index 95b1f45..73a6b44 100644
  
    assign bit_mask = 128'd1 << merge_bit;
    assign set_mask = (merge_valid && merge_kind == KIND_EVENT) ? bit_mask : '0;
-@@ -359,20 +400,20 @@ module fme_bitmap_bank
+@@ -359,20 +403,20 @@ module fme_bitmap_bank
        buffer_valid <= '0;
        reserved <= '0;
      end else begin
@@ -246,7 +249,7 @@ index 95b1f45..73a6b44 100644
          buffer_word[i] <= write_word;
          buffer_data[i] <= write_data;
        end
-@@ -385,12 +426,13 @@ module fme_bitmap_bank
+@@ -385,12 +429,13 @@ module fme_bitmap_bank
        assert (!(merge_valid && !merge_fresh && merge_source == SOURCE_MACRO));
        assert (!(write_valid && !write_fresh && !(|write_match)));
        assert (!(write_store && !(|write_match) && (&buffer_valid)));
