@@ -1,8 +1,8 @@
 diff --git a/tb/fme_tb.sv b/tb/fme_tb.sv
-index 4ce29cd..6671db8 100644
+index 4ce29cd..b5926cf 100644
 --- a/tb/fme_tb.sv
 +++ b/tb/fme_tb.sv
-@@ -2610,6 +2610,226 @@ module fme_tb;
+@@ -2610,6 +2610,286 @@ module fme_tb;
      final_sequence();
    endtask
  
@@ -226,10 +226,70 @@ index 4ce29cd..6671db8 100644
 +    final_sequence();
 +  endtask
 +
++  // records of one bank, each on a word of its own
++
++  // 2 records in 7 cycles: a pair holds both harvest entries 6 cycles, I to B, and its second write precedes the next read
++  localparam real ONE_BANK_RATE = 2.0 / 7.0;
++  localparam real ONE_BANK_TOLERANCE = 0.015;
++  localparam int  ONE_BANK_RECORDS = 256;
++
++  // word k and bit k/2 of one bank of each slice, so that every entry has a cache slot of its own
++  function automatic void own_word_indices(ref int indices[$]);
++    int bank;
++    indices.delete();
++    for (int s = 0; s < SLICES; s++) begin
++      bank = $urandom_range(model.banks - 1);
++      for (int k = 0; k < ONE_BANK_RECORDS; k++) begin
++        indices.push_back(model.make_index(s, bank, k, k >> 1));
++      end
++    end
++  endfunction
++
++  task automatic run_replay_one_bank();
++    int     indices[$];
++    longint stop_issued;
++    longint base;
++    longint requests;
++    real    rate;
++
++    replay_events_start();
++    own_word_indices(indices);
++    learn_records(indices);
++
++    // replay without events, with eg_tready high
++    events.pause = 1'b1;
++    base = egress.entries;
++    requests = memory.requests;
++    egress.beat_cycles.delete();
++    egress.beat_entries.delete();
++    egress.record_beats = 1'b1;
++    stop(stop_issued);
++    finish_replay(stop_issued);
++    egress.record_beats = 1'b0;
++    rate = replay_ship_rate(base);
++    $display("replay_one_bank: %0d entries, %0d flow-table requests, %0.4f entries a slice a cycle",
++             egress.entries - base, memory.requests - requests, rate);
++
++    if (egress.entries - base != SLICES * ONE_BANK_RECORDS || memory.requests != requests) begin
++      model.error($sformatf("replay of %0d hits on one bank a slice shipped %0d entries with %0d flow-table requests",
++                            SLICES * ONE_BANK_RECORDS, egress.entries - base, memory.requests - requests));
++    end
++    if (rate < ONE_BANK_RATE - ONE_BANK_TOLERANCE) begin
++      model.error($sformatf("%0.4f entries a slice a cycle from records on one bank, a pair every 7 cycles expected",
++                            rate));
++    end
++    if (rate > ONE_BANK_RATE + ONE_BANK_TOLERANCE) begin
++      model.error($sformatf("%0.4f entries a slice a cycle from records on one bank, over a pair every 7 cycles: %s", rate,
++                            "a harvest read went ahead of a buffered write"));
++    end
++
++    final_sequence();
++  endtask
++
    // run
  
    function automatic void finish_run();
-@@ -2638,7 +2858,11 @@ module fme_tb;
+@@ -2638,7 +2918,13 @@ module fme_tb;
        "workload": run_workload();
        "collisions": run_collisions();
        "misses": run_misses();
@@ -238,15 +298,18 @@ index 4ce29cd..6671db8 100644
 +        run_replay();
 +        restart_core();
 +        run_replay_events();
++        restart_core();
++        run_replay_one_bank();
 +      end
        "starvation": begin
          run_starvation();
          restart_core();
-@@ -2661,6 +2885,7 @@ module fme_tb;
+@@ -2661,6 +2947,8 @@ module fme_tb;
        "control_end": run_control_end();
        "phase_end": run_phase_end();
        "crossings": run_crossings();
 +      "replay_events": run_replay_events();
++      "replay_one_bank": run_replay_one_bank();
        default: model.error($sformatf("unknown test %s", test));
      endcase
      finish_run();
