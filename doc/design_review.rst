@@ -212,8 +212,8 @@ A run marked planned has not been run.
        urgent op needs a new entry and is refused, the events keep issuing, and its wait has no bound.
      - high
      - While a harvest op has waited 16 cycles, no event op issues, also when admission refuses it. The
-       buffer drains, and the harvest op issues at most 21 cycles after it is first presented. An assertion
-       in the bank holds this bound.
+       buffer drains, and the harvest op issues at most 23 cycles after it is first presented (21 with the
+       two buffer entries of releases before 1.7). An assertion in the bank holds this bound.
      - bitmap bank model (three-word run) and its variant bitmap_bank_urgent_refused, the bank's assertion in
        every bench run, and the bench run starvation, whose second part alternates events on two words of one
        bank while the harvester needs a third, sees the urgent op refused and holds its wait to 21 cycles
@@ -472,6 +472,18 @@ A run marked planned has not been run.
        records and set bits, a bank takes a replay op ahead of an event, and an event appends a record only
        where it sets a clear bit.
      - workload run, figure ``replay_entries_per_slice_cycle`` (``bench_07``, ``signoff_10``)
+   * - R-1.7-1
+     - While a stop-phase replay reads its log, a bank takes a replay op ahead of any waiting event, and the
+       log refills its queue at two records a cycle, so the bank grants no event until its records are gone.
+       The head event of the slice's input queue holds every event behind it, and uniformly random events go
+       in at half the stated rate or less, with ``evt_ready`` low for up to 200 cycles. Where the records fall
+       on two words of one bank, those words hold both buffer entries for the whole replay, so an event on
+       another word of that bank is refused by admission as well.
+     - medium
+     - A replay op and an event that both wait take turns, and the write-back buffer has four entries, of
+       which harvest ops take at most two.
+     - the sequence replay_events of bench run replay, which fails on 1.6's RTL and passes on 1.7's
+       (``release17_01``)
 
    * - R5-1
      - The tree rule was unordered: a first tree at 5.0 ps of check difference failed it, a larger-leaf tree at

@@ -522,6 +522,16 @@ takes the result only when two reads agree.
 
 Release 1.6 corrects all five cases in its RTL (Myeik-FME specification, section Release 1.6).
 
+Release 1.6: events held back during a replay from the log
+----------------------------------------------------------
+
+While a stop-phase replay of release 1.6 reads its log, a bitmap bank with records waiting grants no event,
+so uniformly random events go in at half the stated rate or less, and ``evt_ready`` can stay low for about
+200 cycles at a time. No event is lost and every entry still ships, because the source holds an event until
+``evt_ready`` takes it. A source that cannot hold its events for that long must buffer them in front of the
+block for the length of the replay. Release 1.7
+corrects this in its RTL (Myeik-FME specification, section Release 1.7).
+
 
 Status
 ======

@@ -312,12 +312,14 @@ Each bank is one 1RW ``fakeram_256x128``. It serves three kinds of op:
    * - W
      - merged word registered
    * - B
-     - two-entry write-back buffer, written to the macro when the port is free
+     - four-entry write-back buffer, written to the macro when the port is free
 
-The port goes first to an event op's read, then to a buffered write, then to a harvest op's read. Once a
-harvest op has waited 16 cycles, no event op issues until it has. Buffered writes then drain, and the
-harvest op issues at most 21 cycles after it was first presented, even when admission refuses it at first.
-An assertion in the bank holds this bound. A pass and a pending stop therefore finish under any event load.
+The port goes first to an event op's read, then to a buffered write, then to a harvest op's read. A replay op
+and an event op that can both issue take turns, so that neither the replay nor the slice's input queue waits
+behind the other. Once a harvest op has waited 16 cycles, no event op issues until it has. Buffered writes
+then drain, and the harvest op issues at most 23 cycles after it was first presented, even when admission
+refuses it at first. An assertion in the bank holds this bound. A pass, a replay and a pending stop therefore
+finish under any event load.
 
 An op whose word is in A, R, M, W or B skips its read and takes the word by forwarding at M, from W first and
 then from B. A buffer entry is not written back while an op on the same word is between I and W or waits at
@@ -327,8 +329,12 @@ skipped. The merge is
 * new word = (base and not clear) or set,
 * harvested bits = base and clear,
 
-so a set wins over a clear in one merge. An op that needs a new buffer entry enters only if the entries in use
-plus the ops in flight that will need one come to less than 2. A word read from the macro and left unchanged
+so a set wins over a clear in one merge. An event op that needs a new buffer entry enters only if the entries
+in use plus the ops in flight that will need one come to less than 4, and a harvest op only if they come to
+less than 2. Two entries are kept for events because a buffered word stays while ops on it are in flight, so
+replay ops on two words of a bank can hold two entries for as long as the replay lasts. An event on another
+word holds its entry for six cycles, from its issue to its write-back, so with one entry left the events of
+such a bank would queue behind each other. A word read from the macro and left unchanged
 needs no write-back unless another op on it is in flight, and then frees its place at W. An event op that
 cannot enter holds the slice input queue, and the queue's ``afull`` turns that into back-pressure on
 ``evt_ready``.
@@ -1595,6 +1601,23 @@ workload is measured over a replay that now runs faster than 1.4's, so it is not
 locked static IR limit at that power bounds it.
 
 
+Release 1.7
+===========
+
+Release 1.7 keeps events going in at the stated rate while a replay reads its log (design review R-1.7-1).
+In release 1.6 a bank took a replay op ahead of any waiting event, and the log refills each bank's queue at
+two records a cycle, so a bank with records waiting granted no event until they were gone. The slice's input
+queue is in order, so its head event held every event behind it, and uniformly random events went in at
+half the stated rate or less, with ``evt_ready`` low for up to 200 cycles at a time. A replay op and an event
+that both wait now take turns, and the write-back buffer has four entries, two of them kept for events
+(section Bitmap bank).
+
+The RTL is release 1.6's with a patch of its own, synthesized anew and laid out by release 1.6's flow
+(section Release 1.6) in 1.4's outline, ports, pins and pin order, so the LEF keeps 1.4's abstract. The goals
+are 1.6's: the sign-off's slack of +10 ps at SS and +5 ps at FF in every mode, the locked limits and goals,
+and the static IR limit at the workload's power.
+
+
 Sizes and margins
 =================
 
@@ -1717,11 +1740,16 @@ A replay that reads its log ships an entry for each record whose bit is still se
 pass cleared costs a bank op but no cache read. Each record costs its bank one op, and each set bit one cache
 lookup, which a slice makes once a cycle. With two slices each slice has two log macros, whose positions
 alternate, so the replay reads two records a cycle and its bank ops spread over four banks. Each bank holds
-its request and four more records, and a bank takes a replay op ahead of a waiting event. The set bits wait
-in a queue of eight a bank, so a lookup can be made every cycle while the records ahead still pass the banks.
-Because an event that finds its bit set appends no record, the records of a window are mostly for set bits.
-The workload's replay ships 0.995 entries per slice per cycle (section Measured figures). With four slices a
-slice has one log macro and reads one record a cycle.
+its request and four more records. The set bits wait in a queue of eight a bank, so a lookup can be made
+every cycle while the records ahead still pass the banks. Because an event that finds its bit set appends no
+record, the records of a window are mostly for set bits. The workload's replay ships 1.00 entries per slice
+per cycle (section Measured figures). With four slices a slice has one log macro and reads one record a cycle.
+
+Events keep their rate through a replay. Uniformly random events at one per cycle bring each bank an event
+every eight cycles, and a bank whose records wait grants that event within two cycles, since the two take
+turns. Where every record of a slice falls on two words of one bank, those words hold two buffer entries for
+the whole replay, and the other two let the events on other words of that bank through. The slice's input
+queue then rarely fills, and ``evt_ready`` stays high but for a few cycles at a time.
 
 Misses are not held to the rate. A slice takes back a completed miss from the reorder buffer at most once
 every six cycles, the round of the buffer's read and of the slice's return credit. Misses are therefore

@@ -87,7 +87,7 @@ Bitmap bank model
 
 ``bitmap_bank.m`` advances the bank by one clock per rule. In each cycle, the slice input queue can present an
 event set and the harvester a scan harvest or a replay harvest, each on any word and bit. A presented op is held
-until it issues. The stages are I, A, R, M and W, one cycle each, followed by a two-entry write-back buffer B.
+until it issues. The stages are I, A, R, M and W, one cycle each, followed by a four-entry write-back buffer B.
 The macro is read or written at A.
 
 .. list-table:: Contents and sizes
@@ -98,19 +98,23 @@ The macro is read or written at A.
    * - Words
      - 2 words of 1 bit; also 1 word of 2 bits, and 3 words of 1 bit without the drain check
    * - Buffer
-     - 2 entries, oldest first
+     - 4 entries, oldest first, of which harvest ops take at most 2
    * - Harvest wait bound
      - 16 cycles, as specified
+   * - Event wait bound
+     - 8 cycles, in the runs of 1 and 2 words
    * - Reference
      - each word's value with ops applied in issue order, and each op's expected base captured at issue
 
-One op issues per cycle. An urgent harvest op (one that has waited 16 cycles) comes first, then an event op,
-then a harvest op that skips its read, then a harvest op that needs the macro. An op skips its read when its
+One op issues per cycle. An urgent harvest op (one that has waited 16 cycles) comes first. A replay harvest op
+that can issue and an event op that can issue take turns. Otherwise an event op comes next, then a harvest op
+that skips its read, then a harvest op that needs the macro, which a replay op does only while no buffered
+word is owed a write. An op skips its read when its
 word is held by an op in A, R, M or W or by a buffer entry. The port goes to the issuing op's read if it has one,
 and otherwise to the oldest buffer entry whose word has no op in I to W. A buffered write frees its entry in the
-cycle it is granted and writes the macro at A. An op that needs a new entry issues only while the entries in use
-plus the words in flight that will take one are fewer than two. At M, the base is the word in W, then the buffer
-entry, then the op's own read data.
+cycle it is granted and writes the macro at A. An event op that needs a new entry issues only while the entries
+in use plus the words in flight that will take one are fewer than four, and a harvest op only while they are
+fewer than two. At M, the base is the word in W, then the buffer entry, then the op's own read data.
 
 Properties
 ~~~~~~~~~~
@@ -127,7 +131,9 @@ Properties
    * - Idle word
      - a word with no op in flight has its reference value in B, in the write at A, or in the macro
    * - Bounded wait
-     - a presented harvest op waits at most 16 + 6 cycles
+     - a presented harvest op waits at most 16 + 7 cycles
+   * - Event wait
+     - a presented event op waits at most 8 cycles
    * - Drain
      - from every reachable state, the bank can return to empty stages and an empty buffer
 
@@ -136,9 +142,11 @@ Left out
 
 Words have one or two bits, not 128. The harvested bits are checked at M and are not passed on. The BIST select
 and the undefined macro output after a cycle without chip enable are left out. Use of a word that was never read
-is an error in the model. With two words and two buffer entries, admission never refuses an op. Refusals
-therefore happen only in the three-word run, whose drain check was turned off because the liveness pass took
-longer than five minutes.
+is an error in the model. With two words, admission never refuses an op. Refusals therefore happen only in the
+three-word run, whose drain check was turned off because the liveness pass took longer than five minutes, and
+whose event wait is not counted, since the counter multiplies its states. No run has more words than a harvest
+op may hold entries plus one, so the model does not show a replay whose records crowd onto more words of one
+bank.
 
 Decisions
 ---------
@@ -153,7 +161,11 @@ The models had to settle points that the specification leaves open. Each point b
 * A buffered write at A does not make its word count as "in flight". An op on that word reads the macro one
   cycle after the write.
 * An urgent harvest op that is refused by admission holds every event op until it issues. Without this the wait
-  has no bound (see below). With it, the model shows a wait of at most 16 + 6 cycles.
+  has no bound (see below). With it, the model shows a wait of at most 16 + 7 cycles with four buffer entries
+  (16 + 6 with two).
+* A replay op that goes ahead of every event holds the events for as long as its records keep coming (see
+  below). A replay op and an event op that can both issue therefore take turns, and the model shows an event
+  wait of at most 8 cycles.
 * After a replay, the next replay without a pass in between must scan the whole bitmap, as for a wrapped log.
   The tails are held during replay, so the bits that events set then are in no log window (see below).
 * A hit waits while any reorder-buffer slot of its index is busy, whether outstanding or completed. A completed
@@ -172,7 +184,7 @@ any other result or on a run that reaches the limit.
 Results
 -------
 
-These results come from one run of the script with two threads. A variant stops at its first error, so the number
+These results come from one run of the script with four threads. A variant stops at its first error, so the number
 of states it explores depends on thread timing.
 
 .. list-table::
@@ -186,60 +198,65 @@ of states it explores depends on thread timing.
    * - ``tracking``
      - none
      - 1,574,544
-     - 16
+     - 38
      - no error
    * - ``tracking_rule4_hits_only``
      - only outstanding slots hold a hit, and completed slots leave in any order
-     - 81,788
+     - 55,969
      - 0
      - per-entry order fails
    * - ``tracking_tail_held_at_command``
      - tail held at the stop command, with no marker
-     - 266
+     - 772
      - 0
      - final delta fails
    * - ``tracking_empty_index_zero``
      - memory returns index 0 for an empty entry
      - 1,503,612
-     - 26
+     - 30
      - replay-ends property fails
    * - ``tracking_window_after_replay``
      - no full scan after a replay
-     - 49,148
+     - 15,728
      - 1
      - final delta fails
    * - ``bitmap_bank``
      - none
-     - 369,156
-     - 29
+     - 661,720
+     - 69
      - no error
    * - ``bitmap_bank_one_word``
      - 1 word of 2 bits
-     - 71,824
-     - 4
+     - 117,216
+     - 8
      - no error
    * - ``bitmap_bank_three_words``
-     - 3 words, no drain check
-     - 4,756,568
-     - 145
+     - 3 words, no drain check, no event wait count
+     - 42,924,274
+     - 1,053
      - no error
    * - ``bitmap_bank_early_write_back``
      - buffer written back while an op on its word is in flight
-     - 79,717
-     - 1
+     - 33,760
+     - 0
      - skipped read finds no word
    * - ``bitmap_bank_unbounded_wait``
      - no harvest priority
-     - 344,615
-     - 5
+     - 573,801
+     - 6
      - bounded wait fails
    * - ``bitmap_bank_urgent_refused``
      - 3 words, events issue while an urgent harvest op is refused
-     - 4,476,252
-     - 112
+     - 41,062,661
+     - 879
      - bounded wait fails
+   * - ``bitmap_bank_replay_first``
+     - a replay op goes ahead of every event op
+     - 179,743
+     - 2
+     - event wait fails
 
-The whole script takes about six minutes.
+The whole script takes about 36 minutes on four threads, most of it in the two three-word runs.
 
 Counterexamples and bench tests
 -------------------------------
@@ -284,13 +301,20 @@ Buffer written back under a skipped read
 Harvest op starved by events
   A harvest op is presented while an event op on word 0 issues in every cycle. The event ops take the issue slot
   each cycle, so the harvest op waits past 16 cycles without a bound. Test: one event per cycle to one bank
-  during a pass, and check that the pass ends and that no harvest op waits more than 22 cycles.
+  during a pass, and check that the pass ends and that no harvest op waits more than 21 cycles.
 
 Urgent harvest op refused by admission
   With three words, a harvest op on word 0 turns urgent while words 1 and 2 hold both buffer entries. An event
   op on one of them is in flight, so neither entry can be written back, and word 0 needs a new entry. The urgent
   op is refused, the events keep issuing, and the wait passes 16 + 6 cycles. Test: keep events alternating on
   two words of one bank every cycle while the harvester needs a third word, and check the same bound.
+
+Events held by a replay
+  The harvester presents a replay op in every cycle, and a replay op goes ahead of any event op, as in release
+  1.6. The event op waits for as long as replay ops keep coming. Test: the sequence replay_events of the bench
+  run replay, which offers an event every cycle through replays whose records lie on two words of one bank, on
+  scattered words and at index 0, and checks the events taken a cycle and the longest stretch of ``evt_ready``
+  low.
 
 Phase controller model
 ----------------------

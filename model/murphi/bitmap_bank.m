@@ -2,21 +2,27 @@
 const
   WORDS: 2;
   BITS: 1;
-  BUFFER_ENTRIES: 2;
+  BUFFER_ENTRIES: 4;
+  HARVEST_ENTRIES: 2;
   HARVEST_WAIT: 16;
-  DRAIN_CYCLES: 6;
+  DRAIN_CYCLES: 7;
+  EVENT_WAIT: 8;
   CHECK_DRAIN: true;
+  CHECK_EVENT_WAIT: true;
 
 -- design rules, false for the unfixed variant
   HOLD_BUFFER_FOR_SKIP: true;
   BOUNDED_WAIT: true;
   URGENT_HOLDS_EVENTS: true;
+  REPLAY_TURNS: true;
+  REPLAY_FIRST: false;
 
 type
   word_t: 0..WORDS-1;
   bit_t: 0..BITS-1;
   bits_t: array[bit_t] of boolean;
   wait_t: 0..HARVEST_WAIT+DRAIN_CYCLES+1;
+  event_wait_t: 0..EVENT_WAIT+1;
   buffer_count_t: 0..BUFFER_ENTRIES;
   event_choice_t: 0..WORDS*BITS;
   harvest_choice_t: 0..WORDS*(BITS+1);
@@ -58,6 +64,8 @@ var
   event_request: request_t;
   harvest_request: request_t;
   harvest_wait: wait_t;
+  event_wait: event_wait_t;
+  replay_turn: boolean;
 
   stage_a: op_t;
   stage_r: op_t;
@@ -103,10 +111,24 @@ begin
   return count;
 end;
 
+-- the entries past HARVEST_ENTRIES are kept for events
 function admitted(request: request_t): boolean;
 begin
-  return !needs_read(request)
-       | buffer_count + entries_claimed() < BUFFER_ENTRIES;
+  if request.kind = event_set then
+    return !needs_read(request) | buffer_count + entries_claimed() < BUFFER_ENTRIES;
+  else
+    return !needs_read(request) | buffer_count + entries_claimed() < HARVEST_ENTRIES;
+  end;
+end;
+
+-- a buffered word that no op in flight or waiting names, so the port owes it a write
+function write_owed(): boolean;
+begin
+  return exists i: 0..BUFFER_ENTRIES-1 do
+    i < buffer_count & !in_stages(buffer[i].word)
+    & !(event_request.valid & event_request.word = buffer[i].word)
+    & !(harvest_request.valid & harvest_request.word = buffer[i].word)
+  end;
 end;
 
 function merge(kind: kind_t; bit: bit_t; base: bits_t): bits_t;
@@ -204,6 +226,8 @@ begin
   undefine harvest_request;
   harvest_request.valid := false;
   harvest_wait := 0;
+  event_wait := 0;
+  replay_turn := false;
   clear_op(stage_a);
   clear_op(stage_r);
   clear_op(stage_m);
@@ -230,6 +254,8 @@ ruleset event_choice: event_choice_t; harvest_choice: harvest_choice_t do
     issued: boolean;
     grant: 0..BUFFER_ENTRIES;
     found: boolean;
+    event_ready: boolean;
+    replay_waits: boolean;
   begin
     -- new requests at the slice input and the harvester
     if !event_request.valid then
@@ -268,10 +294,20 @@ ruleset event_choice: event_choice_t; harvest_choice: harvest_choice_t do
     port_busy := false;
     issued := false;
     urgent := BOUNDED_WAIT & harvest_request.valid & harvest_wait >= HARVEST_WAIT;
+    event_ready := event_request.valid & admitted(event_request);
+    replay_waits := REPLAY_TURNS & harvest_request.valid & harvest_request.kind = replay_harvest
+                    & admitted(harvest_request);
     if urgent & admitted(harvest_request) then
       next_a := issue(harvest_request, !needs_read(harvest_request));
       port_busy := needs_read(harvest_request);
       issued := true;
+    elsif replay_waits & (!event_ready | replay_turn | REPLAY_FIRST) then
+      -- a replay op that must read while a write is owed leaves the port to the write
+      if !needs_read(harvest_request) | !write_owed() then
+        next_a := issue(harvest_request, !needs_read(harvest_request));
+        port_busy := needs_read(harvest_request);
+        issued := true;
+      end;
     elsif event_request.valid & admitted(event_request)
           & !(URGENT_HOLDS_EVENTS & urgent) then
       next_a := issue(event_request, !needs_read(event_request));
@@ -280,6 +316,10 @@ ruleset event_choice: event_choice_t; harvest_choice: harvest_choice_t do
     elsif harvest_request.valid & admitted(harvest_request) & !needs_read(harvest_request) then
       next_a := issue(harvest_request, true);
       issued := true;
+    end;
+
+    if event_ready & replay_waits & !urgent then
+      replay_turn := !replay_turn;
     end;
 
     -- buffered write, oldest eligible entry
@@ -329,6 +369,13 @@ ruleset event_choice: event_choice_t; harvest_choice: harvest_choice_t do
     else
       harvest_wait := 0;
     end;
+    if CHECK_EVENT_WAIT & event_request.valid then
+      if event_wait <= EVENT_WAIT then
+        event_wait := event_wait + 1;
+      end;
+    else
+      event_wait := 0;
+    end;
 
     -- buffer: free the granted entry, then take W
     if grant < BUFFER_ENTRIES then
@@ -371,6 +418,9 @@ end;
 
 invariant "harvest wait bounded"
   harvest_wait <= HARVEST_WAIT + DRAIN_CYCLES;
+
+invariant "event wait bounded"
+  event_wait <= EVENT_WAIT;
 
 invariant "idle word holds its value"
   forall w: word_t do

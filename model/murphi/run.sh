@@ -4,8 +4,8 @@ set -euo pipefail
 here="$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)"
 root="$(cd "$here/../.." && pwd)"
 out="${MURPHI_BUILD:-$root/build/murphi}"
-threads="${MURPHI_THREADS:-2}"
-limit=300
+threads="${MURPHI_THREADS:-4}"
+limit="${MURPHI_LIMIT:-2400}"
 failures=0
 
 mkdir -p "$out"
@@ -33,7 +33,7 @@ check() {
   timeout "$limit" "$out/$name" --colour off >"$log" 2>&1 || status=$?
   local seconds=$((SECONDS - start))
   local states
-  states="$(grep -Eo '^[[:space:]]*[0-9]+ states' "$log" | tail -1 | tr -dc 0-9)"
+  states="$(grep -Eo '^[[:space:]]*[0-9]+ states' "$log" | tail -1 | tr -dc 0-9 || true)"
 
   local result
   if [ "$status" -eq 124 ]; then
@@ -68,6 +68,7 @@ check bitmap_bank_three_words bitmap_bank pass WORDS=3 CHECK_DRAIN=false
 check bitmap_bank_early_write_back bitmap_bank "skipped read found no word" HOLD_BUFFER_FOR_SKIP=false
 check bitmap_bank_unbounded_wait bitmap_bank "harvest wait bounded" BOUNDED_WAIT=false
 check bitmap_bank_urgent_refused bitmap_bank "harvest wait bounded" WORDS=3 CHECK_DRAIN=false URGENT_HOLDS_EVENTS=false
+check bitmap_bank_replay_first bitmap_bank "event wait bounded" REPLAY_FIRST=true
 
 # phase controller
 check phase_ctrl phase_ctrl pass
