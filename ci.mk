@@ -113,12 +113,13 @@ ci-release14-layers:
 	$(MAKE) -j1 layer-diff-case
 
 # the flow's checks at the placement and on the final layout of the
-# release, each against its list of open items
+# release, each against its list of open items, 1.7's of its own
+CI_FLOW_PENDING = $(if $(filter 1.7,$(CI_RELEASE)),flow/release17/pending,flow/release12/pending)
 ci-flow-checks: ci-flow-check-place ci-flow-check-final
 ci-flow-check-place:
-	$(CI_LAYOUT) -j1 flow-check STAGE=place FLOW_PENDING=flow/release12/pending CI_DIR=$(CI_DIR)/place
+	$(CI_LAYOUT) -j1 flow-check STAGE=place FLOW_PENDING=$(CI_FLOW_PENDING) CI_DIR=$(CI_DIR)/place
 ci-flow-check-final:
-	$(MAKE) -j1 flow-check LAYOUT_DIR=$(CI_FINAL_DIR) STAGE=final FLOW_PENDING=flow/release12/pending \
+	$(MAKE) -j1 flow-check LAYOUT_DIR=$(CI_FINAL_DIR) STAGE=final FLOW_PENDING=$(CI_FLOW_PENDING) \
 		CI_DIR=$(CI_DIR)/final
 
 ci-floorplan:
