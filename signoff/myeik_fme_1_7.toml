@@ -103,8 +103,8 @@ reason = "1149.1 clears the TAP state and instruction registers asynchronously; 
 scheme = "other"
 modes = ["func", "mbist"]
 from = ["rst_n"]
-to = ["u_phase_ctrl.cross_ack"]
-reason = "the core reset clears the acknowledge through its synchronizer, which the register port reads through two stages; an access taken in the clk cycle in which the reset arrives can still raise it for one cycle while core_ready reads 1, and the port then returns cross_rdata, whose enable and data the reset does not reach, so the answer is the value read before the reset"
+to = ["u_phase_ctrl.core_ready"]
+reason = "the core reset clears the ready level through its synchronous reset, and a flop that samples the edge settles in reset, because the reset stays asserted for at least two more clock edges; the register port reads the level only through its own two-stage synchronizer, listed below, and refuses core accesses while it reads 0"
 
 [[crossing]]
 scheme = "other"
@@ -117,7 +117,7 @@ reason = "the core reset clears the BIST status and result together; the TAP rea
 scheme = "other"
 modes = ["func", "mbist"]
 from = ["rst_n"]
-to = ["g_slice*", "u_egress.*", "u_intake.*", "u_rob.*", "u_phase_ctrl.bist_active_q", "u_phase_ctrl.drop_count", "u_phase_ctrl.epoch", "u_phase_ctrl.event_count", "u_phase_ctrl.flush_req", "u_phase_ctrl.held_armed", "u_phase_ctrl.held_q", "u_phase_ctrl.miss_count", "u_phase_ctrl.pass_count", "u_phase_ctrl.pass_start", "u_phase_ctrl.phase", "u_phase_ctrl.replay_count", "u_phase_ctrl.replay_end", "u_phase_ctrl.replay_start", "u_phase_ctrl.settle", "u_phase_ctrl.ship_count", "u_phase_ctrl.step", "u_phase_ctrl.stop_mark", "u_phase_ctrl.track_enable", "u_phase_ctrl.u_req_sync.meta", "u_phase_ctrl.wrapped_last", "u_mbist_ctrl.active", "u_mbist_ctrl.address", "u_mbist_ctrl.bist_bus", "u_mbist_ctrl.drain", "u_mbist_ctrl.element", "u_mbist_ctrl.group_select", "u_mbist_ctrl.run_cycles", "u_mbist_ctrl.run_fail", "u_mbist_ctrl.run_first_fail", "u_mbist_ctrl.second", "u_mbist_ctrl.state", "u_mbist_ctrl.zeroing"]
+to = ["g_slice*", "u_egress.*", "u_intake.*", "u_rob.*", "u_phase_ctrl.busy_q", "u_phase_ctrl.drop_count", "u_phase_ctrl.drop_inc_q", "u_phase_ctrl.epoch", "u_phase_ctrl.event_count", "u_phase_ctrl.event_inc_q", "u_phase_ctrl.flush_done_q", "u_phase_ctrl.held_armed", "u_phase_ctrl.miss_count", "u_phase_ctrl.miss_inc_q", "u_phase_ctrl.pass_count", "u_phase_ctrl.phase", "u_phase_ctrl.replay_count", "u_phase_ctrl.replay_start", "u_phase_ctrl.settle", "u_phase_ctrl.ship_count", "u_phase_ctrl.ship_inc_q", "u_phase_ctrl.step", "u_phase_ctrl.track_enable", "u_phase_ctrl.u_req_sync.meta", "u_phase_ctrl.u_req_sync.q", "u_phase_ctrl.wrapped_last", "u_phase_ctrl.wrapped_q", "u_mbist_ctrl.active", "u_mbist_ctrl.address", "u_mbist_ctrl.bist_bus", "u_mbist_ctrl.drain", "u_mbist_ctrl.element", "u_mbist_ctrl.group_select", "u_mbist_ctrl.run_cycles", "u_mbist_ctrl.run_fail", "u_mbist_ctrl.run_first_fail", "u_mbist_ctrl.second", "u_mbist_ctrl.state", "u_mbist_ctrl.zeroing", "u_mbist_ctrl.zeroing_done"]
 reason = "the core reset asserted at its pin clears its synchronizer at once, which drives the synchronous resets of these core flops; a flop that samples the edge settles in reset, because the reset stays asserted for at least two more clock edges, and the release is synchronous; no other clock reads these flops"
 
 [[crossing]]
