@@ -1,8 +1,8 @@
 diff --git a/tb/fme_tb.sv b/tb/fme_tb.sv
-index 4ce29cd..b5926cf 100644
+index 4ce29cd..290586e 100644
 --- a/tb/fme_tb.sv
 +++ b/tb/fme_tb.sv
-@@ -2610,6 +2610,286 @@ module fme_tb;
+@@ -2610,6 +2610,359 @@ module fme_tb;
      final_sequence();
    endtask
  
@@ -286,10 +286,83 @@ index 4ce29cd..b5926cf 100644
 +    final_sequence();
 +  endtask
 +
++  // replay ops against event ops on one bank
++
++  // Every op skips its read, so the bank issues one a cycle and the turns give the replay half: 0.5, less a tenth.
++  localparam real TURNS_FLOOR = 0.45;
++  localparam int  TURNS_RECORDS = 128;
++
++  // The events go to the slice under test alone, since the bus spread over all slices would bring each bank fewer
++  // events than its issue slots and leave the replay free slots without any turns.
++  task automatic replay_turns_slice(input int slice);
++    int     indices[$];
++    int     bank;
++    longint stop_issued;
++    longint opened;
++    longint base;
++    longint requests;
++    longint taken;
++    real    event_rate;
++    real    rate;
++
++    // a cache hit on each bit of word 0 of one bank
++    bank = $urandom_range(model.banks - 1);
++    indices.delete();
++    for (int b = 0; b < TURNS_RECORDS; b++) begin
++      indices.push_back(model.make_index(slice, bank, 0, b));
++    end
++    learn_records(indices);
++
++    // Events on word 1 of that bank start once the stop is taken, so that none of them joins the log.
++    events.clear_pool();
++    events.add_words(slice, bank, 1, 1);
++    events.age_percent = 0;
++    events.delete_percent = 0;
++    events.rate = 100;
++    events.pause = 1'b1;
++    base = egress.entries;
++    requests = memory.requests;
++    egress.beat_cycles.delete();
++    egress.beat_entries.delete();
++    egress.record_beats = 1'b1;
++    stop(stop_issued);
++    events.pause = 1'b0;
++    opened = cycle;
++    taken = events.accepted;
++    finish_replay(stop_issued);
++    taken = events.accepted - taken;
++    event_rate = real'(taken) / real'(cycle - opened);
++    events.drain();
++    events.clear_pool();
++    egress.record_beats = 1'b0;
++
++    // one slice ships, so the rate over all slices is scaled up
++    rate = SLICES * replay_ship_rate(base);
++    $display("replay_turns: slice %0d bank %0d: %0d entries, %0d flow-table requests, %0.4f entries a cycle, %0.4f events a cycle",
++             slice, bank, egress.entries - base, memory.requests - requests, rate, event_rate);
++    if (egress.entries - base != TURNS_RECORDS || memory.requests != requests) begin
++      model.error($sformatf("slice %0d: replay of %0d hits against events on their bank shipped %0d entries with %0d flow-table requests",
++                            slice, TURNS_RECORDS, egress.entries - base, memory.requests - requests));
++    end
++    if (rate < TURNS_FLOOR) begin
++      model.error($sformatf("slice %0d: %0.4f entries a cycle from a replay against events on its bank, at least %0.2f expected",
++                            slice, rate, TURNS_FLOOR));
++    end
++  endtask
++
++  // A pass ahead of each slice opens a log window, as a second replay in one window would scan the bitmap.
++  task automatic run_replay_turns();
++    for (int s = 0; s < SLICES; s++) begin
++      replay_events_start();
++      replay_turns_slice(s);
++    end
++    final_sequence();
++  endtask
++
    // run
  
    function automatic void finish_run();
-@@ -2638,7 +2918,13 @@ module fme_tb;
+@@ -2638,7 +2991,15 @@ module fme_tb;
        "workload": run_workload();
        "collisions": run_collisions();
        "misses": run_misses();
@@ -300,16 +373,19 @@ index 4ce29cd..b5926cf 100644
 +        run_replay_events();
 +        restart_core();
 +        run_replay_one_bank();
++        restart_core();
++        run_replay_turns();
 +      end
        "starvation": begin
          run_starvation();
          restart_core();
-@@ -2661,6 +2947,8 @@ module fme_tb;
+@@ -2661,6 +3022,9 @@ module fme_tb;
        "control_end": run_control_end();
        "phase_end": run_phase_end();
        "crossings": run_crossings();
 +      "replay_events": run_replay_events();
 +      "replay_one_bank": run_replay_one_bank();
++      "replay_turns": run_replay_turns();
        default: model.error($sformatf("unknown test %s", test));
      endcase
      finish_run();
