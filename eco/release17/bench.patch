@@ -1,8 +1,8 @@
 diff --git a/tb/fme_tb.sv b/tb/fme_tb.sv
-index 4ce29cd..290586e 100644
+index 4ce29cd..9936622 100644
 --- a/tb/fme_tb.sv
 +++ b/tb/fme_tb.sv
-@@ -2610,6 +2610,359 @@ module fme_tb;
+@@ -2610,6 +2610,363 @@ module fme_tb;
      final_sequence();
    endtask
  
@@ -233,27 +233,24 @@ index 4ce29cd..290586e 100644
 +  localparam real ONE_BANK_TOLERANCE = 0.015;
 +  localparam int  ONE_BANK_RECORDS = 256;
 +
-+  // word k and bit k/2 of one bank of each slice, so that every entry has a cache slot of its own
-+  function automatic void own_word_indices(ref int indices[$]);
-+    int bank;
++  // word k and bit k/2 of the given bank of each slice, so that every entry has a cache slot of its own
++  function automatic void own_word_indices(ref int indices[$], input int bank);
 +    indices.delete();
 +    for (int s = 0; s < SLICES; s++) begin
-+      bank = $urandom_range(model.banks - 1);
 +      for (int k = 0; k < ONE_BANK_RECORDS; k++) begin
 +        indices.push_back(model.make_index(s, bank, k, k >> 1));
 +      end
 +    end
 +  endfunction
 +
-+  task automatic run_replay_one_bank();
++  task automatic replay_one_bank(input int bank);
 +    int     indices[$];
 +    longint stop_issued;
 +    longint base;
 +    longint requests;
 +    real    rate;
 +
-+    replay_events_start();
-+    own_word_indices(indices);
++    own_word_indices(indices, bank);
 +    learn_records(indices);
 +
 +    // replay without events, with eg_tready high
@@ -267,22 +264,29 @@ index 4ce29cd..290586e 100644
 +    finish_replay(stop_issued);
 +    egress.record_beats = 1'b0;
 +    rate = replay_ship_rate(base);
-+    $display("replay_one_bank: %0d entries, %0d flow-table requests, %0.4f entries a slice a cycle",
-+             egress.entries - base, memory.requests - requests, rate);
++    $display("replay_one_bank: bank %0d: %0d entries, %0d flow-table requests, %0.4f entries a slice a cycle",
++             bank, egress.entries - base, memory.requests - requests, rate);
 +
 +    if (egress.entries - base != SLICES * ONE_BANK_RECORDS || memory.requests != requests) begin
-+      model.error($sformatf("replay of %0d hits on one bank a slice shipped %0d entries with %0d flow-table requests",
-+                            SLICES * ONE_BANK_RECORDS, egress.entries - base, memory.requests - requests));
++      model.error($sformatf("bank %0d: replay of %0d hits on that bank of each slice shipped %0d entries with %0d flow-table requests",
++                            bank, SLICES * ONE_BANK_RECORDS, egress.entries - base, memory.requests - requests));
 +    end
 +    if (rate < ONE_BANK_RATE - ONE_BANK_TOLERANCE) begin
-+      model.error($sformatf("%0.4f entries a slice a cycle from records on one bank, a pair every 7 cycles expected",
-+                            rate));
++      model.error($sformatf("bank %0d: %0.4f entries a slice a cycle from records on that bank, a pair every 7 cycles expected",
++                            bank, rate));
 +    end
 +    if (rate > ONE_BANK_RATE + ONE_BANK_TOLERANCE) begin
-+      model.error($sformatf("%0.4f entries a slice a cycle from records on one bank, over a pair every 7 cycles: %s", rate,
-+                            "a harvest read went ahead of a buffered write"));
++      model.error($sformatf("bank %0d: %0.4f entries a slice a cycle from records on that bank, over a pair every 7 cycles: %s",
++                            bank, rate, "a harvest read went ahead of a buffered write"));
 +    end
++  endtask
 +
++  // each bank in turn, the same bank of every slice at once
++  task automatic run_replay_one_bank();
++    for (int bank = 0; bank < model.banks; bank++) begin
++      replay_events_start();
++      replay_one_bank(bank);
++    end
 +    final_sequence();
 +  endtask
 +
@@ -290,13 +294,12 @@ index 4ce29cd..290586e 100644
 +
 +  // Every op skips its read, so the bank issues one a cycle and the turns give the replay half: 0.5, less a tenth.
 +  localparam real TURNS_FLOOR = 0.45;
-+  localparam int  TURNS_RECORDS = 128;
++  localparam int  TURNS_RECORDS = 64;
 +
 +  // The events go to the slice under test alone, since the bus spread over all slices would bring each bank fewer
 +  // events than its issue slots and leave the replay free slots without any turns.
-+  task automatic replay_turns_slice(input int slice);
++  task automatic replay_turns_bank(input int slice, input int bank);
 +    int     indices[$];
-+    int     bank;
 +    longint stop_issued;
 +    longint opened;
 +    longint base;
@@ -305,8 +308,7 @@ index 4ce29cd..290586e 100644
 +    real    event_rate;
 +    real    rate;
 +
-+    // a cache hit on each bit of word 0 of one bank
-+    bank = $urandom_range(model.banks - 1);
++    // a cache hit on each of the low bits of word 0 of the bank
 +    indices.delete();
 +    for (int b = 0; b < TURNS_RECORDS; b++) begin
 +      indices.push_back(model.make_index(slice, bank, 0, b));
@@ -341,20 +343,22 @@ index 4ce29cd..290586e 100644
 +    $display("replay_turns: slice %0d bank %0d: %0d entries, %0d flow-table requests, %0.4f entries a cycle, %0.4f events a cycle",
 +             slice, bank, egress.entries - base, memory.requests - requests, rate, event_rate);
 +    if (egress.entries - base != TURNS_RECORDS || memory.requests != requests) begin
-+      model.error($sformatf("slice %0d: replay of %0d hits against events on their bank shipped %0d entries with %0d flow-table requests",
-+                            slice, TURNS_RECORDS, egress.entries - base, memory.requests - requests));
++      model.error($sformatf("slice %0d bank %0d: replay of %0d hits against events on their bank shipped %0d entries with %0d flow-table requests",
++                            slice, bank, TURNS_RECORDS, egress.entries - base, memory.requests - requests));
 +    end
 +    if (rate < TURNS_FLOOR) begin
-+      model.error($sformatf("slice %0d: %0.4f entries a cycle from a replay against events on its bank, at least %0.2f expected",
-+                            slice, rate, TURNS_FLOOR));
++      model.error($sformatf("slice %0d bank %0d: %0.4f entries a cycle from a replay against events on its bank, at least %0.2f expected",
++                            slice, bank, rate, TURNS_FLOOR));
 +    end
 +  endtask
 +
-+  // A pass ahead of each slice opens a log window, as a second replay in one window would scan the bitmap.
++  // A pass ahead of each bank opens a log window, as a second replay in one window would scan the bitmap.
 +  task automatic run_replay_turns();
 +    for (int s = 0; s < SLICES; s++) begin
-+      replay_events_start();
-+      replay_turns_slice(s);
++      for (int bank = 0; bank < model.banks; bank++) begin
++        replay_events_start();
++        replay_turns_bank(s, bank);
++      end
 +    end
 +    final_sequence();
 +  endtask
@@ -362,7 +366,7 @@ index 4ce29cd..290586e 100644
    // run
  
    function automatic void finish_run();
-@@ -2638,7 +2991,15 @@ module fme_tb;
+@@ -2638,7 +2995,15 @@ module fme_tb;
        "workload": run_workload();
        "collisions": run_collisions();
        "misses": run_misses();
@@ -379,7 +383,7 @@ index 4ce29cd..290586e 100644
        "starvation": begin
          run_starvation();
          restart_core();
-@@ -2661,6 +3022,9 @@ module fme_tb;
+@@ -2661,6 +3026,9 @@ module fme_tb;
        "control_end": run_control_end();
        "phase_end": run_phase_end();
        "crossings": run_crossings();
