@@ -55,6 +55,25 @@ The workload run gives ``events_per_cycle`` 1.0000, ``entries_per_slice_cycle`` 
 RTL, and on 1.6's RTL with the bench patch. The late urgent harvest case of the starvation run
 (``tests/cases/bench_harvest_urgent_late_1_7.patch``) still fails on 1.7's bank.
 
+Tests for the mutant survivors
+------------------------------
+
+The sign-off's mutant draws on 1.7's RTL left survivors in the bank's new rules, which the bench then got
+sequences for, at the end of the run ``replay``:
+
+* ``replay_one_bank`` replays 256 hits a slice on distinct words of one bank, with no events, for each bank
+  in turn. A record costs a read and a write, and harvest ops hold at most two buffer entries, each for six
+  cycles, so by the port order (a buffered write ahead of a harvest read) the bank takes a pair of records
+  every 7 cycles, 0.2857 entries a slice a cycle, checked within 0.015. A harvest read ahead of an owed
+  buffered write reads 0.3333 and fails.
+* ``replay_turns`` replays 64 hits on word 0 of each bank of each slice in turn while events aimed at word 1
+  of that bank arrive every cycle. Both streams skip their reads, so the bank issues one op a cycle and the
+  turns give the replay half, checked at no less than 0.45 entries a cycle (0.5000 on every bank at seeds 1 to
+  12). A replay op that gets no turn, in any one of the eight bank instances, issues only when it turns urgent
+  and reads 0.0588 to 0.0619 on that bank.
+
+With them the run ``replay`` takes 109,202 cycles (69.9 us of its 80 us watchdog).
+
 Weaknesses
 ----------
 
