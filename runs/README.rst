@@ -67,6 +67,10 @@ Run                        Stage reached  WNS   TNS     Hold  Overflow  DRC  Are
 `signoff_11`_              SIGNOFF FAIL   +12   0       +3    0         0    44,262      107,988
 `release16_02`_, margin    GDS            +12   0       +8    0         0    -           107,990
 `release_1_6`_, release    SIGNOFF PASS   +12   0       +6    0         0    44,262      107,990
+`release17_02`_, layout A  5_5 hold       +15   0       +7    0         0    -           -
+`release17_02`_, layout B  clock tree     -54   -30834  -     -         -    -           -
+`release17_02`_, layout C  GDS            +5    0       -1    0         0    45,550      112,733
+`signoff_12`_              SIGNOFF FAIL   +15   0       +5    0         0    45,550      112,733
 =========================  =============  ====  ======  ====  ========  ===  ==========  =======
 
 Area is the cells' and the macros' area by Liberty. The worst slack of synthesis is
@@ -113,7 +117,10 @@ corners in one session); `signoff_11`_ is the release run that failed on the hol
 the release run that passed, both with the sign-off's slack and hold; `records_07`_ and `handoff_07`_ hold
 the test records and the hand-off views of that layout. `handoff_08`_ traces the hand-off check's miss on
 ``eg_tready`` to one scan flop's check in the model, `ci_07`_ gives the wall time of ``make ci`` on 1.6, and
-`rebuild_01`_ rebuilds releases 1.2 to 1.5 and 1.6's stages from the trim bit for bit after 1.6's release.
+`rebuild_01`_ rebuilds releases 1.2 to 1.5 and 1.6's stages from the trim bit for bit after 1.6's release. For
+release 1.7, `release17_01`_ records the bench's new sequences and the RTL versions that they judged,
+`release17_02`_ the three layouts (the flow's readings, both corners in one session, and layout B's at the
+clock tree stage), and `signoff_12`_ the whole sign-off, with the sign-off's slack and hold.
 
 .. _signoff_01: signoff_01.rst
 .. _signoff_02: signoff_02.rst
@@ -183,3 +190,6 @@ the test records and the hand-off views of that layout. `handoff_08`_ traces the
 .. _handoff_08: handoff_08.rst
 .. _ci_07: ci_07.rst
 .. _rebuild_01: rebuild_01.rst
+.. _release17_01: release17_01.rst
+.. _release17_02: release17_02.rst
+.. _signoff_12: signoff_12.rst

@@ -1,5 +1,5 @@
 release17_01: events through a replay that reads its log
-=======================================================
+========================================================
 
 Release 1.6 took uniformly random events at half the stated rate or less while a stop-phase replay read its
 log (design review R-1.7-1). A bank took a replay op ahead of any waiting event, and the log refills each

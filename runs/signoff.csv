@@ -114,6 +114,26 @@ myeik_fme_1_6,setup_slack_ns,0.003783
 myeik_fme_1_6,synth_cells,92206
 myeik_fme_1_6,timed_endpoints,240618
 myeik_fme_1_6,wire_length_um,1.14031e+06
+myeik_fme_1_7,bench_cycles,9571
+myeik_fme_1_7,bench_entries_per_slice_cycle,1
+myeik_fme_1_7,bench_events_per_cycle,1
+myeik_fme_1_7,bench_mbist_cycles,12806
+myeik_fme_1_7,bench_peak_end_ns,4398.08
+myeik_fme_1_7,bench_peak_start_ns,4222.72
+myeik_fme_1_7,bench_replay_entries_per_slice_cycle,1
+myeik_fme_1_7,cell_area_um2,19501.7
+myeik_fme_1_7,core_area_um2,65960.4
+myeik_fme_1_7,die_area_um2,68259.6
+myeik_fme_1_7,excepted_endpoints,4926
+myeik_fme_1_7,exceptions,27
+myeik_fme_1_7,hold_slack_ns,0.005479
+myeik_fme_1_7,max_delays_ns,24.64
+myeik_fme_1_7,period_ns,0.64
+myeik_fme_1_7,power_mw,120.205
+myeik_fme_1_7,setup_slack_ns,0.014606
+myeik_fme_1_7,synth_cells,98480
+myeik_fme_1_7,timed_endpoints,258986
+myeik_fme_1_7,wire_length_um,1.22817e+06
 myeik_fme_eco1,bench_cycles,10777
 myeik_fme_eco1,bench_entries_per_slice_cycle,1
 myeik_fme_eco1,bench_events_per_cycle,1
