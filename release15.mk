@@ -56,11 +56,13 @@ R15_LAYOUT = $(MAKE) LAYOUT_DIR=$(R15_LAYOUT_DIR) DESIGN_JSON=$(R15_DESIGN_JSON)
 	CTS_SCRIPT="$(R15_CTS_SCRIPT)" CTS_INPUT=4_1_spares TIMING_ECO_SCRIPT="$(R12_ECO_SCRIPT)" \
 	FINISH_INPUT=$(R15_FINISH_INPUT) R12_ACTIVITY=$(R15_ACTIVITY) SPARE_LEAF_CHECK="$(R15_LEAF_CHECK)"
 # a later release may add stages of its own after hold buffer removal,
-# ahead of the finishing stage (release16.mk): the event bus trim, and a
-# hold margin stage after it; each variable names the stage's script and
-# the files that it reads
+# ahead of the finishing stage (release16.mk): the event bus trim, the
+# port registers' clock leaves (release17.mk) and a hold margin stage after
+# them; each variable names the stage's script and the files that it reads
 R15_PORT_TRIM ?=
+R15_PORT_CLOCK ?=
 R15_HOLD_MARGIN ?=
+R15_MARGIN_INPUT = $(if $(R15_PORT_CLOCK),5_6_clock,5_6_ports)
 R15_FINISH_INPUT = $(if $(R15_HOLD_MARGIN),5_7_margin,$(if $(R15_PORT_TRIM),5_6_ports,5_5_hold))
 R15_STAGE ?= gds
 R15_PICTURE ?= doc/layout_1_5.png
@@ -115,6 +117,16 @@ $(R15_LAYOUT_DIR)/5_6_ports.odb: $(R15_LAYOUT_DIR)/ports.sum $(R15_LAYOUT_DIR)/5
 	$(LAYOUT) -log $(R15_LAYOUT_DIR)/5_6_ports.log $(R15_PORT_TRIM)
 endif
 
+# the port registers' clock leaves after the trim (release17.mk)
+ifneq ($(R15_PORT_CLOCK),)
+$(eval $(call content_sum,port_clock,$(LAYOUT_LATE) $(R15_PORT_CLOCK) flow/release15/routed_edits.tcl \
+	$(call hooks,port_clock)))
+
+$(R15_LAYOUT_DIR)/5_6_clock.odb: override THREADS = $(ROUTE_THREADS)
+$(R15_LAYOUT_DIR)/5_6_clock.odb: $(R15_LAYOUT_DIR)/port_clock.sum $(R15_LAYOUT_DIR)/5_6_ports.odb
+	$(LAYOUT) -log $(R15_LAYOUT_DIR)/5_6_clock.log $(R15_PORT_CLOCK)
+endif
+
 # the hold margin stage after the trim, whose readings OpenROAD's timer
 # makes, a mode a session, four side by side
 ifneq ($(R15_HOLD_MARGIN),)
@@ -123,8 +135,8 @@ $(eval $(call content_sum,margin,$(LAYOUT_LATE) $(R15_HOLD_MARGIN) flow/release1
 	$(call hooks,margin)))
 
 $(R15_LAYOUT_DIR)/5_7_margin.odb: override THREADS = $(ROUTE_THREADS)
-$(R15_LAYOUT_DIR)/5_7_margin.odb: $(R15_LAYOUT_DIR)/margin.sum $(R15_LAYOUT_DIR)/5_6_ports.odb
-	$(LAYOUT) -log $(R15_LAYOUT_DIR)/5_7_margin.log $(firstword $(R15_HOLD_MARGIN))
+$(R15_LAYOUT_DIR)/5_7_margin.odb: $(R15_LAYOUT_DIR)/margin.sum $(R15_LAYOUT_DIR)/$(R15_MARGIN_INPUT).odb
+	MARGIN_INPUT=$(R15_MARGIN_INPUT) $(LAYOUT) -log $(R15_LAYOUT_DIR)/5_7_margin.log $(firstword $(R15_HOLD_MARGIN))
 endif
 
 # the hold buffers that global route foretells (section Release 1.5, Hold

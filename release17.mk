@@ -71,11 +71,14 @@ release17-bench-cases: $(R17_DESIGN_JSON) $(R17_OLD_DESIGN_JSON)
 
 # The layout of 1.7 is release 1.6's: release 1.5's stages, settings and
 # hooks with 1.6's event bus trim and hold margin stages, run on 1.7's source
-# in build/release17. Every release15-* target serves 1.7 as release17-*.
+# in build/release17, and one stage of its own between those two, which
+# moves port registers that lie too far off the port registers' mean clock
+# arrival to a nearby clock leaf (flow/release17/port_clock.tcl). Every
+# release15-* target serves 1.7 as release17-*.
 R17_LAYOUT_DIR = $(R17_DIR)/layout
 R17_AS_R15 = R15_DIR=$(R17_DIR) R15_PATCHES="$(R17_PATCHES)" R15_PICTURE=doc/layout_1_7.png \
 	R15_SETTINGS="$(R15_SETTINGS) flow/release16/settings.tcl flow/release17/settings.tcl" \
-	R15_PORT_TRIM=flow/release16/ports.tcl \
+	R15_PORT_TRIM=flow/release16/ports.tcl R15_PORT_CLOCK=flow/release17/port_clock.tcl \
 	R15_HOLD_MARGIN="flow/release16/margin.tcl flow/release16/hold_reading.tcl"
 
 .PHONY: release17 release17-stage release17-activity release17-all release17-spares release17-port-check \

@@ -1617,6 +1617,17 @@ The RTL is release 1.6's with a patch of its own, synthesized anew and laid out 
 are 1.6's: the sign-off's slack of +10 ps at SS and +5 ps at FF in every mode, the locked limits and goals,
 and the static IR limit at the workload's power.
 
+The layout adds one stage to release 1.6's flow, between the event bus trim and the hold margin stage: the
+port clock stage. The tree builder balances all sinks alike, and on 1.7's first layout four port registers of
+the flow-table response sat on a leaf one buffer level deeper than the leaves a micron or two beside them,
+32.6 ps off the port registers' mean clock arrival at SS against the specification's window of 32 ps. The
+stage reads the clock arrival of every port register at SS, midway between early and late, and moves each
+that lies further off the mean than the window less a guard of 6 ps to the clock leaf that brings it within
+that aim with the least change of its arrival: a leaf of the same clock within 10 um, driven through buffers
+alone from the same net as the register's own, which takes at most four such registers. It adds no cell, and
+the two nets of each move are routed again. The earlier clock shortens hold on the moved registers' outputs,
+which the hold margin stage after it reads and pads.
+
 
 Sizes and margins
 =================

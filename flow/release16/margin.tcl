@@ -14,7 +14,9 @@
 # cell leaves the layout as it was, so a reading after it would give the
 # same and ends the stage.
 set ::clock_tree_built 1
-set stage_input $::env(LAYOUT_DIR)/5_6_ports.odb
+# A later release may put a stage of its own between the trim and this one
+# (MARGIN_INPUT).
+set stage_input $::env(LAYOUT_DIR)/[expr {[info exists ::env(MARGIN_INPUT)] ? $::env(MARGIN_INPUT) : "5_6_ports"}].odb
 source [file join [file dirname [file normalize [info script]]] .. setup.tcl]
 source $flow_dir/scenes.tcl
 foreach mode $check_modes {
