@@ -15,10 +15,11 @@ ECO_BASE = $(LAYOUT_DIR)/6_final.odb
 # base layout and its configuration, RELEASE=1.2 at the new layout of
 # release12.mk, RELEASE=1.3 at 1.2's layout with spare cells (release13.mk),
 # RELEASE=1.4 at the metal-only ECO on 1.3's layout (release14.mk),
-# RELEASE=1.5 at the new base layout of release15.mk, RELEASE=1.6, the
-# default, at the same flow's layout of 1.6's source (release16.mk), and
-# RELEASE=1.7 at 1.6's flow on 1.7's source (release17.mk).
-RELEASE ?= 1.6
+# RELEASE=1.5 at the new base layout of release15.mk, RELEASE=1.6 at the
+# same flow's layout of 1.6's source (release16.mk), and RELEASE=1.7, the
+# default, at 1.6's flow with the port clock stage on 1.7's source
+# (release17.mk).
+RELEASE ?= 1.7
 SCAN_SPARES =
 SPARES_USED =
 ifeq ($(RELEASE),1.0)

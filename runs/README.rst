@@ -72,6 +72,7 @@ Run                        Stage reached  WNS   TNS     Hold  Overflow  DRC  Are
 `release17_02`_, layout C  GDS            +5    0       -1    0         0    45,550      112,733
 `signoff_12`_              SIGNOFF FAIL   +15   0       +5    0         0    45,550      112,733
 `release17_03`_, layout D  GDS            +15   0       +5    -         0    45,556      112,735
+`release_1_7`_, release    SIGNOFF PASS   +15   0       +5    0         0    45,556      112,735
 =========================  =============  ====  ======  ====  ========  ===  ==========  =======
 
 Area is the cells' and the macros' area by Liberty. The worst slack of synthesis is
@@ -122,7 +123,9 @@ the test records and the hand-off views of that layout. `handoff_08`_ traces the
 release 1.7, `release17_01`_ records the bench's new sequences and the RTL versions that they judged,
 `release17_02`_ the three layouts (the flow's readings, both corners in one session, and layout B's at the
 clock tree stage), `signoff_12`_ the whole sign-off, with the sign-off's slack and hold, and `release17_03`_ the port clock
-stage and layout D, with the slack and hold of the sign-off's timing checks on it.
+stage and layout D, with the slack and hold of the sign-off's timing checks on it; `release_1_7`_ is the
+release run that passed on layout D, and `records_08`_ and `handoff_09`_ hold the test records and the
+hand-off views of that layout.
 
 .. _signoff_01: signoff_01.rst
 .. _signoff_02: signoff_02.rst
@@ -196,3 +199,6 @@ stage and layout D, with the slack and hold of the sign-off's timing checks on i
 .. _release17_02: release17_02.rst
 .. _signoff_12: signoff_12.rst
 .. _release17_03: release17_03.rst
+.. _release_1_7: release_1_7.rst
+.. _records_08: records_08.rst
+.. _handoff_09: handoff_09.rst
