@@ -48,13 +48,31 @@ whichever is more::
     104 figures, 2 off or missing, largest difference 1.68 ps
 
 As on 1.5 and 1.6, in each miss the model asks for more setup than the layout needs, which errs on the safe
-side for the chip; ``make handoff-probe`` (``runs/handoff_08.rst``) placed 1.6's miss at the data pin of one
-scan flop's check in the model, and it was not run on 1.7. The views are therefore not accepted by their own
-check, and ``eg_tready`` stays a listed miss. The other figures at each corner lie within the tolerance, the
+side for the chip. The views are therefore not accepted by their own check, and ``eg_tready`` stays a listed
+miss. The other figures at each corner lie within the tolerance, the
 largest of them 1.29 ps on ``tdo``'s minimum at SS, inside its 0.5%.
 
 ``make handoff-case`` raised one setup value of the slow model, and the comparison failed on it as it should
 (``FAIL evt_valid clk setup rise -144.50 -60.00 84.50``).
+
+Probe
+-----
+
+``make handoff-probe RELEASE=1.7 HANDOFF_DIR=build/handoff17`` (``runs/handoff_08.rst`` describes its
+variants) ran on these views. On 1.7 both of ``eg_tready``'s worst setup ends at SS are the data pin of the
+scan flop ``u_egress.flush_wait[2]`` (SDFHx3), where 1.6's were a clock gate's enable and ``eg_tuser[3]``::
+
+    probe ends slow eg_tready rise: 145 ends
+        -30.376  u_egress.flush_wait[2]$_DFFE_PP_/D
+        -32.505  u_egress.eg_tuser[9]$_DFFE_PP_/D
+    probe ends slow eg_tready fall: 145 ends
+        -30.501  u_egress.flush_wait[2]$_DFFE_PP_/D
+        -33.252  u_egress.flush_wait[1]$_DFFE_PP_/D
+
+The models written again compare as on 1.6: with 144 ends or every end cut by false paths the tables stay
+those of the hand-off view (1.71 and 3.47 ps off), and with ``flush_wait[2]``'s setup check taken out the
+falling figure comes within the tolerance (0.81 ps) and the rising one stays 1.54 ps off. So on 1.7, too, the
+model times a scan flop's data pin more strictly than the timer does, and why was not found.
 
 Spare list
 ----------
