@@ -101,6 +101,7 @@ What was not run
 Everything that the command runs ran. The build folder was not empty at this commit: the stages up to the
 event bus trim were those of layout C, built at commit 544cf51 in a clone with its own build folder and
 moved to this checkout's build folder; their inputs had not changed, and the make took them as they stood.
-No build of 1.7 from an empty folder at this commit was made here; the CI run of each landing builds it from
-a clean checkout. The rebuilds of releases 1.0 to 1.6 from this commit were not run. The hand-off check fails
+After the run, ``.ci/run`` on a clean clone of commit 7bcbcf7, which changes no layout input of 4186621, with an
+empty ``HOME``, built 1.7's layout from an empty build folder; its ``6_final.def`` has the same sha256,
+``e9ae9cfd10f74e46``, and the run ended ``ci: every check passed`` in 106 minutes. The rebuilds of releases 1.0 to 1.6 from this commit were not run. The hand-off check fails
 on the setup of ``eg_tready`` (``handoff_09``).
