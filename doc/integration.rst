@@ -284,8 +284,8 @@ estimate.
 Release 1.2 is a new layout of release 1.1's function in the same outline, with the same pins and pin order.
 Its LEF is the same file as 1.1's, byte for byte, so the abstract that the chip holds stays valid. Its Liberty
 models, netlists, SPEF and mode SDCs are new and replace 1.1's, and its power at the peak workload is lower
-(section Status). The scan chains of 1.2 differ from 1.1's and are listed in the document Scan chains of
-release 1.2 (``doc/scan_chains_1_2.rst``).
+(README, section Release 1.2). The scan chains of 1.2 differ from 1.1's and are listed in the document Scan
+chains of release 1.2 (``doc/scan_chains_1_2.rst``).
 
 Release 1.3 is release 1.2's layout with spare cells in its free sites, and no cell of 1.2 moved. Its LEF is
 again the same file, byte for byte, and its chains are those of 1.2. Its netlists carry the spares, and
@@ -536,10 +536,5 @@ corrects this in its RTL (Myeik-FME specification, section Release 1.7).
 Status
 ======
 
-Release 1.4 is the release that the README names: its whole sign-off run (run record ``signoff_08``) and its
-release run (run record ``release_1_4``) gave SIGNOFF PASS in every mode. It is release 1.3's layout with
-the metal-only fix of the four faults in the erratum above (run record ``eco_02``), and its hand-off views
-come from its database, with the LEF of release 1.3 byte for byte (run record ``handoff_05``). Release 1.3's
-release run is run record ``release_1_3``, and release 1.1 is signed off with two slices (run record
-``signoff_05``), on the macros' typical-only views. It is release 1.0 with the ECO that corrects the first
-erratum above. The state of the present layout and its sign-off is given in the README.
+The README names the released design and gives the state of its layout and its sign-off, with the run
+records of each release.

@@ -315,7 +315,7 @@ An event is transferred at a rising ``clk`` edge at which ``evt_valid`` and ``ev
 ``evt_ready`` is low while the core is in reset, while the macros are zeroed after a core reset, and while a
 memory BIST runs. It also falls when a slice's input queue is almost full, which uniformly random events
 rarely cause in any phase, a replay that reads its log included, but events aimed at one bitmap bank do, since
-a bank then takes about one event every three cycles.
+a bank then takes about one event every two cycles.
 
 While ``CONTROL.track_enable`` is 1, every transferred event sets the entry's dirty bit, writes the entry's
 cache slot with the event word, and ``EVENT_COUNT`` increments. Outside stop drain and replay, an event that
